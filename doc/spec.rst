@@ -653,6 +653,18 @@ are placed from the west edge, the clip takes the east end from the first
 grid point past the channel after slice 3, and the die width is a parameter
 of the flow (``TOP_WIDTH``, section 11).
 
+The die area of each level follows from these outlines, as the following
+table gives. The starting utilizations are those of section 8.6 on the
+netlists of commit 345eccd (run record R03).
+
+===========  ======================  ===========  ====================
+Level        Outline (um)            Area (um²)   Start utilization
+===========  ======================  ===========  ====================
+tce_slice    176 x 215.616           37,948.4     61.1%
+tce_clip     118.496 x 239.712       28,404.9     51.2%
+tce_top      885.728 x 239.712       212,319.6    (die, all levels)
+===========  ======================  ===========  ====================
+
 8.2 Pins
 --------
 
