@@ -135,8 +135,9 @@ The findings of the plan review are listed in the following table.
        of 437 tracks (specification, section 8.5).
      - global route of the top with no overflow, and a strip congestion
        picture in its run record
-     - not yet met, an overflow of 2 tracks where the clip's edge cuts a
-       gcell column (run record R04)
+     - met, no overflow once the channel after slice 3 was widened to 10 um
+       (run record R09), and a demand map of both strips from the route
+       guides (run record R11)
    * - R10
      - With the pin channels counted as placeable, a 176 x 180 um slice at
        62% overall put 88% to 92% in the region north of the band.
@@ -158,8 +159,10 @@ The findings of the plan review are listed in the following table.
        revised from the first trial tree (specification, section 9.1).
      - clock runs: the insertion delay and skew script on the first full
        pass, at the slow and fast corners
-     - not yet judged on a tree across both levels. The clip alone has 278 ps
-       of insertion delay and 31 ps of skew (run record R05).
+     - not met on the routed design. Across both levels the insertion delay
+       is 733.7 ps and the skew 134.5 ps at SS, because the top's trunk
+       reaches the partition pins in 348 to 428 ps against its 280 ps share.
+       Each partition keeps its own 320 ps and 60 ps (run record R11).
    * - R12
      - Four staging pairs with 8 um pin channels measure 165.76 um, and two
        8.36 um trackers at the ends of the band made 182.48 um in a 176 um
@@ -179,8 +182,8 @@ The findings of the plan review are listed in the following table.
      - Port registers are clocked within 25 ps of the mean arrival of their
        partition, at the slow and fast corners (specification, section 9.1).
      - clock runs: the sign-off clock check at each level
-     - the clip passes, with 16 ps (run record R05). The slice's run is still
-       running, and the top's is not run.
+     - pass at every level: the clip with 16 ps (run record R05), the slice
+       with 14 ps (run record R08), and the top (run record R10)
 
 2. Second set of cases
 ======================

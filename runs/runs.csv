@@ -18,3 +18,4 @@ r09,2026-12-22,tce_top,route,-162.8,-300100,-57.6,0,0,183779,836821e,r09-top-rou
 r09,2026-12-22,tce_top,place,-23.1,-41.7,,,,,836821e,r09-top-route.rst
 r07b,2026-12-22,tce_top,bench,,,,,,,9a8ae77,r07-testbench.rst
 r10,2026-12-22,tce_top,signoff,-121.9,,-57.6,0,0,183779,bde53ba,r10-top-signoff.rst
+r11,2026-12-22,tce_top,checks,-122.9,-149863.3,-33.6,,,,d4285a9,r11-routed-checks.rst
