@@ -80,7 +80,13 @@ set_clock_gating -cells [setting SYNTH_CLOCK_GATE] -min_bits [setting SYNTH_GATE
 
 read_sdc -read_dir [setting SYNTH_SDC_DIR /opt/signoff] $sdc_file
 
-synthesize -effort [setting SYNTH_EFFORT medium]
+# The stages and hints guide the proof of the routed netlist against the
+# RTL, and leave the netlist as it is. A folder from an earlier run is
+# cleared, so that no stage of it is read with the new netlist.
+set stage_dir [setting SYNTH_STAGES [file join [file dirname $netlist] synth_stages]]
+file delete -force $stage_dir
+
+synthesize -effort [setting SYNTH_EFFORT medium] -stages $stage_dir
 
 # --------------------------------------------------------------------------
 # Results
@@ -97,3 +103,4 @@ report_self_check                    > $report_dir/synth_self_check.txt
 write_register_record $report_dir/synth_registers.tsv
 
 write_netlist $netlist
+write_hints $stage_dir
