@@ -2,16 +2,18 @@
 # ci.mk -- checks of every landing
 # ==========================================================================
 
+include tools/equiv.mk
+
 CI_OUT        := $(BUILD)/ci
 CI_CORES      := 4
 
 # Sign-off groups that need only the sources, one level at a time, each in
 # a folder of its own because a run empties its folder.
-CI_GROUPS     := lock,design,bench,mutants
+CI_GROUPS     := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function ci-early ci-checks
+.PHONY: ci ci-function ci-equiv ci-early ci-checks
 
-ci: ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-flow ci-equiv ci-early ci-checks
 
 ci-function:
 	@mkdir -p $(CI_OUT)
@@ -22,6 +24,11 @@ ci-function:
 	  tail -n 1 $(CI_OUT)/$$level.function.log; \
 	done; \
 	exit $$failed
+
+# The routed netlist of every level against the RTL, levels side by side
+# as in ci-flow
+ci-equiv: ci-flow
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(foreach level,$(LEVELS),$(level)-equiv)
 
 # Constraints and taps of each level on the DEF that the flow placed. The
 # top reads every corner's view of each partition.
