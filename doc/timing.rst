@@ -122,8 +122,13 @@ The descriptor, row and completion links, the credits, ``rst_n`` and
 pipeline stage for about every 250 um of wire. Each stage is one cycle.
 The partition keeps 160 ps of it for its own side, between its pin and its
 register, and the top the remaining 480 ps. A partition's link ports
-therefore have an input and an output delay of 480 ps, and a minimum delay
-of 0.
+therefore have an input and an output delay of 480 ps.
+
+The minimum input delay of a link port is 20 ps, because the register at
+the far end takes at least that long from its clock to its output. The
+kit's fastest scan flip-flop (SDFHx4, SLVT) takes 23.4 ps at FF into its
+smallest load, and 22 ps with the early derate. The minimum output delay
+is 0.
 
 The top's side of a stage that starts at a partition output is as follows,
 at SS. The partition output arrives within 140 ps of the clock (160 ps less
@@ -136,26 +141,56 @@ stages can be spaced further apart where the strips are short of room.
 --------------
 
 A partition's scan chains start and end at flip-flops beside the scan
-pins. A partition keeps 100 ps for a scan input (input delay 540 ps) and
-140 ps for a scan output (output delay 500 ps), since the clock-to-output of
-a scan flip-flop and the pin's buffer already take about 125 ps. The top
-times these wires only in ``shift`` (section 2).
+pins. The top times the setup of its scan wires only in ``shift``
+(section 2), so in ``func`` a partition's scan input and output delays are
+400 ps, which leaves 240 ps of the cycle on the partition's side. A scan
+input needs that room for the hold padding of the first SI pin of its
+chain (section 3.4). The minimum scan input delay is 20 ps, the least that
+the top's port buffer and wire are counted to take at FF, and the minimum
+scan output delay is 0. The top pads its scan wires where they take less,
+because each partition's timing view carries the hold need at its pins.
 
-3.4 Summary
+3.4 Hold window of partition inputs
+-----------------------------------
+
+A path from a partition input to its register must meet setup at SS and
+hold at SS and FF with the same cells. Its port delays count from a
+reference register at the mean clock arrival, and such a path shares no
+clock path with the register that captures it, so no reconvergence credit
+returns the derates. On a tree of about 300 ps at SS (section 5), the late
+and early derates of 5% part the two clocks by about 30 ps, and by about
+20 ps at FF, even where both registers stand at the mean. Hold padding
+takes about twice as long at SS as at FF, so each picosecond of hold that a
+path lacks at FF costs about two of setup at SS.
+The kit's tables give a ratio of 2.05 for an RVT BUFx2 and 1.76 for an
+SLVT BUFx2.
+
+With a minimum input delay of 0, a link input lacked about 35 ps of hold
+at FF (hold uncertainty, derate and hold time), which took about 70 ps of
+padding at SS. Setup left it 110 ps less the register's setup time and the
+input buffer, about 60 ps, and a scan input that kept only 100 ps had
+almost none. The minimum of 20 ps and the scan budget of section 3.3 leave
+each input a window, and the partitions' hold repair pads with SLVT
+buffers alone, which lose the least setup at SS for the hold that they
+give at FF.
+
+3.5 Summary
 -----------
 
-The table lists every partition port group with its budget. The same
+The table lists every partition port group with its budgets. The same
 delays apply in ``shift``.
 
-============================================================  =====  ==========
-Ports                                                         Level  Delay
-============================================================  =====  ==========
-``axi_`` inputs / outputs                                     slice  310 / 320
-``flit_`` inputs / outputs                                    slice  350 / 360
-``row_``, ``cpl_``, ``rst_n``, ``ctl_clock_on``               slice  480
-``desc_``, ``rowN_``, ``cpl_``, ``rst_n``, ``ctl_clock_on``   clip   480
-``scan_in`` (input), ``scan_out`` (output)                    both   540, 500
-============================================================  =====  ==========
+==============================================================  =====  ===========  ===========
+Ports                                                           Level  Delay        Minimum
+==============================================================  =====  ===========  ===========
+``axi_`` inputs / outputs                                       slice  310 / 320    -10 / -10
+``flit_`` inputs / outputs                                      slice  350 / 360    -10 / -10
+``row_``, ``cpl_``, ``rst_n``, ``ctl_clock_on`` inputs          slice  480          20
+``row_``, ``cpl_`` outputs                                      slice  480          0
+``desc_``, ``rowN_``, ``cpl_``, ``rst_n``, ``ctl_clock_on`` in  clip   480          20
+``desc_credit``, ``rowN_``, ``cpl_`` outputs                    clip   480          0
+``scan_in`` / ``scan_out``                                      both   400 / 400    20 / 0
+==============================================================  =====  ===========  ===========
 
 4. Asynchronous paths
 =====================
@@ -211,7 +246,10 @@ Total                                       120
 ==========================================  =========
 
 Port registers lie within 25 ps of their level's mean clock arrival at SS
-and FF, inside sign-off's window of 5% of the period (32 ps). The top's own
+and FF, inside sign-off's window of 5% of the period (32 ps). That distance
+is taken midway between a register's early and late arrival, as sign-off
+takes it, so the derates of section 3.4 come on top of it in every port
+path. The top's own
 registers lie within 20 ps of each partition's mean arrival, which the
 alignment allowance of section 3.1 assumes. The root clock gates of the
 partitions are counted inside the partitions' 320 ps. The division is to be

@@ -55,8 +55,11 @@ proc save_stage {stage} {
   write_def $::build_dir/$stage.def
 }
 
-# Derates first, so that any the constraints set themselves win.
-proc read_constraints {} {
+# Derates first, so that any the constraints set themselves win. The route
+# stage may leave scan_en free, so that its repair sees the slew of the scan
+# enable's tree, which a net held by case analysis hides.
+proc read_constraints {{stage ""}} {
+  set ::scan_en_free [expr {$stage eq "route" && $::route_scan_en_free}]
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   read_sdc $::env(FLOW_SDC)

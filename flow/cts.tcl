@@ -79,8 +79,12 @@ report_clock_tree $report_dir/cts_clock.txt {ss ff}
 # Setup and hold repair
 # --------------------------------------------------------------------------
 
+# A level can leave hold to the route stage, whose global routes it can
+# trust further than the placement's estimates.
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent -warn_on_max_buffer_count
+if {$cts_repair_hold} {
+  repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent -warn_on_max_buffer_count
+}
 detailed_placement
 check_placement -verbose
 

@@ -6,7 +6,7 @@ source flow/common.tcl
 file delete $report_dir/route_summary.txt $report_dir/final_summary.txt
 load_stage cts {ss ff}
 set ::clock_tree_built 1
-read_constraints
+read_constraints route
 set_propagated_clock [all_clocks]
 
 set_dont_use $::env(FLOW_DONT_USE)
@@ -41,9 +41,20 @@ if {$overflow > 0} {
 # --------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
+
+# A level can bar some buffers from hold repair alone. SLVT buffers change
+# their delay least between SS and FF (a BUFx2 takes 1.76 times as long at
+# SS, against 2.05 for RVT) and come in finer steps at FF, so a port input
+# whose window is narrow loses the least setup to its hold padding.
+if {[llength $route_hold_dont_use] > 0} {
+  set_dont_use $route_hold_dont_use
+}
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $cts_hold_buffer_percent -warn_on_max_buffer_count
+if {[llength $route_hold_dont_use] > 0} {
+  unset_dont_use $route_hold_dont_use
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -314,6 +314,7 @@ proc scan_in_net {index} {
   foreach iterm [$port getITerms] {
     set inst [$iterm getInst]
     if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      keep_scan_port_buffer $inst
       return [[$inst findITerm Y] getNet]
     }
   }
@@ -341,6 +342,7 @@ proc drive_scan_out {index source} {
     if {$old ne "NULL"} {
       remove_undriven_loads $old
     }
+    keep_scan_port_buffer [$driver getInst]
     return
   }
   if {$driver ne ""} {
@@ -358,6 +360,15 @@ proc port_buffer {name input output port} {
   set box [[lindex [$port getBTerms] 0] getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  keep_scan_port_buffer $buffer
+}
+
+# Setup repair on the built tree took out every scan port buffer of both
+# partitions, so a level can keep them from repair.
+proc keep_scan_port_buffer {inst} {
+  if {$::scan_keep_port_buffers} {
+    $inst setDoNotTouch 1
+  }
 }
 
 # Buffers that drive nothing any more, with the nets behind them

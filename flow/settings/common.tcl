@@ -2,13 +2,14 @@
 # common.tcl -- settings shared by every level
 # ==========================================================================
 
-set site               asap7sc7p5t
-set tap_cell           TAPCELL_ASAP7_75t_R
-set tap_distance       25.0
-set scan_enable_port   scan_en
-set scan_band          10.0
-set scan_last_choice   16
-set repair_buffer      BUFx2_ASAP7_75t_R
+set site                   asap7sc7p5t
+set tap_cell               TAPCELL_ASAP7_75t_R
+set tap_distance           25.0
+set scan_enable_port       scan_en
+set scan_band              10.0
+set scan_last_choice       16
+set scan_keep_port_buffers 0
+set repair_buffer          BUFx2_ASAP7_75t_R
 
 # --------------------------------------------------------------------------
 # Partition grid
@@ -80,6 +81,7 @@ set cts_delay_buffer        BUFx4_ASAP7_75t_L
 set cts_latency_step        20
 set cts_cluster_size        24
 set cts_setup_margin        5
+set cts_repair_hold         1
 set cts_hold_margin         10
 set cts_hold_buffer_percent 20
 
@@ -96,5 +98,13 @@ set route_setup_margin      0
 set route_hold_margin       5
 set route_least_slack       -50
 set route_end_iteration     64
+
+# Repair on the global routes: the share of each slew limit kept in hand
+# (percent), scan_en left free of its case analysis, and the buffers that
+# hold repair may not use
+set route_slew_margin       0
+set route_scan_en_free      0
+set route_hold_dont_use     {}
+
 set fill_cells              {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                              FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

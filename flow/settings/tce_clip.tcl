@@ -56,11 +56,12 @@ set clock_layers         {M4 M6}
 
 # One chain for each quarter of the clip's height, east from the west edge
 # and back, so that it begins and ends beside its pins.
-set scan_chains          {core_clk {0 1 2 3}}
-set scan_edge            west
-set scan_return          1
-set scan_pins_at_stripes 1
-set scan_pin_pair_gap    1.0
+set scan_chains            {core_clk {0 1 2 3}}
+set scan_edge              west
+set scan_return            1
+set scan_pins_at_stripes   1
+set scan_pin_pair_gap      1.0
+set scan_keep_port_buffers 1
 
 # --------------------------------------------------------------------------
 # Placement
@@ -68,3 +69,27 @@ set scan_pin_pair_gap    1.0
 
 set place_density        0.65
 set place_seed           1
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+
+# Hold is repaired on the global routes alone. Padded on the placement's
+# estimates, the link and scan inputs came out about 9 ps over their hold
+# need at FF once routed, which their setup at SS could not spare.
+set cts_repair_hold      0
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Repair on the global routes sees scan_en free, so that it builds the
+# scan enable's tree for slew, and keeps 10% of each slew limit in hand for
+# what detailed routing adds. Held by case analysis, the clip's tree broke
+# the 320 ps limit once routed (387 ps on 18 SE pins behind one INVx2).
+set route_scan_en_free   1
+set route_slew_margin    10
+
+# Hold is padded with SLVT buffers alone, which lose the least setup at SS
+# for the hold they give at FF.
+set route_hold_dont_use  {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
