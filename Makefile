@@ -140,9 +140,21 @@ $(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/cts.odb FORCE
 	@$(STAMP) $$@ --files $$(filter-out FORCE,$$^) $(call level_inputs,$(1)) flow/route.tcl \
 	  --values "$(LAYOUT_VALUES)" "$(TOP_WIDTH)"
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.inputs
+$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.inputs
 	@echo "route      $(1)"
 	@$(call run_layout,$(1),route) || { tail -20 $(BUILD)/$(1)/logs/route.log; exit 1; }
+	@$(PYTHON) scripts/path_summary.py $(BUILD)/$(1)/reports/routed_paths.json \
+	  > $(BUILD)/$(1)/reports/routed_paths.txt
+
+# The last repair on the extracted wires, which passes the routed database
+# on unchanged where it meets timing
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/routed.odb FORCE
+	@$(STAMP) $$@ --files $$(filter-out FORCE,$$^) $(call level_inputs,$(1)) flow/eco.tcl \
+	  --values "$(LAYOUT_VALUES)" "$(TOP_WIDTH)"
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.inputs
+	@echo "eco        $(1)"
+	@$(call run_layout,$(1),eco) || { tail -20 $(BUILD)/$(1)/logs/eco.log; exit 1; }
 	@$(PYTHON) scripts/path_summary.py $(BUILD)/$(1)/reports/final_paths.json \
 	  > $(BUILD)/$(1)/reports/final_paths.txt
 
@@ -151,6 +163,7 @@ $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-pdn: $(BUILD)/$(1)/pdn.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
 $(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-routed: $(BUILD)/$(1)/routed.odb
 $(1)-route: $(BUILD)/$(1)/final.odb
 
 $(1)-check: $(BUILD)/$(1)/place.odb
@@ -170,7 +183,7 @@ $(1)-picture: $(BUILD)/$(1)/$(PICTURE_STAGE).odb
 	  FLOW_PICTURE=$(or $(PICTURE),$(BUILD)/$(1)/reports/$(PICTURE_STAGE).png) \
 	  $(call run_picture,$(1),flow/picture.tcl) || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-check $(1)-early $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-routed $(1)-route $(1)-check $(1)-early $(1)-picture
 
 endef
 

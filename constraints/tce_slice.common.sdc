@@ -67,16 +67,16 @@ set outside [at_mean_arrival core_clk]
 # --------------------------------------------------------------------------
 
 # Every link port is registered in the slice and at the far end. The slice
-# keeps 160 ps of the cycle for its side, and the top the rest. The far
-# register's clock-to-output is the least outside delay of an input: the
-# kit's fastest scan flop (SDFHx4, SLVT) takes 23.4 ps at FF into its
-# smallest load, 22 ps with the early derate, of which 20 ps are counted.
+# keeps 160 ps of the cycle for its side, and the top the rest. An input
+# arrives at least 60 ps after the clock at every corner: the top, whose
+# side has 480 ps, pads its short wires to that, so that hold padding does
+# not take the setup of the partition's side.
 set link_inputs  [get_ports {rst_n ctl_clock_on row_valid row_addr* row_fill row_last
                              row_hdr_valid row_hdr_data* cpl_credit}]
 set link_outputs [get_ports {row_credit row_hdr_credit cpl_valid cpl_data*}]
 
 set_input_delay  {*}$outside -max 480 $link_inputs
-set_input_delay  {*}$outside -min 20  $link_inputs
+set_input_delay  {*}$outside -min 60  $link_inputs
 set_output_delay {*}$outside -max 480 $link_outputs
 set_output_delay {*}$outside -min 0   $link_outputs
 
@@ -115,15 +115,13 @@ set_output_delay {*}$outside -min -10 $flit_outputs
 # Each chain starts and ends at a flip-flop beside its pins. The top times
 # the setup of its scan wires in shift alone, so in func a scan port keeps
 # 240 ps of the cycle here, room for the hold padding of the SI pins, which
-# takes about twice as long at SS as at FF. The top's port buffer and wire
-# count 20 ps as the least outside delay of an input, and the top pads what
-# they lack, because the slice's timing view carries the hold need at each
-# scan pin.
+# takes about twice as long at SS as at FF. A scan input arrives at least
+# 60 ps after the clock, as a link input does.
 set scan_ports_in  [get_ports {scan_in*}]
 set scan_ports_out [get_ports {scan_out*}]
 
 set_input_delay  {*}$outside -max 400 $scan_ports_in
-set_input_delay  {*}$outside -min 20  $scan_ports_in
+set_input_delay  {*}$outside -min 60  $scan_ports_in
 set_output_delay {*}$outside -max 400 $scan_ports_out
 set_output_delay {*}$outside -min 0   $scan_ports_out
 

@@ -124,11 +124,14 @@ The partition keeps 160 ps of it for its own side, between its pin and its
 register, and the top the remaining 480 ps. A partition's link ports
 therefore have an input and an output delay of 480 ps.
 
-The minimum input delay of a link port is 20 ps, because the register at
-the far end takes at least that long from its clock to its output. The
-kit's fastest scan flip-flop (SDFHx4, SLVT) takes 23.4 ps at FF into its
-smallest load, and 22 ps with the early derate. The minimum output delay
-is 0.
+The minimum input delay of a link port is 60 ps at every corner. The
+register at the far end takes at least 22 ps from its clock to its output
+(SDFHx4, SLVT, at FF with the early derate), and the top pads its side of
+the stage to 60 ps where its wire is shorter. The top has 480 ps of the
+cycle for that side, so its padding costs no setup, while padding on the
+partition's side comes out of 160 ps (section 3.4). Each partition's timing
+view carries the hold need at its pins, so the top's hold repair sees it.
+The minimum output delay is 0.
 
 The top's side of a stage that starts at a partition output is as follows,
 at SS. The partition output arrives within 140 ps of the clock (160 ps less
@@ -145,10 +148,8 @@ pins. The top times the setup of its scan wires only in ``shift``
 (section 2), so in ``func`` a partition's scan input and output delays are
 400 ps, which leaves 240 ps of the cycle on the partition's side. A scan
 input needs that room for the hold padding of the first SI pin of its
-chain (section 3.4). The minimum scan input delay is 20 ps, the least that
-the top's port buffer and wire are counted to take at FF, and the minimum
-scan output delay is 0. The top pads its scan wires where they take less,
-because each partition's timing view carries the hold need at its pins.
+chain (section 3.4). The minimum scan input delay is 60 ps, as for a link
+input, and the minimum scan output delay is 0.
 
 3.4 Hold window of partition inputs
 -----------------------------------
@@ -169,10 +170,11 @@ With a minimum input delay of 0, a link input lacked about 35 ps of hold
 at FF (hold uncertainty, derate and hold time), which took about 70 ps of
 padding at SS. Setup left it 110 ps less the register's setup time and the
 input buffer, about 60 ps, and a scan input that kept only 100 ps had
-almost none. The minimum of 20 ps and the scan budget of section 3.3 leave
-each input a window, and the partitions' hold repair pads with SLVT
-buffers alone, which lose the least setup at SS for the hold that they
-give at FF.
+almost none. With a minimum of 20 ps, the routed slice still needed two
+hold buffers on most link inputs, and its row inputs missed setup by up to
+12.5 ps at SS. The minimum of 60 ps moves that padding to the top's side,
+and the partitions' hold repair pads what is left with SLVT buffers alone,
+which lose the least setup at SS for the hold that they give at FF.
 
 3.5 Summary
 -----------
@@ -185,11 +187,11 @@ Ports                                                           Level  Delay    
 ==============================================================  =====  ===========  ===========
 ``axi_`` inputs / outputs                                       slice  310 / 320    -10 / -10
 ``flit_`` inputs / outputs                                      slice  350 / 360    -10 / -10
-``row_``, ``cpl_``, ``rst_n``, ``ctl_clock_on`` inputs          slice  480          20
+``row_``, ``cpl_``, ``rst_n``, ``ctl_clock_on`` inputs          slice  480          60
 ``row_``, ``cpl_`` outputs                                      slice  480          0
-``desc_``, ``rowN_``, ``cpl_``, ``rst_n``, ``ctl_clock_on`` in  clip   480          20
+``desc_``, ``rowN_``, ``cpl_``, ``rst_n``, ``ctl_clock_on`` in  clip   480          60
 ``desc_credit``, ``rowN_``, ``cpl_`` outputs                    clip   480          0
-``scan_in`` / ``scan_out``                                      both   400 / 400    20 / 0
+``scan_in`` / ``scan_out``                                      both   400 / 400    60 / 0
 ==============================================================  =====  ===========  ===========
 
 4. Asynchronous paths

@@ -512,6 +512,52 @@ proc report_stage_timing {stage corners} {
   run_hook timing_report
 }
 
+# Saves a routed database with its netlist, counts what routing left open,
+# and reports timing on the extracted wires. A session that ran no detailed
+# route passes on the router's count of violations.
+proc report_routed {stage {router_violations ""}} {
+  if {$router_violations eq ""} {
+    set router_violations [drt::detailed_route_num_drvs]
+  }
+
+  # The layout is written before extraction, which drops the router's
+  # patches.
+  save_stage $stage
+  write_verilog $::build_dir/$stage.v
+
+  # Supply pins left off their nets and signal nets with no wire
+  set block [ord::get_db_block]
+  set open_supplies 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open_supplies
+      }
+    }
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+
+  set summary $::report_dir/route_summary.txt
+  file delete $summary
+  report_line $summary "router_violations $router_violations"
+  report_line $summary "wiring_faults     [check_wiring]"
+  report_line $summary "antenna_nets      [ant::antenna_violation_count]"
+  report_line $summary "open_supply_pins  $open_supplies"
+  report_line $summary "unrouted_nets     $unrouted"
+  check_setup -verbose > $::report_dir/${stage}_check_setup.txt
+
+  extract_parasitics -for_timing
+  report_stage_timing $stage {ss ff}
+}
+
 proc read_file {file} {
   set channel [open $file r]
   set text [read $channel]

@@ -24,6 +24,18 @@ global_placement -timing_driven -routability_driven -density $place_density \
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $repair_buffer
 
+# Repair that rebuilds logic can take a port's buffer into the gates
+# behind it, which left the clip's ctl_clock_on on a NOR2 gate. Each port
+# net that ends on a buffer is kept as it is, and the buffer can still be
+# resized.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # scan_en is held at 0 in the functional mode and times only in shift, so
 # its tree is built for slew and load alone, and only when repair is told to
 # buffer such ports too.

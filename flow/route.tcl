@@ -3,7 +3,7 @@
 # ==========================================================================
 
 source flow/common.tcl
-file delete $report_dir/route_summary.txt $report_dir/final_summary.txt
+file delete $report_dir/route_summary.txt $report_dir/routed_summary.txt
 load_stage cts {ss ff}
 set ::clock_tree_built 1
 read_constraints route
@@ -92,38 +92,5 @@ check_placement -verbose
 # Results
 # --------------------------------------------------------------------------
 
-# The layout is written before extraction, which drops the router's
-# patches.
-save_stage final
-write_verilog $build_dir/final.v
-
-# Supply pins left off their nets and signal nets with no wire
-set open_supplies 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_supplies
-    }
-  }
-}
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-
-set summary $report_dir/route_summary.txt
-file delete $summary
-report_line $summary "router_violations [drt::detailed_route_num_drvs]"
-report_line $summary "wiring_faults     [check_wiring]"
-report_line $summary "antenna_nets      [ant::antenna_violation_count]"
-report_line $summary "open_supply_pins  $open_supplies"
-report_line $summary "unrouted_nets     $unrouted"
-check_setup -verbose > $report_dir/final_check_setup.txt
-
-extract_parasitics -for_timing
-report_stage_timing final {ss ff}
+# The ECO stage takes this database to the final one.
+report_routed routed

@@ -70,39 +70,39 @@ load_ff   = 5
 
 [[timing.port]]
 name      = "row_*"
-input_ns  = [0.0, 0.48]
+input_ns  = [0.06, 0.48]
 output_ns = [0.0, 0.48]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "cpl_*"
-input_ns  = [0.0, 0.48]
+input_ns  = [0.06, 0.48]
 output_ns = [0.0, 0.48]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [0.0, 0.48]
+input_ns  = [0.06, 0.48]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "ctl_*"
-input_ns  = [0.0, 0.48]
+input_ns  = [0.06, 0.48]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "scan_in*"
-input_ns  = [0.0, 0.54]
+input_ns  = [0.06, 0.40]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "scan_out*"
-output_ns = [0.0, 0.50]
+output_ns = [0.0, 0.40]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 

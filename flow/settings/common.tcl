@@ -108,3 +108,14 @@ set route_hold_dont_use     {}
 
 set fill_cells              {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                              FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+
+# Margins (ps) of the last repair on the extracted wires, which runs only
+# where the routed database misses setup or hold. Sign-off read the clip's
+# port paths 6.4 ps worse than the flow's extraction, and its hold 1.4 ps
+# worse.
+set eco_setup_margin        8
+set eco_hold_margin         1
