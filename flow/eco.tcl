@@ -20,7 +20,8 @@ report_line $report_dir/eco_summary.txt [format "before_setup_ps  %.1f\nbefore_h
 
 set routed_violations [lindex [regexp -inline {router_violations\s+(\d+)} \
   [read_file $report_dir/route_summary.txt]] 1]
-set clean [expr {$setup_slack >= 0 && $hold_slack >= 0}]
+# A database within the repair's margins is passed on unchanged.
+set clean [expr {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin}]
 if {$clean} {
   report_line $report_dir/eco_summary.txt "changed_cells    0"
   report_routed final $routed_violations
@@ -43,7 +44,8 @@ if {$clean} {
   if {[llength $route_hold_dont_use] > 0} {
     set_dont_use $route_hold_dont_use
   }
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent \
+    -warn_on_max_buffer_count
   if {[llength $route_hold_dont_use] > 0} {
     unset_dont_use $route_hold_dont_use
   }

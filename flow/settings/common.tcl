@@ -114,8 +114,8 @@ set fill_cells              {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASA
 # --------------------------------------------------------------------------
 
 # Margins (ps) of the last repair on the extracted wires, which runs only
-# where the routed database misses setup or hold. Sign-off read the clip's
-# port paths 6.4 ps worse than the flow's extraction, and its hold 1.4 ps
-# worse.
+# where the routed database is short of either. Sign-off read the clip's
+# port paths 6.4 ps worse than the flow's extraction, and the slice's hold
+# at an SRAM data pin 1.6 ps worse.
 set eco_setup_margin        8
-set eco_hold_margin         1
+set eco_hold_margin         3
