@@ -932,6 +932,7 @@ module tce_tb;
   localparam int FEED_CLIPPED  = 6;
   localparam int FEED_STRIDED  = 7;
   localparam int FEED_JOINED64 = 8;
+  localparam int FEED_ROWS160  = 9;
 
   int     feed_kind  [4] = '{0, 0, 0, 0};
   longint feed_count [4] = '{0, 0, 0, 0};
@@ -948,6 +949,7 @@ module tce_tb;
       FEED_ROWS80:   desc = rows_desc(base + 57'd16, 2, 20, 32, 20, 64);
       FEED_OFFSET64: desc = rows_desc(base + 57'd32, 2, 16, 32, 32, 64);
       FEED_JOINED64: desc = rows_desc(base + 57'd32, 2, 16, 16, 16, 64);
+      FEED_ROWS160:  desc = rows_desc(base, 2, 40, 16, 40, 64);
       FEED_2K:       desc = rows_desc(base, 2, 32, 16, 32, 64);
       FEED_1K:       desc = rows_desc(base, 2, 16, 16, 16, 16);
       FEED_CLIPPED: begin
@@ -1272,7 +1274,17 @@ module tce_tb;
     rate_figure("offset64_gbps", figure, 1, 4'hF);
     wait_idle(20000, "offset rows");
 
-    // The same rows joined in memory, row k at bytes 64k + 32 to 64k + 95,
+    // Contiguous 160-byte rows from a window boundary, judged because every
+    // row is sector aligned and continues the one before. Every fourth row
+    // starts on a window boundary and takes the read planner two cycles,
+    // which holds the rows behind it for a cycle. A row held that way must
+    // still join the row before it in their shared window, or that window
+    // costs a merge cycle more.
+    throughput(4'hF, FEED_ROWS160, 300, 1000, figure);
+    rate_figure("rows160_gbps", figure, 1, 4'hF);
+    wait_idle(20000, "160-byte rows");
+
+    // The offset rows joined in memory, row k at bytes 64k + 32 to 64k + 95,
     // in 1 KB descriptors: judged because consecutive rows continue each
     // other and every row is sector aligned
     throughput(4'hF, FEED_JOINED64, 300, 1000, figure);
