@@ -1731,6 +1731,8 @@ module tce_tb;
     wait_idle(20000, "traffic with clock_on");
     check_counters();
 
+    gated_wakes();
+
     // Idle with gated clocks, then a core reset, then traffic
     reg_write_word(REG_CTRL, 32'h0000_000F);
     cycles(500);
@@ -1743,6 +1745,84 @@ module tce_tb;
     end
     wait_idle(20000, "traffic after the gated idle reset");
     reg_expect(REG_STATUS, 0, "STATUS at the end");
+    check_counters();
+  endtask
+
+  // Work that meets a closing root gate. Each round lets one port go idle
+  // and brings its next work a number of cycles later, so that over the
+  // rounds the work arrives in every cycle around the closing of the gates
+  // of the slice and the clip. The scoreboard checks every read, flit and
+  // completion.
+  task automatic gated_wakes();
+    bit [31:0] seen;
+
+    set_noc(24, 24, 100, 100);
+    set_ready(100, 100);
+    desc_gap_pct = 0;
+    reg_write_word(REG_CTRL, 32'h0000_000F);
+
+    for (int delay = 0; delay < 16; delay++) begin
+      int        port = delay % 4;
+      bit [56:0] base = 57'h88_0000_0000 + 57'h10_0000 * 57'(delay);
+
+      // A descriptor after the last flit of the one before
+      post(port, rows_desc(base, 2, 16, 2, 16, 1));
+      wait_flits_sent(port, 2000);
+      cycles(delay);
+      post(port, rows_desc(base + 57'h1000, 0, 40, 1, 0, 1));
+      wait_idle(4000, "descriptor as the gate closes");
+
+      // A response that comes back long after the rest of the slice has
+      // gone idle
+      set_noc(40 + 3 * delay, 40 + 3 * delay, 100, 100);
+      post(port, rows_desc(base + 57'h2000 + 57'(4 * delay), 2, 5, 1, 0, 1));
+      wait_idle(4000, "response after a long latency");
+      set_noc(24, 24, 100, 100);
+
+      // A staged packet whose flit output is held, then released
+      flit_hold[port] = 1;
+      post(port, rows_desc(base + 57'h3000, 1, 48, 1, 0, 1));
+      cycles(80 + delay);
+      flit_hold[port] = 0;
+      wait_idle(4000, "flit output released");
+
+      // A read address held, then released
+      axi_hold_ar[port] = 1;
+      post(port, rows_desc(base + 57'h4000, 2, 8, 3, 64, 1));
+      cycles(80 + delay);
+      axi_hold_ar[port] = 0;
+      wait_idle(4000, "read address released");
+
+      // A completion held by the top while the slice goes idle
+      cpl_hold = 1;
+      post(port, rows_desc(base + 57'h5000, 0, 24, 1, 0, 1));
+      wait_flits_sent(port, 2000);
+      cycles(delay);
+      post(port, rows_desc(base + 57'h6000, 0, 24, 1, 0, 1));
+      cycles(40);
+      cpl_hold = 0;
+      wait_idle(4000, "completions held over a closing gate");
+    end
+
+    // clock_on cleared while reads are outstanding, and set and cleared
+    // again while idle
+    reg_write_word(REG_CTRL, 32'h0000_010F);
+    set_noc(150, 150, 100, 100);
+    for (int p = 0; p < 4; p++) begin
+      post(p, rows_desc(57'h89_0000_0000 + 57'h10_0000 * 57'(p), 2, 32, 4, 32, 2));
+    end
+    cycles(40);
+    reg_write_word(REG_CTRL, 32'h0000_000F);
+    wait_idle(4000, "clock_on cleared in flight");
+    reg_write_word(REG_CTRL, 32'h0000_010F);
+    reg_write_word(REG_CTRL, 32'h0000_000F);
+    reg_read_word(REG_STATUS, seen);
+    if (seen != 0) fail($sformatf("STATUS %h in a gated idle", seen));
+    set_noc(24, 24, 100, 100);
+    for (int p = 0; p < 4; p++) begin
+      post(p, rows_desc(57'h89_1000_0000 + 57'h10_0000 * 57'(p), 1, 64, 2, 64, 1));
+    end
+    wait_idle(4000, "descriptors after clock_on was cleared");
     check_counters();
   endtask
 
