@@ -1,0 +1,99 @@
+// ==========================================================================
+// tce_gate_check.sv -- root clock gate checks bound into each partition
+// ==========================================================================
+
+module tce_gate_check
+  import tce_tb_pkg::*;
+#(
+  parameter int    HELD     = 1,
+  parameter int    ARRIVING = 1,
+  parameter string NAMES    = ""
+) (
+  input logic                core_clk,
+  input logic                gated_clk,
+  input logic                logic_rst_n,
+  input logic [HELD-1:0]     held_busy,
+  input logic [ARRIVING-1:0] arriving
+);
+
+  // ------------------------------------------------------------------------
+  // Gated edges
+  // ------------------------------------------------------------------------
+
+  // Each rising edge of core_clk is judged at the falling edge after it,
+  // where the gated clock has had the whole high phase to rise.
+  longint gated_edges = 0;
+  longint judged      = 0;
+  string  where       = $sformatf("%m");
+
+  always @(posedge gated_clk) begin
+    gated_edges++;
+  end
+
+  // ------------------------------------------------------------------------
+  // Rules
+  // ------------------------------------------------------------------------
+
+  // A unit behind the gate that is busy in a cycle must get the edge that
+  // ends it. A transfer in a link input register, or an arrival flag, must
+  // open the gate by the edge after that, because the enable is a
+  // flip-flop. Both are sampled at falling edges, one and two cycles before
+  // the edge that they judge.
+  logic [HELD-1:0]     held_last      = '0;
+  logic [ARRIVING-1:0] arriving_last  = '0;
+  logic [ARRIVING-1:0] arriving_early = '0;
+  bit                  armed_last     = 0;
+  bit                  armed_early    = 0;
+
+  always @(negedge core_clk) begin
+    bit passed;
+    passed = gated_edges != judged;
+    judged = gated_edges;
+
+    if (!passed && armed_last && held_last != '0) begin
+      fail($sformatf("%s: root gate closed at an edge while held units %b were busy (%s)",
+                     where, held_last, NAMES));
+    end
+    if (!passed && armed_early && arriving_early != '0) begin
+      fail($sformatf("%s: root gate still closed one edge after arrivals %b", where, arriving_early));
+    end
+
+    // The gate is forced open through reset, so the rules start once the
+    // logic behind it has left reset.
+    armed_early    = armed_last;
+    armed_last     = logic_rst_n === 1'b1;
+    arriving_early = arriving_last;
+    arriving_last  = arriving;
+    held_last      = held_busy;
+  end
+
+endmodule
+
+// --------------------------------------------------------------------------
+// Binds
+// --------------------------------------------------------------------------
+
+bind tce_slice tce_gate_check #(
+  .HELD     (8),
+  .ARRIVING (1),
+  .NAMES    ("readout merge step dispatch prep resp tracker plan")
+) u_gate_check (
+  .core_clk    (core_clk),
+  .gated_clk   (gated_clk),
+  .logic_rst_n (logic_rst_n),
+  .held_busy   ({readout_busy, merge_busy, step_busy, dispatch_busy, prep_busy, resp_busy,
+                 tracker_busy, plan_busy}),
+  .arriving    (row_rx_busy)
+);
+
+bind tce_clip tce_gate_check #(
+  .HELD     (5),
+  .ARRIVING (4),
+  .NAMES    ("port 3 to 0, intake")
+) u_gate_check (
+  .core_clk    (core_clk),
+  .gated_clk   (gated_clk),
+  .logic_rst_n (logic_rst_n),
+  .held_busy   ({port_busy, intake_busy}),
+  .arriving    ({desc_valid, desc_arrival, |credit_arrival, cpl_arrival})
+);
