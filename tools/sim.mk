@@ -17,6 +17,9 @@ BENCH_SOURCES   := tb/tce_tb_pkg.sv \
                    tb/tce_cpl_sink.sv \
                    tb/tce_desc_driver.sv \
                    tb/tce_tb.sv
+# Checks bound inside the partitions, which name their internal signals, so
+# only the RTL build takes them and netlist runs leave them out.
+BENCH_CHECKS    := tb/tce_gate_check.sv
 BENCH_RTL       = $(shell sed -e 's://.*::' $(BENCH_FILE_LIST) 2>/dev/null)
 
 # One entry a run. Commas stand for the spaces between plusargs, and the
@@ -60,10 +63,10 @@ bench: bench-run
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_FILE_LIST) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+$(BENCH_BIN): $(BENCH_FILE_LIST) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_CHECKS)
 	@mkdir -p $(BENCH_ROOT)/logs
 	@echo "verilate   tce_tb"
-	@$(BENCH_VERILATOR) -f $(BENCH_FILE_LIST) $(BENCH_MODELS) $(BENCH_SOURCES) \
+	@$(BENCH_VERILATOR) -f $(BENCH_FILE_LIST) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_CHECKS) \
 	    --Mdir $(BENCH_ROOT)/obj -o Vtce_tb > $(BENCH_ROOT)/logs/build.log 2>&1 \
 	  || { grep -E '^%Error' $(BENCH_ROOT)/logs/build.log | head -20; exit 1; }
 
