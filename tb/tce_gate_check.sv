@@ -44,6 +44,7 @@ module tce_gate_check
   logic [ARRIVING-1:0] arriving_early = '0;
   bit                  armed_last     = 0;
   bit                  armed_early    = 0;
+  bit                  reset_seen     = 0;
 
   always @(negedge core_clk) begin
     bit passed;
@@ -59,9 +60,11 @@ module tce_gate_check
     end
 
     // The gate is forced open through reset, so the rules start once the
-    // logic behind it has left reset.
+    // logic behind it has been through reset and left it. Power-up values
+    // before the first reset are not judged.
+    if (logic_rst_n === 1'b0) reset_seen = 1;
     armed_early    = armed_last;
-    armed_last     = logic_rst_n === 1'b1;
+    armed_last     = reset_seen && logic_rst_n === 1'b1;
     arriving_early = arriving_last;
     arriving_last  = arriving;
     held_last      = held_busy;
