@@ -932,6 +932,7 @@ module tce_tb;
   localparam int FEED_CLIPPED  = 6;
   localparam int FEED_STRIDED  = 7;
   localparam int FEED_JOINED64 = 8;
+  localparam int FEED_ROWS160  = 9;
 
   int     feed_kind  [4] = '{0, 0, 0, 0};
   longint feed_count [4] = '{0, 0, 0, 0};
@@ -948,6 +949,7 @@ module tce_tb;
       FEED_ROWS80:   desc = rows_desc(base + 57'd16, 2, 20, 32, 20, 64);
       FEED_OFFSET64: desc = rows_desc(base + 57'd32, 2, 16, 32, 32, 64);
       FEED_JOINED64: desc = rows_desc(base + 57'd32, 2, 16, 16, 16, 64);
+      FEED_ROWS160:  desc = rows_desc(base, 2, 40, 16, 40, 64);
       FEED_2K:       desc = rows_desc(base, 2, 32, 16, 32, 64);
       FEED_1K:       desc = rows_desc(base, 2, 16, 16, 16, 16);
       FEED_CLIPPED: begin
@@ -1272,7 +1274,17 @@ module tce_tb;
     rate_figure("offset64_gbps", figure, 1, 4'hF);
     wait_idle(20000, "offset rows");
 
-    // The same rows joined in memory, row k at bytes 64k + 32 to 64k + 95,
+    // Contiguous 160-byte rows from a window boundary, judged because every
+    // row is sector aligned and continues the one before. Every fourth row
+    // starts on a window boundary and takes the read planner two cycles,
+    // which holds the rows behind it for a cycle. A row held that way must
+    // still join the row before it in their shared window, or that window
+    // costs a merge cycle more.
+    throughput(4'hF, FEED_ROWS160, 300, 1000, figure);
+    rate_figure("rows160_gbps", figure, 1, 4'hF);
+    wait_idle(20000, "160-byte rows");
+
+    // The offset rows joined in memory, row k at bytes 64k + 32 to 64k + 95,
     // in 1 KB descriptors: judged because consecutive rows continue each
     // other and every row is sector aligned
     throughput(4'hF, FEED_JOINED64, 300, 1000, figure);
@@ -1719,6 +1731,8 @@ module tce_tb;
     wait_idle(20000, "traffic with clock_on");
     check_counters();
 
+    gated_wakes();
+
     // Idle with gated clocks, then a core reset, then traffic
     reg_write_word(REG_CTRL, 32'h0000_000F);
     cycles(500);
@@ -1731,6 +1745,84 @@ module tce_tb;
     end
     wait_idle(20000, "traffic after the gated idle reset");
     reg_expect(REG_STATUS, 0, "STATUS at the end");
+    check_counters();
+  endtask
+
+  // Work that meets a closing root gate. Each round lets one port go idle
+  // and brings its next work a number of cycles later, so that over the
+  // rounds the work arrives in every cycle around the closing of the gates
+  // of the slice and the clip. The scoreboard checks every read, flit and
+  // completion.
+  task automatic gated_wakes();
+    bit [31:0] seen;
+
+    set_noc(24, 24, 100, 100);
+    set_ready(100, 100);
+    desc_gap_pct = 0;
+    reg_write_word(REG_CTRL, 32'h0000_000F);
+
+    for (int delay = 0; delay < 16; delay++) begin
+      int        port = delay % 4;
+      bit [56:0] base = 57'h88_0000_0000 + 57'h10_0000 * 57'(delay);
+
+      // A descriptor after the last flit of the one before
+      post(port, rows_desc(base, 2, 16, 2, 16, 1));
+      wait_flits_sent(port, 2000);
+      cycles(delay);
+      post(port, rows_desc(base + 57'h1000, 0, 40, 1, 0, 1));
+      wait_idle(4000, "descriptor as the gate closes");
+
+      // A response that comes back long after the rest of the slice has
+      // gone idle
+      set_noc(40 + 3 * delay, 40 + 3 * delay, 100, 100);
+      post(port, rows_desc(base + 57'h2000 + 57'(4 * delay), 2, 5, 1, 0, 1));
+      wait_idle(4000, "response after a long latency");
+      set_noc(24, 24, 100, 100);
+
+      // A staged packet whose flit output is held, then released
+      flit_hold[port] = 1;
+      post(port, rows_desc(base + 57'h3000, 1, 48, 1, 0, 1));
+      cycles(80 + delay);
+      flit_hold[port] = 0;
+      wait_idle(4000, "flit output released");
+
+      // A read address held, then released
+      axi_hold_ar[port] = 1;
+      post(port, rows_desc(base + 57'h4000, 2, 8, 3, 64, 1));
+      cycles(80 + delay);
+      axi_hold_ar[port] = 0;
+      wait_idle(4000, "read address released");
+
+      // A completion held by the top while the slice goes idle
+      cpl_hold = 1;
+      post(port, rows_desc(base + 57'h5000, 0, 24, 1, 0, 1));
+      wait_flits_sent(port, 2000);
+      cycles(delay);
+      post(port, rows_desc(base + 57'h6000, 0, 24, 1, 0, 1));
+      cycles(40);
+      cpl_hold = 0;
+      wait_idle(4000, "completions held over a closing gate");
+    end
+
+    // clock_on cleared while reads are outstanding, and set and cleared
+    // again while idle
+    reg_write_word(REG_CTRL, 32'h0000_010F);
+    set_noc(150, 150, 100, 100);
+    for (int p = 0; p < 4; p++) begin
+      post(p, rows_desc(57'h89_0000_0000 + 57'h10_0000 * 57'(p), 2, 32, 4, 32, 2));
+    end
+    cycles(40);
+    reg_write_word(REG_CTRL, 32'h0000_000F);
+    wait_idle(4000, "clock_on cleared in flight");
+    reg_write_word(REG_CTRL, 32'h0000_010F);
+    reg_write_word(REG_CTRL, 32'h0000_000F);
+    reg_read_word(REG_STATUS, seen);
+    if (seen != 0) fail($sformatf("STATUS %h in a gated idle", seen));
+    set_noc(24, 24, 100, 100);
+    for (int p = 0; p < 4; p++) begin
+      post(p, rows_desc(57'h89_1000_0000 + 57'h10_0000 * 57'(p), 1, 64, 2, 64, 1));
+    end
+    wait_idle(4000, "descriptors after clock_on was cleared");
     check_counters();
   endtask
 
