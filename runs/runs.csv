@@ -19,3 +19,10 @@ r09,2026-12-22,tce_top,place,-23.1,-41.7,,,,,836821e,r09-top-route.rst
 r07b,2026-12-22,tce_top,bench,,,,,,,9a8ae77,r07-testbench.rst
 r10,2026-12-22,tce_top,signoff,-121.9,,-57.6,0,0,183779,bde53ba,r10-top-signoff.rst
 r11,2026-12-22,tce_top,checks,-122.9,-149863.3,-33.6,,,,d4285a9,r11-routed-checks.rst
+r12a,2026-12-22,tce_clip,signoff,-6.7,,-0.1,0,0,,1418f5e,r12-partition-closure.rst
+r12b,2026-12-22,tce_clip,route,9.9,0.0,5.8,0,0,17485,3e27788,r12-partition-closure.rst
+r12b,2026-12-22,tce_clip,signoff,11.9,,4.8,,,,3e27788,r12-partition-closure.rst
+r12b,2026-12-22,tce_slice,eco,6.1,0.0,1.3,0,0,,3e27788,r12-partition-closure.rst
+r12b,2026-12-22,tce_slice,signoff,7.3,,-0.3,0,0,14780,3e27788,r12-partition-closure.rst
+r12c,2026-12-22,tce_slice,eco,6.1,0.0,4.2,0,0,,5fef244,r12-partition-closure.rst
+r12c,2026-12-22,tce_slice,signoff,7.4,,2.2,,,,5fef244,r12-partition-closure.rst
