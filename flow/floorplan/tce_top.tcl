@@ -39,6 +39,24 @@ proc place_level_macros {} {
     error "floorplan: [llength $clips] instances of $::clip_master, 1 expected"
   }
   place_block [lindex $clips 0] $::clip_x 0.0
+  drop_south_row
+}
+
+# The flit pins stand on M5 along the die's south edge, over the VSS rail of
+# the row there, and the grid can put no via stack up to M7 under them. That
+# rail reached the grid only in the gaps between the slices' pin groups, and
+# a flit output buffer 50 um from the nearest gap dropped 17% of the supply.
+# The row is taken out, so that the south strip starts on the rail above,
+# which every strap reaches.
+proc drop_south_row {} {
+  set dropped 0
+  foreach row [[ord::get_db_block] getRows] {
+    if {[[$row getBBox] yMin] == 0} {
+      odb::dbRow_destroy $row
+      incr dropped
+    }
+  }
+  puts "floorplan: $dropped row(s) along the south edge taken out"
 }
 
 # --------------------------------------------------------------------------

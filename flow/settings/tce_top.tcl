@@ -94,12 +94,19 @@ set place_seed           1
 # Link pipeline stages
 # --------------------------------------------------------------------------
 
+# The south strip's stages stand above a band of rows along the die's edge,
+# which is left to the flit output buffers. Fenced down to the edge, the
+# descriptor link's stages pushed the buffers of the flit bits over them
+# sideways, and global routing overflowed by 78 tracks at the fences' edges
+# once the south row was taken out.
+set port_band            2.70
+
 # Each long link's stage K of N is fenced into its strip at the point
 # (K + 1) / (N + 1) of the way from its source to its sink, so that the
 # stages share the wire evenly. Ends are ports or pins of a partition, and
 # stage 0 is next to the source. The row links run in the north strip, and
 # the descriptor, completion, control and reset links in the south strip.
-set link_strips          [list south [list 0.0 $slice_y] north [list [expr {$slice_y + $slice_height}] $top_height]]
+set link_strips          [list south [list $port_band $slice_y] north [list [expr {$slice_y + $slice_height}] $top_height]]
 # At 0.5 the desc beat stages (261 cells, 16 um wide) stood with the other
 # south links' stages at a third and two thirds of the strip, and global
 # routing overflowed there by 123 tracks. Stages of one or a few registers
