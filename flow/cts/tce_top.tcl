@@ -57,10 +57,52 @@ proc prepare_level_tree {} {
   }
 }
 
-# The trunk starts at the clock port beside the register tree's root and
-# runs through the south strip to the clip's pin, which stands at the
-# trunk's height, with a buffer every trunk_pitch. Each slice pin taps the
-# trunk net below it.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A trunk buffer at a point (microns), driven from a net, with a new net on
+# its output
+proc add_trunk_buffer {name x y driver_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] clock_trunk_buffer_$name]
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_trunk_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  lappend ::trunk_buffers [$buffer getName]
+  lappend ::trunk_nets [$net getName]
+  return $net
+}
+
+# A line of buffers equally spaced along a path, one at the end of each
+# segment, driven from a net at its start. Returns each net of the line
+# with the distance along the path at which it begins.
+proc add_trunk_line {part path driver_net} {
+  set length [path_length $path]
+  set count [expr {max(1, int(ceil($length / $::trunk_pitch - 1e-6)))}]
+  set step [expr {$length / $count}]
+  set segments [list [list $driver_net 0.0]]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [point_along $path [expr {($index + 1) * $step}]] x y
+    set driver_net [add_trunk_buffer ${part}_$index $x $y $driver_net]
+    lappend segments [list $driver_net [expr {($index + 1) * $step}]]
+  }
+  return $segments
+}
+
+# The trunk starts with a buffer at the clock port and runs down the west
+# edge into the south strip, at the height of the clip's clock pin, and east
+# to the middle between slice 0's pin and the clip's. There it splits into
+# a west branch that ends at slice 0's pin and an east branch of the same
+# length that ends at the clip's. Those two pins are reached through the
+# same buffers and lengths of wire, so they stay together at every corner,
+# and only the pins of slices 1 to 3, which tap the branches on the way,
+# need delay cells. Each branch ends in a buffer beside its pin, so that
+# the far pins see as sharp an edge as the tapped ones.
 proc build_trunk {} {
   set block [ord::get_db_block]
   set port [$block findBTerm $::clock_port]
@@ -70,74 +112,136 @@ proc build_trunk {} {
 
   set clip [lindex [instances_of_master $::clip_master] 0]
   set clip_pin [$clip findITerm $::clock_port]
-  set clip_box [$clip_pin getBBox]
-  set clip_x [microns [$clip_box xMin]]
-  set clip_y [microns [expr {([$clip_box yMin] + [$clip_box yMax]) / 2}]]
-  set path [list 2.0 $port_y 2.0 $clip_y $clip_x $clip_y]
-  set length [path_length $path]
-  set count [expr {int(ceil($length / $::trunk_pitch))}]
-  set step [expr {$length / $count}]
-
-  set driver_net $port_net
-  set ::trunk_nets {}
-  set taps {}
-  for {set index 0} {$index < $count} {incr index} {
-    lassign [point_along $path [expr {($index + 0.5) * $step}]] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] \
-      clock_trunk_buffer_$index]
-    $buffer setLocation [dbu $x] [dbu $y]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_trunk_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $driver_net
-    [$buffer findITerm Y] connect $net
-    lappend ::trunk_nets [$net getName]
-    lappend taps [list $net $x]
-    set driver_net $net
-  }
-  $clip_pin connect $driver_net
-
+  lassign [pin_center $clip_pin] clip_x trunk_y
+  set clip_x [microns [[$clip_pin getBBox] xMin]]
+  set slice_pins {}
   foreach iterm $::partition_pins {
-    if {$iterm eq $clip_pin} {
-      continue
+    if {$iterm ne $clip_pin} {
+      lappend slice_pins [list $iterm {*}[pin_center $iterm]]
     }
-    set pin_box [$iterm getBBox]
-    set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    set best [lindex $taps 0 0]
-    foreach tap $taps {
-      lassign $tap net x
-      if {$x <= $pin_x} {
-        set best $net
+  }
+  set slice_pins [lsort -real -index 1 $slice_pins]
+  set west_x [lindex $slice_pins 0 1]
+  set middle [expr {($west_x + $clip_x) / 2}]
+
+  set ::trunk_nets {}
+  set ::trunk_buffers {}
+  set root_net [add_trunk_buffer root $::trunk_port_x $port_y $port_net]
+  set spine_path [list $::trunk_port_x $port_y $::trunk_port_x $trunk_y $middle $trunk_y]
+  set spine [add_trunk_line spine $spine_path $root_net]
+  set split_net [lindex $spine end 0]
+
+  # The register tree is fed from the spine through a short line of trunk
+  # buffers of its own, rather than from the port through delay cells, so
+  # that its latency holds the trunk's mix of wire and cells at every
+  # corner, as the partitions' does.
+  set west [add_trunk_line west [list $middle $trunk_y $west_x $trunk_y] $split_net]
+  set east [add_trunk_line east [list $middle $trunk_y $clip_x $trunk_y] $split_net]
+
+  # Each nearer pin hangs on the branch segment that passes it, and the far
+  # pins on the nets of the branches' last buffers.
+  set branch_length [expr {$middle - $west_x}]
+  set ::partition_taps {}
+  foreach entry $slice_pins {
+    lassign $entry iterm x
+    if {$x <= $middle} {
+      set segments $west
+      set along [expr {$middle - $x}]
+    } else {
+      set segments $east
+      set along [expr {$x - $middle}]
+    }
+    set tap [lindex $segments 0 0]
+    foreach segment $segments {
+      if {[lindex $segment 1] <= $along + 1e-6} {
+        set tap [lindex $segment 0]
       }
     }
-    $iterm connect $best
+    $iterm connect $tap
+    dict set ::partition_taps [[$iterm getInst] getName] [expr {$branch_length - $along}]
   }
+  $clip_pin connect [lindex $east end 0]
+  dict set ::partition_taps [$clip getName] 0.0
 
+  # The nets of the branches' last buffers run a few microns to their pins
+  # and keep the default rule: at double spacing the clip's pin needed three
+  # tracks in the gcell at its edge, where there was one (global route
+  # overflow 2).
+  set pin_nets [list [[lindex $west end 0] getName] [[lindex $east end 0] getName]]
   create_ndr -name clock_trunk -width $::trunk_width -spacing $::trunk_spacing
   foreach name $::trunk_nets {
-    assign_ndr -ndr clock_trunk -net $name
+    if {$name ni $pin_nets} {
+      assign_ndr -ndr clock_trunk -net $name
+    }
   }
   run_hook trunk_layers
-  for {set index 0} {$index < $count} {incr index} {
-    set_dont_touch [get_cells clock_trunk_buffer_$index]
+  foreach name $::trunk_buffers {
+    set_dont_touch [get_cells $name]
   }
-  puts [format "cts: trunk of %d buffers over %.0f um, %d partition pins" $count $length \
-    [llength $::partition_pins]]
+  puts [format "cts: trunk of %d buffers, spine %.0f um to x %.1f um, branches %.0f um, %d partition pins" \
+    [llength $::trunk_buffers] [path_length $spine_path] $middle $branch_length [llength $::partition_pins]]
 }
 
 # --------------------------------------------------------------------------
 # Balance
 # --------------------------------------------------------------------------
 
-proc late_arrival {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
+# Late arrival (ps) of the clock's rising edge at a pin, at one corner
+proc corner_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp "\\($::clock_port \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    error "cts: no rising $::clock_port at [get_full_name $pin] at $corner"
+  }
+  return $late
 }
 
-# The trunk goes in once the register tree stands. Delay cells before each
-# partition pin then bring it within a step of the latest, and cells before
-# the register tree's root buffer bring the registers' mean a partition's
-# own mean latency behind the pins.
+proc iterm_arrivals {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrivals {}
+  foreach corner $::balance_corners {
+    dict set arrivals $corner [corner_arrival $pin $corner]
+  }
+  return $arrivals
+}
+
+# Mean late arrival of the level's own registers at each corner
+proc register_arrivals {} {
+  set pins [all_registers -clock [get_clocks $::clock_port] -clock_pins]
+  set arrivals {}
+  foreach corner $::balance_corners {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [corner_arrival $pin $corner]}]
+    }
+    dict set arrivals $corner [expr {$total / [llength $pins]}]
+  }
+  return $arrivals
+}
+
+# Largest distance from the targets over the corners, after some more
+# delay cells of a given step
+proc balance_error {arrivals targets {cells 0} {step {}}} {
+  set error 0.0
+  foreach corner $::balance_corners {
+    set value [dict get $arrivals $corner]
+    if {$cells > 0} {
+      set value [expr {$value + $cells * [dict get $step $corner]}]
+    }
+    set error [expr {max($error, abs($value - [dict get $targets $corner]))}]
+  }
+  return $error
+}
+
+proc format_arrivals {arrivals} {
+  return [join [lmap corner $::balance_corners {format "%s %.1f" $corner [dict get $arrivals $corner]}] ", "]
+}
+
+# The trunk goes in once the register tree stands. Delay cells ahead of
+# the nearer partition pins then bring them to the far pins' arrival, and
+# cells ahead of the register tree's root bring the registers' mean a
+# partition's own mean latency behind the pins. A delay cell gains less
+# at FF than the trunk's wire that it stands in for, so each cell is kept
+# only where it lowers the larger error of the two corners.
 proc finish_level_tree {} {
   build_trunk
 
@@ -147,60 +251,132 @@ proc finish_level_tree {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  # Every partition pin and the register tree's root get a delay cell of
-  # their own before anything is timed: the pins' own loads on the trunk had
-  # made the clip's pin read 71 ps late, and every slice was padded to it.
+  # The register tree's root and every nearer partition pin get a delay
+  # cell of their own before anything is timed: a pin's own load on the
+  # trunk had made the clip's pin read 71 ps late, and every slice was
+  # padded to it. The far pins end their branches and need none.
   set root [register_tree_root]
   set box [[$root getInst] getBBox]
-  set place [list [microns [$box xMin]] [microns [$box yMin]]]
+  set root_place [list [microns [$box xMin]] [microns [$box yMin]]]
   set root_pin [[$root getInst] getName]/[[$root getMTerm] getName]
-  insert_buffer -buffer_cell $::cts_delay_buffer -load_pins [list $root_pin] -location $place \
-    -buffer_name clock_delay -net_name clock_delay
-  set pins $::partition_pins
-  foreach iterm $pins {
-    tap_partition_pin $iterm 0
-  }
-
-  set latest 0.0
-  foreach iterm $pins {
-    set latest [expr {max($latest, [late_arrival $iterm])}]
-  }
-  foreach iterm $pins {
-    set index 1
-    while {[late_arrival $iterm] < $latest - $::cts_latency_step / 2} {
-      tap_partition_pin $iterm $index
-      incr index
+  add_delay_cell $root_pin $root_place clock_delay [lindex $::cts_delay_cells 0]
+  set far {}
+  set near {}
+  foreach iterm $::partition_pins {
+    if {[dict get $::partition_taps [[$iterm getInst] getName]] == 0.0} {
+      lappend far $iterm
+    } else {
+      lappend near $iterm
+      tap_partition_pin $iterm 0 [lindex $::cts_delay_cells 0]
     }
   }
 
-  set total 0.0
-  foreach iterm $pins {
-    set total [expr {$total + [late_arrival $iterm]}]
+  # Targets of the pins: the mean of the far pins
+  set targets {}
+  foreach corner $::balance_corners {
+    set total 0.0
+    foreach iterm $far {
+      set total [expr {$total + [dict get [iterm_arrivals $iterm] $corner]}]
+    }
+    dict set targets $corner [expr {$total / [llength $far]}]
   }
-  set target [expr {$total / [llength $pins] + $::cts_partition_latency}]
-  while {[mean_clock_latency] < $target - $::cts_latency_step / 2} {
-    insert_buffer -buffer_cell $::cts_delay_buffer -load_pins [list $root_pin] -location $place \
-      -buffer_name clock_delay -net_name clock_delay
+
+  foreach iterm $near {
+    lassign [pad_with_delay_cells [list pad_pin_step $iterm] [list iterm_arrivals $iterm] $targets] cells arrivals
+    report_line $::report_dir/cts_clock.txt [format "pin %-10s %2d delay cells, %s" \
+      [[$iterm getInst] getName] [expr {$cells + 1}] [format_arrivals $arrivals]]
   }
-  report_line $::report_dir/cts_clock.txt [format "partition pins within %.1f ps of %.1f ps, registers aimed at %.1f ps" \
-    [expr {$::cts_latency_step / 2}] $latest $target]
+  foreach iterm $far {
+    report_line $::report_dir/cts_clock.txt [format "pin %-10s  0 delay cells, %s" \
+      [[$iterm getInst] getName] [format_arrivals [iterm_arrivals $iterm]]]
+  }
+
+  set aim {}
+  foreach corner $::balance_corners {
+    dict set aim $corner [expr {[dict get $targets $corner] + [dict get $::cts_partition_latency $corner]}]
+  }
+  lassign [pad_with_delay_cells [list pad_register_step $root_pin $root_place] register_arrivals $aim] \
+    cells registers
+  report_line $::report_dir/cts_clock.txt [format "pins aimed at %s" [format_arrivals $targets]]
+  report_line $::report_dir/cts_clock.txt [format "registers aimed at %s, reach %s with %d delay cells" \
+    [format_arrivals $aim] [format_arrivals $registers] $cells]
+}
+
+# Adds delay cells one at a time, each time of the kind that brings the
+# arrivals nearest the targets, while one still lowers the error. insert
+# takes the cell's index and kind and returns the instance, and measure
+# gives the arrivals. Returns the count and the arrivals reached.
+proc pad_with_delay_cells {insert measure targets} {
+  set arrivals [{*}$measure]
+  set count 0
+  while {1} {
+    set best ""
+    set best_error [balance_error $arrivals $targets]
+    foreach cell $::cts_delay_cells {
+      set inst [{*}$insert $count $cell]
+      set error [balance_error [{*}$measure] $targets]
+      remove_delay_cell $inst
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    if {$best eq ""} {
+      return [list $count $arrivals]
+    }
+    {*}$insert $count $best
+    set arrivals [{*}$measure]
+    incr count
+  }
+}
+
+proc pad_pin_step {iterm index cell} {
+  return [tap_partition_pin $iterm [expr {$index + 1}] $cell]
+}
+
+proc pad_register_step {root_pin place index cell} {
+  return [add_delay_cell $root_pin $place clock_delay $cell]
+}
+
+# A delay cell ahead of a load pin. Returns the new instance.
+proc add_delay_cell {load_pin place name cell} {
+  insert_buffer -buffer_cell $cell -load_pins [list $load_pin] -location $place \
+    -buffer_name $name -net_name $name
+  set slash [string last / $load_pin]
+  set inst [[ord::get_db_block] findInst [string range $load_pin 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $load_pin [expr {$slash + 1}] end]]
+  return [[[$iterm getNet] getFirstOutput] getInst]
+}
+
+# Takes a delay cell out again, its loads back on its input net
+proc remove_delay_cell {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # A delay cell before a partition pin, the index-th of its chain, placed in
-# the strip below the pin on alternate sides
-proc tap_partition_pin {iterm index} {
+# the strip below the pin on alternate sides. Returns the new instance.
+proc tap_partition_pin {iterm index cell} {
   set name [[$iterm getInst] getName]
   set box [$iterm getBBox]
   set side [expr {$index % 2 == 0 ? -1 : 1}]
   set x [expr {[microns [$box xMin]] + $side * ($index / 2 + 1) * 1.5}]
-  insert_buffer -buffer_cell $::cts_delay_buffer -load_pins [list $name/$::clock_port] \
-    -location [list $x [expr {[microns [$box yMin]] - 3.0}]] \
-    -buffer_name clock_tap_${name}_$index -net_name clock_tap_${name}_$index
+  set inst [add_delay_cell $name/$::clock_port [list $x [expr {[microns [$box yMin]] - 3.0}]] \
+    clock_tap_${name}_$index $cell]
 
   # The new net takes the trunk's rule from the net it was split off. It is
-  # given the default rule, because at double width and spacing it needs
-  # three tracks in the gcell at the partition's edge, where there was one.
+  # given the default rule, because under the trunk's rule it needed three
+  # tracks in the gcell at the partition's edge, where there was one.
   [$iterm getNet] setNonDefaultRule NULL
+  return $inst
 }
 
 # Input pin of the tree builder's root on the clock port's net

@@ -145,14 +145,28 @@ set port_groups {
 # Clock tree
 # --------------------------------------------------------------------------
 
-# The trunk runs on double-width M6 through the south strip at the height
-# of the clip's clock pin, with an LVT buffer every trunk_pitch (um). The
-# partitions come padded to one mean latency, which the top's own
-# registers are aimed to follow.
-set trunk_buffer          BUFx12f_ASAP7_75t_L
+# The trunk runs on M6 through the south strip at the height of the clip's
+# clock pin, with an SLVT buffer at most every trunk_pitch (um). The router
+# writes a wider rule on M2 to M7 at the least width, because the kit's
+# table of M6 widths has no double width, so the rule asks double spacing
+# alone. The partitions come padded to about one mean latency, which the
+# top's own registers are aimed to follow at each corner.
+set trunk_buffer          BUFx16f_ASAP7_75t_SL
 set trunk_pitch           150.0
+set trunk_port_x          2.0
 set trunk_layer           M6
-set trunk_width           *2
+set trunk_width           *1
 set trunk_spacing         *2
 set cts_target_latency    0
-set cts_partition_latency 300
+set balance_corners       {ss ff}
+
+# Delay cells for the balance, the larger step first
+set cts_delay_cells       {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+
+# The top's port inputs take a hold buffer a bit at FF, and at 20% of the
+# instances the repair stopped with the descriptor inputs still short.
+set cts_hold_buffer_percent 40
+
+# Mean register latency from a partition's clock pin, late, at SS and FF,
+# of the routed slices (run record R11)
+set cts_partition_latency {ss 284 ff 188}
