@@ -807,7 +807,10 @@ starting figures and those after placement. It passes at all three levels
 --------------
 
 The grid of each partition ends in M6 straps. The supply grid of the top
-runs on M7 to M9 over the partitions and connects to those straps.
+runs on M7 to M9 over the partitions and connects to those straps. The
+top's rows begin one row above the die's south edge, because the flit pins
+on M5 along that edge leave no room for via stacks from the edge row's rail
+to M7.
 
 9. Budgets
 ==========
@@ -828,26 +831,35 @@ Skew                25 ps, between partition pins      60 ps                    
 The root clock gates are inside the partitions and count in their share. A
 repeated RVT line on M6 costs about 0.5 ps/um at the slow corner, so a plain
 766 um trunk to the clip would take about 383 ps before fan-out and derate.
-The trunk therefore runs in the south strip on a double-width M6 route with
-low-Vt clock buffers about every 150 um, and the taps to the nearer
-partitions are delayed to match the clip within 25 ps. The clock pin of each
-slice is at the middle of its south edge and that of the clip at the middle
-of its west edge. The top's own registers are balanced to the mean register
-arrival of the partitions that they face, within the 60 ps allowed inside a
-partition. The division is revised from the first trial tree at the slow
+The trunk therefore runs in the south strip on M6 with SLVT clock buffers
+at most 150 um apart. The kit's table of M6 widths has no double width, and
+the router lays a wider rule at the least width, so the trunk's nets take
+double spacing alone. The trunk runs from the clock pin to the middle
+between slice 0's pin and the clip's pin, and splits there into two
+branches of equal length that end at those two pins. The slices between
+tap the branches, and their taps are delayed to match the two far pins at
+SS and FF. The clock pin of each slice is at the middle of its south edge
+and that of the clip at the middle of its west edge. The top's own
+registers are balanced to the mean register arrival of the partitions, at
+SS and FF. The division is revised from the first trial tree at the slow
 corner.
 
-The first trees are given in the following table (run records R04 and R05).
-The tree across both levels has not yet been judged.
+The first trees are given in the following table (run records R04, R05
+and R13).
 
 ==================================  ==============================================
 Tree                                Result at SS
 ==================================  ==============================================
-top, to the partition clock pins    balanced within 10 ps at 323 ps, LVT buffers
-                                    every 130 to 150 um on the M6 trunk
+top, to the partition clock pins    322 to 340 ps, within 18.3 ps (15.0 ps at FF)
 clip, inside the partition          latency 278 ps, skew 31 ps, port registers
                                     16 ps
+both levels                         insertion delay 648.2 ps, skew 57.8 ps (FF
+                                    453.3 ps and 54.2 ps)
 ==================================  ==============================================
+
+The top's trunk takes 322 to 340 ps against its 280 ps share, and the
+partitions leave enough of theirs for the insertion delay across both
+levels to hold.
 
 The registers on the ports of a partition are clocked within 25 ps of the
 mean register clock arrival of that partition, at the slow and at the fast

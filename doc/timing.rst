@@ -114,6 +114,29 @@ short wire takes about 11.6 ps there). The minimum input and output delays
 of these ports are therefore -10 ps, so the slice keeps the rest of the
 hold margin itself.
 
+The budgets above leave out the derates at the top. The top times its
+ports from the register nearest its own registers' mean arrival, and that
+register's clock path shares only the clock port with a slice's clock pin.
+The timer gives a reference register no reconvergence credit, so the late
+and early derates of 5% part the two paths by 5% of each. The table gives
+the parting on the routed top of run record R13.
+
+======  =================  ===================  ========
+Corner  Top's registers    Slice clock pin      Parting
+======  =================  ===================  ========
+SS      about 640 ps       about 330 ps         49 ps
+FF      about 430 ps       about 240 ps         34 ps
+======  =================  ===================  ========
+
+A slice port that just meets its own budget therefore misses at the top by
+up to 49 ps of setup at SS and 34 ps of hold at FF. Hold padding at FF costs
+about twice its delay at SS, so the flit ports (``flit_ready`` in and the
+flit data out) have no window for both at once, and the AXI ports very
+little. To close them, each AXI and flit budget of the table must grow by
+about 50 ps, and each minimum delay fall by about 35 ps at the inputs and
+rise by as much at the outputs, or the clock latency of both levels must
+fall. That revision is open.
+
 3.2 Links between levels
 ------------------------
 
@@ -216,3 +239,20 @@ registers lie within 20 ps of each partition's mean arrival, which the
 alignment allowance of section 3.1 assumes. The root clock gates of the
 partitions are counted inside the partitions' 320 ps. The division is to be
 revised from the first trial tree at SS.
+
+The routed tree of run record R13 is compared with the division in the
+following table, at SS. The top's trunk is over its share, because the
+router lays the trunk at the least width of M6, where a repeated line of
+SLVT buffers costs about 0.4 ps/um, and the clip's pin lies 781 um of path
+from the clock pin. The partitions' shares leave enough for the total to
+hold.
+
+==========================================  =========  ============
+Part                                        Budget     R13
+==========================================  =========  ============
+Top clock pin to partition clock pins       280        322 to 340
+Partition clock pin to its registers        320        306 to 308
+Insertion delay, both levels                650        648.2
+Between partition clock pins                25         18.3
+Skew, both levels                           120        57.8
+==========================================  =========  ============
