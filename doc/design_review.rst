@@ -154,15 +154,18 @@ The findings of the plan review are listed in the following table.
        the 766 um trunk to the clip took close to 390 ps before fan-out and
        derate, and top plus partition came to about 687 ps against 650.
      - serious
-     - A double-width M6 trunk with low-Vt clock buffers about every 150 um,
-       and a division of 280 ps for the top and 320 ps for a partition,
-       revised from the first trial tree (specification, section 9.1).
+     - An M6 trunk with low-Vt clock buffers about every 150 um, and a
+       division of 280 ps for the top and 320 ps for a partition, revised
+       from the first trial tree (specification, section 9.1). The kit's M6
+       has no double width that the router lays, so the trunk takes double
+       spacing, SLVT buffers and two equal branches from the middle of the
+       south strip.
      - clock runs: the insertion delay and skew script on the first full
        pass, at the slow and fast corners
-     - not met on the routed design. Across both levels the insertion delay
-       is 733.7 ps and the skew 134.5 ps at SS, because the top's trunk
-       reaches the partition pins in 348 to 428 ps against its 280 ps share.
-       Each partition keeps its own 320 ps and 60 ps (run record R11).
+     - met on the routed design: 648.2 ps of insertion delay and 57.8 ps of
+       skew at SS across both levels, with the top's trunk at 322 to 340 ps
+       against its 280 ps share (run record R13; 733.7 ps and 134.5 ps in
+       run record R11).
    * - R12
      - Four staging pairs with 8 um pin channels measure 165.76 um, and two
        8.36 um trackers at the ends of the band made 182.48 um in a 176 um

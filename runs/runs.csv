@@ -19,3 +19,5 @@ r09,2026-12-22,tce_top,place,-23.1,-41.7,,,,,836821e,r09-top-route.rst
 r07b,2026-12-22,tce_top,bench,,,,,,,9a8ae77,r07-testbench.rst
 r10,2026-12-22,tce_top,signoff,-121.9,,-57.6,0,0,183779,bde53ba,r10-top-signoff.rst
 r11,2026-12-22,tce_top,checks,-122.9,-149863.3,-33.6,,,,d4285a9,r11-routed-checks.rst
+r13,2026-12-22,tce_top,route,-39.3,-13222.1,-14.6,0,0,183364,a5f9755,r13-top-closure.rst
+r13,2026-12-22,tce_top,signoff,-32.4,,-24.7,0,,183364,a5f9755,r13-top-closure.rst

@@ -12,16 +12,16 @@ The placed top level, drawn by `make tce_top-picture PICTURE_PIXELS=1000 PICTURE
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| `core_clk` setup | 640 ps, no negative slack | slice -28.8 ps and clip -15.9 ps routed, on port paths (register to register -7.4 and +2.3 ps), top -162.8 ps routed, on the flit outputs | R04, R09 | 7645987, 836821e |
+| `core_clk` setup | 640 ps, no negative slack | slice -28.8 ps and clip -15.9 ps routed, on port paths (register to register -7.4 and +2.3 ps), top -39.3 ps routed and -32.4 ps in sign-off, on `flit0_ready` | R04, R13 | 7645987, a5f9755 |
 | Placed WNS at SS | no worse than -32 ps (5% of the period) at every level | slice -15.4 ps, clip -4.7 ps, top -23.1 ps | R03, R09 | 7645987, 836821e |
 | `core_clk` setup, clip sign-off | no negative slack | +6.4 ps | R05 | 345eccd |
 | Flat timing across the levels | no negative slack | SS setup -21.3 ps, FF hold -5.5 ps, placed, estimated parasitics | R06 | 372b0eb |
 | `cfg_clk` setup | 5 ns, no negative slack | not yet run at the top | | |
-| Hold | no negative slack at SS and FF | slice -43.4 / -39.0 ps, clip -62.4 / -44.7 ps routed, clip sign-off -70.4 / -49.3 ps, on link and scan inputs; top -46.9 / -57.6 ps routed | R04, R05, R09 | 7645987, 345eccd, 836821e |
-| Clock insertion delay | at most 650 ps across both levels | not judged across both levels. Clip 278 ps (share 320 ps), top to partition pins 323 ps | R05, R04 | 345eccd, 7645987 |
-| Clock skew | at most 120 ps across both levels | not judged across both levels. Clip 31 ps (share 60 ps), partition pins within 10 ps | R05, R04 | 345eccd, 7645987 |
+| Hold | no negative slack at SS and FF | slice -43.4 / -39.0 ps, clip -62.4 / -44.7 ps routed, clip sign-off -70.4 / -49.3 ps, on link and scan inputs; top -9.7 / -14.6 ps routed, sign-off -20.4 / -24.4 ps on the descriptor inputs | R04, R05, R13 | 7645987, 345eccd, a5f9755 |
+| Clock insertion delay | at most 650 ps across both levels | 648.2 ps at SS (453.3 ps at FF); top to partition pins 322 to 340 ps (share 280 ps), partitions 306 to 308 ps (share 320 ps) | R13 | a5f9755 |
+| Clock skew | at most 120 ps across both levels | 57.8 ps at SS (54.2 ps at FF); partition pins within 18.3 ps (share 25 ps) | R13 | a5f9755 |
 | Port registers | within 25 ps of the mean clock arrival | clip 16 ps | R05 | 345eccd |
-| Static IR drop | at most 2.5% a rail (top 1.5%, each partition 1.0%) | clip 0.39%, slice 0.88% | R05, R08 | 345eccd, e069ee0 |
+| Static IR drop | at most 2.5% a rail (top 1.5%, each partition 1.0%) | clip 0.39%, slice 0.88%, top 0.85% (VSS) and 1.17% (VDD) | R05, R08, R13 | 345eccd, e069ee0, a5f9755 |
 | SLVT share | at most 32% of cells at each level | slice 7.80%, clip 9.74%, top 3.21% (placed) | R03 | 7645987 |
 | Idle standard-cell power | at most 15% of full load | 4.4% (14.0 of 317.4 mW), before the clock tree | R06 | 372b0eb |
 | Port payload rate (`port_gbps`) | at least 800 Gb/s | 762.8 Gb/s, missed | R07 | e963182 |
@@ -47,8 +47,8 @@ Open, each with its figure in `signoff/pending` where it has one:
 - setup and hold of the slice and the clip on their port paths, and the partition port budgets, which leave no window for SS setup and FF hold together
 - the clip's scan-enable slew and unbuffered `scan_in` ports, and the sign-off record row of each level
 - the mutant bars at every level (before the boundary test was added, the slice caught 25 of 30, bar 26)
-- the top's timing after routing (-162.8 ps setup on the flit outputs, hold -46.9/-57.6 ps) and its sign-off
-- the clock tree across both levels, and the idle power after the clock tree
+- the top's port timing (sign-off setup -32.4 ps on `flit0_ready`, hold -24.4 ps at FF on the descriptor inputs), because the slices' AXI and flit budgets leave out the derates' parting at the top, and the top's clock share (322 to 340 ps against 280 ps), and its whole sign-off
+- the idle power after the clock tree
 - the equivalence check of the flow's last netlist in CI
 - the second revision, not started, and the RTL freeze, not declared
 
