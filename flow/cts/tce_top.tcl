@@ -218,16 +218,11 @@ proc register_arrivals {} {
   return $arrivals
 }
 
-# Largest distance from the targets over the corners, after some more
-# delay cells of a given step
-proc balance_error {arrivals targets {cells 0} {step {}}} {
+# Largest distance from the targets over the corners
+proc balance_error {arrivals targets} {
   set error 0.0
   foreach corner $::balance_corners {
-    set value [dict get $arrivals $corner]
-    if {$cells > 0} {
-      set value [expr {$value + $cells * [dict get $step $corner]}]
-    }
-    set error [expr {max($error, abs($value - [dict get $targets $corner]))}]
+    set error [expr {max($error, abs([dict get $arrivals $corner] - [dict get $targets $corner]))}]
   }
   return $error
 }
