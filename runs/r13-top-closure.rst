@@ -8,12 +8,13 @@ R13 Clock trunk, port timing and supply drop
 
 The top was taken through routing and its views with the flow of commit
 a5f9755, on the partitions' routed views of 14:07 (their own flow, not
-that of this commit). The clock tree script ran with ``CHECK_STAGE=final``
-on the three final netlists and their extracted views, and the sign-off
-command ran the groups ``slack,clocks`` and ``ir`` alone. The figures before
-are those of records R09 to R11, which the flow of commit ed2ecc9 gave again
-exactly on partitions rebuilt from that commit. On the new partitions that
-flow stopped at a global route overflow of 3 tracks under slice 1.
+that of this commit). The clock tree and flat timing scripts ran with
+``CHECK_STAGE=final`` on the three final netlists and their extracted
+views, and the sign-off command ran the groups ``slack,clocks`` and ``ir``
+alone. The figures before are those of records R09 to R11, which the flow
+of commit ed2ecc9 gave again exactly on partitions rebuilt from that
+commit. On the new partitions that flow stopped at a global route overflow
+of 3 tracks under slice 1.
 
 1. Clock trunk
 ==============
@@ -143,7 +144,8 @@ hold at SS.
 ==========
 
 The routed top is compared with record R09 in the following table, at SS
-with extracted parasitics unless stated.
+with extracted parasitics unless stated. The flat timing figures come from
+the project's script on the three final netlists.
 
 ===========================  ====================  ====================
 Item                         R09                   R13
@@ -154,10 +156,13 @@ setup WNS / TNS (flow)       -162.8 / -300,100     -39.3 / -13,222
 hold SS / FF (flow)          -46.9 / -57.6         -9.7 / -14.6
 setup / hold (sign-off)      -94.3 (outputs)       -32.4 / -24.7
 IR drop VSS / VDD            17.45% / 0.94%        0.85% / 1.17%
+flat setup SS / hold FF      -122.9 / -33.6 (R11)  -36.6 / -10.5
 placed area                  183,779 um2 (87%)     183,364 um2 (86%)
 ===========================  ====================  ====================
 
-Not run: the whole sign-off (drc, lvs, the electrical and structure checks
+The flat timing script's worst setup path runs from ``flit0_ready`` into
+slice 0's read-out, and its worst hold paths end at the top's
+``cpl_data`` outputs at FF. Not run: the whole sign-off (drc, lvs, the electrical and structure checks
 and the netlist checks among them), the GDS and hand-off, flat timing, idle
 power and the scan shift. The unconstrained ``reg_addr[0..1]`` row is
 unchanged. The partitions must be rebuilt once their budgets are revised.
