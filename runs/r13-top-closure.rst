@@ -160,7 +160,10 @@ flat setup SS / hold FF      -122.9 / -33.6 (R11)  -36.6 / -10.5
 placed area                  183,779 um2 (87%)     183,364 um2 (86%)
 ===========================  ====================  ====================
 
-The flat timing script's worst setup path runs from ``flit0_ready`` into
+The sign-off groups ``placement``, ``grid``, ``routing`` and
+``electrical`` passed on the same layout, and ``antenna`` had nothing to
+judge (the kit has no antenna rules). The flat timing script's worst setup
+path runs from ``flit0_ready`` into
 slice 0's read-out, and its worst hold paths end at the top's
 ``cpl_data`` outputs at FF. Not run: the whole sign-off (drc, lvs, the electrical and structure checks
 and the netlist checks among them), the GDS and hand-off, flat timing, idle
