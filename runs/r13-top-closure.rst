@@ -127,7 +127,7 @@ are::
 ----------------------
 
 M3 straps every 10.8 um that tied the edge rail to the next VSS rail kept
-the row, but detailed placement then failed (DPL-0036) on the small link
+the row, but detailed placement then failed on the small link
 stage fences. A register tree fed from the trunk's spine, with the trunk's
 nets given a greatest length so that the router laid them first and
 straight on M6, matched its placement estimate within 5 ps, but it ended
@@ -154,7 +154,7 @@ global route overflow        0                     0
 router violations, opens     0                     0
 setup WNS / TNS (flow)       -162.8 / -300,100     -39.3 / -13,222
 hold SS / FF (flow)          -46.9 / -57.6         -9.7 / -14.6
-setup / hold (sign-off)      -94.3 (outputs)       -32.4 / -24.7
+setup / hold (sign-off)      -121.9 / - (R10)      -32.4 / -24.7
 IR drop VSS / VDD            17.45% / 0.94%        0.85% / 1.17%
 flat setup SS / hold FF      -122.9 / -33.6 (R11)  -36.6 / -10.5
 placed area                  183,779 um2 (87%)     183,364 um2 (86%)
@@ -163,9 +163,11 @@ placed area                  183,779 um2 (87%)     183,364 um2 (86%)
 The sign-off groups ``placement``, ``grid``, ``routing`` and
 ``electrical`` passed on the same layout, and ``antenna`` had nothing to
 judge (the kit has no antenna rules). The flat timing script's worst setup
-path runs from ``flit0_ready`` into
-slice 0's read-out, and its worst hold paths end at the top's
-``cpl_data`` outputs at FF. Not run: the whole sign-off (drc, lvs, the electrical and structure checks
-and the netlist checks among them), the GDS and hand-off, flat timing, idle
-power and the scan shift. The unconstrained ``reg_addr[0..1]`` row is
+path runs from ``flit0_ready`` into slice 0's read-out, and its worst hold
+paths end at the top's ``cpl_data`` outputs at FF.
+
+Not run: the whole sign-off, and with it drc, lvs, the netlist checks
+(equiv, rtl, structure, gatesim), the bench, coverage and mutant groups,
+and the record row; the GDS merge and hand-off of the top; the idle power
+and scan shift scripts. The unconstrained ``reg_addr[0..1]`` row is
 unchanged. The partitions must be rebuilt once their budgets are revised.
