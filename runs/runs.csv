@@ -26,3 +26,5 @@ r12b,2026-12-22,tce_slice,eco,6.1,0.0,1.3,0,0,,3e27788,r12-partition-closure.rst
 r12b,2026-12-22,tce_slice,signoff,7.3,,-0.3,0,0,14780,3e27788,r12-partition-closure.rst
 r12c,2026-12-22,tce_slice,eco,6.1,0.0,4.2,0,0,,5fef244,r12-partition-closure.rst
 r12c,2026-12-22,tce_slice,signoff,7.4,,2.2,,,,5fef244,r12-partition-closure.rst
+r13,2026-12-22,tce_top,route,-39.3,-13222.1,-14.6,0,0,183364,a5f9755,r13-top-closure.rst
+r13,2026-12-22,tce_top,signoff,-32.4,,-24.7,0,,183364,a5f9755,r13-top-closure.rst

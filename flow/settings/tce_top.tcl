@@ -94,12 +94,19 @@ set place_seed           1
 # Link pipeline stages
 # --------------------------------------------------------------------------
 
+# The south strip's stages stand above a band of rows along the die's edge,
+# which is left to the flit output buffers. Fenced down to the edge, the
+# descriptor link's stages pushed the buffers of the flit bits over them
+# sideways, and global routing overflowed by 78 tracks at the fences' edges
+# once the south row was taken out.
+set port_band            2.70
+
 # Each long link's stage K of N is fenced into its strip at the point
 # (K + 1) / (N + 1) of the way from its source to its sink, so that the
 # stages share the wire evenly. Ends are ports or pins of a partition, and
 # stage 0 is next to the source. The row links run in the north strip, and
 # the descriptor, completion, control and reset links in the south strip.
-set link_strips          [list south [list 0.0 $slice_y] north [list [expr {$slice_y + $slice_height}] $top_height]]
+set link_strips          [list south [list $port_band $slice_y] north [list [expr {$slice_y + $slice_height}] $top_height]]
 # At 0.5 the desc beat stages (261 cells, 16 um wide) stood with the other
 # south links' stages at a third and two thirds of the strip, and global
 # routing overflowed there by 123 tracks. Stages of one or a few registers
@@ -138,14 +145,28 @@ set port_groups {
 # Clock tree
 # --------------------------------------------------------------------------
 
-# The trunk runs on double-width M6 through the south strip at the height
-# of the clip's clock pin, with an LVT buffer every trunk_pitch (um). The
-# partitions come padded to one mean latency, which the top's own
-# registers are aimed to follow.
-set trunk_buffer          BUFx12f_ASAP7_75t_L
+# The trunk runs on M6 through the south strip at the height of the clip's
+# clock pin, with an SLVT buffer at most every trunk_pitch (um). The router
+# writes a wider rule on M2 to M7 at the least width, because the kit's
+# table of M6 widths has no double width, so the rule asks double spacing
+# alone. The partitions come padded to about one mean latency, which the
+# top's own registers are aimed to follow at each corner.
+set trunk_buffer          BUFx16f_ASAP7_75t_SL
 set trunk_pitch           150.0
+set trunk_port_x          2.0
 set trunk_layer           M6
-set trunk_width           *2
+set trunk_width           *1
 set trunk_spacing         *2
 set cts_target_latency    0
-set cts_partition_latency 300
+set balance_corners       {ss ff}
+
+# Delay cells for the balance, the larger step first
+set cts_delay_cells       {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+
+# The top's port inputs take a hold buffer a bit at FF, and at 20% of the
+# instances the repair stopped with the descriptor inputs still short.
+set cts_hold_buffer_percent 40
+
+# Mean register latency from a partition's clock pin, late, at SS and FF,
+# of the routed slices (run record R11)
+set cts_partition_latency {ss 284 ff 188}
