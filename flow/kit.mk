@@ -2,6 +2,7 @@
 # kit.mk -- ASAP7 files read by synthesis and layout
 # ==========================================================================
 
+FLOW_HOME  ?= /opt/orfs/flow
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
 LIB_DIR    := $(PLATFORM)/lib/NLDM
 LEF_DIR    := $(PLATFORM)/lef
