@@ -134,6 +134,7 @@ module tce_read_plan #(
   // its last row enters the pipeline.
   logic [1:0]  slot_taken;
   logic [1:0]  slot_open;
+  logic [1:0]  slot_usable;
   logic        slot_release;
   logic        slot_release_index;
   logic        slot_close;
@@ -344,8 +345,14 @@ module tce_read_plan #(
     assign stage_slot[i]  = stage_row[i][60];
   end
 
+  // A row may enter stage 1 in the last cycle of its slot's setup. The
+  // constants written at that edge are first read a cycle later, and the
+  // cycle saved lets descriptors of 16 rows follow each other without a gap.
+  assign slot_usable[0] = slot_open[0] || (setup_done && !setup_slot);
+  assign slot_usable[1] = slot_open[1] || (setup_done && setup_slot);
+
   assign prep_advance = !stage_valid[STAGES-1] || generator_take;
-  assign intake_move  = stage_valid[0] && slot_open[stage_slot[0]] && prep_advance;
+  assign intake_move  = stage_valid[0] && slot_usable[stage_slot[0]] && prep_advance;
   assign row_in_ready = !stage_valid[0] || intake_move;
   assign slot_close       = intake_move && stage_last[0];
   assign slot_close_index = stage_slot[0];
@@ -396,7 +403,7 @@ module tce_read_plan #(
         stage_valid[i] <= 1'b0;
       end
     end else if (prep_advance) begin
-      stage_valid[1] <= stage_valid[0] && slot_open[stage_slot[0]];
+      stage_valid[1] <= stage_valid[0] && slot_usable[stage_slot[0]];
       for (int i = 2; i < STAGES; i++) begin
         stage_valid[i] <= stage_valid[i-1];
       end
