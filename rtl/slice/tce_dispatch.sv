@@ -26,6 +26,13 @@ module tce_dispatch #(
   input  logic                      entry_fits,
   input  logic [7:0]                entry_group_sum,
   input  logic [7:0]                entry_rest_sum,
+  input  logic [3:0]                entry_first,
+  input  logic [5:0]                entry_first_count,
+  input  logic [31:0]               entry_first_mask,
+  input  logic [14:0]               entry_first_base,
+  input  logic                      entry_several,
+  input  logic [7:0]                entry_later_group,
+  input  logic [7:0]                entry_later_rest,
   input  logic [31:0]               entry_fill_word,
   input  logic [15:0]               entry_tag,
   input  logic [5:0]                entry_limit,
@@ -35,6 +42,8 @@ module tce_dispatch #(
   input  logic [1023:0]             beat_data,
   input  logic [1:0]                beat_resp,
   output logic                      beat_pop,
+  input  logic                      beat_next_valid,
+  input  logic [1023:0]             beat_next_data,
 
   // step to compaction and placement
   output logic                      step_valid,
@@ -49,6 +58,7 @@ module tce_dispatch #(
   output logic [7:0]                step_data,
   output logic [7:0]                step_end,
   output logic                      step_flush,
+  output logic                      step_join,
   output logic [31:0]               step_fill_word,
   output logic [15:0]               step_tag,
   output logic [5:0]                step_limit,
@@ -92,6 +102,7 @@ module tce_dispatch #(
   logic            half_q;
   logic [5:0]      offset_q;
   logic [7:0]      room_q;
+  logic            low_q;
   logic [1:0]      status_q;
 
   // --------------------------------------------------------------------------
@@ -125,6 +136,8 @@ module tce_dispatch #(
   logic                     flush_later;
   logic                     entry_done;
   logic                     fire;
+  logic                     join_step;
+  logic                     joined;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -156,7 +169,7 @@ module tce_dispatch #(
     data_step  = ~current_whole_q & ~current_flush_q & (current_lead_q == 8'd0) & (current_sectors_q != 4'd0);
     trail_step = ~current_whole_q & ~current_flush_q & (current_lead_q == 8'd0) & (current_sectors_q == 4'd0);
 
-    slot_take    = (whole_step | data_step) ? slot_candidate : '0;
+    slot_take    = ((whole_step | data_step) ? slot_candidate : '0) | (join_step ? SECTORS'(2) : '0);
     sectors_left = current_sectors_q & ~((whole_step | data_step) ? sectors_candidate : 4'd0);
     lead_take    = (whole_step | lead_step) ? current_lead_q : 8'd0;
     data_take    = (whole_step | data_step) ? current_group_sum_q : 8'd0;
@@ -184,6 +197,31 @@ module tce_dispatch #(
 
   assign fire     = advance & current_valid_q & (~current_has_read_q | beat_valid);
   assign beat_pop = fire & entry_done & current_has_read_q & current_pop_beat_q;
+
+  // --------------------------------------------------------------------------
+  // Joined descriptor step
+  // --------------------------------------------------------------------------
+
+  // At two slots, a descriptor's last step that is one sector and nothing
+  // else leaves slot 1 free. The next descriptor's first sector then takes
+  // it, from the beat after the head, and goes to the start of the next
+  // line. The previous descriptor ends by offset 64 because its step starts
+  // by offset 32, so its padded last line is the only line written, and
+  // the rest of the next entry keeps its own steps.
+  localparam bit JOIN = SECTORS == 2;
+
+  logic current_single;
+
+  assign current_single = (current_sectors_q != 4'd0)
+                        & ((current_sectors_q & (current_sectors_q - 4'd1)) == 4'd0);
+
+  assign join_step = JOIN & current_valid_q & current_desc_last_q & ~current_flush_q
+                   & current_has_read_q & current_pop_beat_q & current_single
+                   & (current_lead_q == 8'd0) & (current_trail_q == 8'd0) & low_q
+                   & entry_valid & entry_has_read & (entry_lead == 8'd0) & entry_several
+                   & beat_next_valid;
+
+  assign joined = fire & join_step;
 
   // --------------------------------------------------------------------------
   // Entry and position update
@@ -221,20 +259,20 @@ module tce_dispatch #(
       current_has_read_q     <= entry_has_read;
       current_pop_beat_q     <= entry_pop_beat;
       current_desc_last_q    <= entry_desc_last;
-      current_whole_q        <= entry_whole;
+      current_whole_q        <= entry_whole & ~joined;
       current_flush_q        <= 1'b0;
       current_lead_q         <= entry_lead;
       current_trail_q        <= entry_trail;
       current_total_q        <= entry_total;
-      current_group_sum_q    <= entry_group_sum;
-      current_rest_sum_q     <= entry_rest_sum;
+      current_group_sum_q    <= joined ? entry_later_group : entry_group_sum;
+      current_rest_sum_q     <= joined ? entry_later_rest : entry_rest_sum;
       current_needed_q       <= entry_needed;
       current_count_q        <= entry_count;
       current_gap_q          <= entry_gap;
       current_fill_word_q    <= entry_fill_word;
       current_tag_q          <= entry_tag;
       current_limit_q        <= entry_limit;
-      current_sectors_q      <= entry_nonzero;
+      current_sectors_q      <= joined ? (entry_nonzero & ~entry_first) : entry_nonzero;
     end else if (fire) begin
       current_whole_q   <= 1'b0;
       current_flush_q   <= flush_later;
@@ -250,25 +288,29 @@ module tce_dispatch #(
   // Only the parity of the stream line is kept, because it names the bank.
   // A step ends below offset 192, so bit 6 of its end is the parity of the
   // lines it crossed. A descriptor's last step pads to the end of its line,
-  // so the next descriptor starts on a new line. The room left before
-  // offset 128 is kept beside the offset, so the check of a descriptor's
-  // last step needs no adder.
+  // so the next descriptor starts on a new line, after its first sector
+  // when the step joined it. The room left before offset 128, and whether
+  // the offset is at most 32, are kept beside the offset, so the checks of
+  // a descriptor's last step need no adder.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       half_q   <= 1'b0;
       offset_q <= '0;
       room_q   <= 8'd128;
+      low_q    <= 1'b1;
       status_q <= '0;
     end else if (fire) begin
       if (flush) begin
         half_q   <= half_q ^ end_raw[6] ^ (end_raw[5:0] != 6'd0);
-        offset_q <= '0;
-        room_q   <= 8'd128;
+        offset_q <= joined ? entry_first_count : '0;
+        room_q   <= joined ? 8'd128 - {2'b00, entry_first_count} : 8'd128;
+        low_q    <= 1'b1;
         status_q <= '0;
       end else begin
         half_q   <= half_q ^ end_raw[6];
         offset_q <= end_raw[5:0];
         room_q   <= 8'd128 - {2'b00, end_raw[5:0]};
+        low_q    <= end_raw[5:0] <= 6'd32;
         status_q <= step_status_next;
       end
     end
@@ -307,6 +349,18 @@ module tce_dispatch #(
     end
   end
 
+  // Slot 1 takes the next entry's first sector whenever the current entry
+  // leaves it empty, and is loaded only on a joined step, so the join
+  // decision selects no data.
+  logic [255:0] join_data;
+
+  always_comb begin
+    join_data = '0;
+    for (int k = 0; k < 4; k++) begin
+      join_data = join_data | ({256{entry_first[k]}} & beat_next_data[256*k +: 256]);
+    end
+  end
+
   always_comb begin
     for (int m = 0; m < SECTORS; m++) begin
       if (DIRECT) begin
@@ -324,6 +378,11 @@ module tce_dispatch #(
         end
       end
     end
+    if (JOIN && !slot_candidate[1]) begin
+      slot_data[1] = join_data;
+      slot_mask[1] = entry_first_mask;
+      slot_base[1] = entry_first_base;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -332,7 +391,7 @@ module tce_dispatch #(
         step_slot_data[m]  <= slot_data[m];
         step_slot_mask[m]  <= slot_mask[m];
         step_slot_base[m]  <= slot_base[m];
-        step_slot_count[m] <= slot_count[m];
+        step_slot_count[m] <= (JOIN && m == 1 && !slot_candidate[1]) ? entry_first_count : slot_count[m];
       end
     end
   end
@@ -345,6 +404,7 @@ module tce_dispatch #(
       step_data      <= data_take;
       step_end       <= end_raw;
       step_flush     <= flush;
+      step_join      <= joined;
       step_fill_word <= current_fill_word_q;
       step_tag       <= current_tag_q;
       step_limit     <= current_limit_q;

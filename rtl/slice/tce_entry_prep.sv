@@ -35,6 +35,13 @@ module tce_entry_prep #(
   output logic             out_fits,
   output logic [7:0]       out_group_sum,
   output logic [7:0]       out_rest_sum,
+  output logic [3:0]       out_first,
+  output logic [5:0]       out_first_count,
+  output logic [31:0]      out_first_mask,
+  output logic [14:0]      out_first_base,
+  output logic             out_several,
+  output logic [7:0]       out_later_group,
+  output logic [7:0]       out_later_rest,
   output logic [31:0]      out_fill_word,
   output logic [15:0]      out_tag,
   output logic [5:0]       out_limit,
@@ -315,6 +322,47 @@ module tce_entry_prep #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  // First sector
+  // --------------------------------------------------------------------------
+
+  // The dispatch can take a descriptor's first sector into the free slot of
+  // the previous descriptor's last step. It needs the sector ready, and the
+  // sums of the groups that the rest of the entry then forms.
+  logic [3:0]  first;
+  logic [5:0]  first_count;
+  logic [31:0] first_mask;
+  logic [14:0] first_base;
+  logic [7:0]  later_group;
+  logic [7:0]  later_rest;
+
+  always_comb begin
+    first       = count_nonzero_q & (~count_nonzero_q + 4'd1);
+    first_count = '0;
+    first_mask  = '0;
+    for (int k = 0; k < 4; k++) begin
+      first_count = first_count | (first[k] ? count_q[k] : 6'd0);
+      first_mask  = first_mask | (first[k] ? count_needed_q[32*k +: 32] : 32'd0);
+    end
+    for (int g = 0; g < 3; g++) begin
+      first_base[5*g +: 5] = '0;
+      for (int i = 0; i < 8 * (g + 1); i++) begin
+        first_base[5*g +: 5] = first_base[5*g +: 5] + 5'(!first_mask[i]);
+      end
+    end
+    later_group = '0;
+    later_rest  = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (!first[k]) begin
+        if (ahead[k] <= 3'(SECTORS)) begin
+          later_group = later_group + 8'(count_q[k]);
+        end else begin
+          later_rest = later_rest + 8'(count_q[k]);
+        end
+      end
+    end
+  end
+
   logic out_valid_q;
 
   assign sum_load = count_valid_q & (~out_valid_q | out_ready);
@@ -345,6 +393,13 @@ module tce_entry_prep #(
       out_fits         <= sectors <= 3'(SECTORS);
       out_group_sum    <= group_sum;
       out_rest_sum     <= rest_sum;
+      out_first        <= first;
+      out_first_count  <= first_count;
+      out_first_mask   <= first_mask;
+      out_first_base   <= first_base;
+      out_several      <= sectors >= 3'd2;
+      out_later_group  <= later_group;
+      out_later_rest   <= later_rest;
       out_fill_word    <= count_fill_word_q;
       out_tag          <= count_tag_q;
       out_limit        <= count_limit_q;

@@ -18,6 +18,10 @@ module tce_resp_buffer #(
   output logic [1:0]    head_resp,
   input  logic          pop,
 
+  // beat after the oldest
+  output logic          next_valid,
+  output logic [1023:0] next_data,
+
   // one beat taken from the port
   output logic          taken,
 
@@ -110,11 +114,27 @@ module tce_resp_buffer #(
     end
   end
 
+  logic [PTR_W-1:0] next_ptr;
+  logic [1023:0]    after;
+
+  assign next_ptr = (read_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
+
+  always_comb begin
+    after = slot_q[0][1023:0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (next_ptr == PTR_W'(i)) begin
+        after = slot_q[i][1023:0];
+      end
+    end
+  end
+
   assign axi_rready = rready_q;
   assign taken      = rvalid_q;
   assign head_valid = count_q != '0;
   assign head_data  = head[1023:0];
   assign head_resp  = head[1025:1024];
+  assign next_valid = count_q >= COUNT_W'(2);
+  assign next_data  = after;
   assign busy       = rvalid_q | (count_q != '0);
 
 endmodule

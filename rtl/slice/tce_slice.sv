@@ -179,6 +179,8 @@ module tce_slice #(
   logic [1023:0]   beat_data;
   logic [1:0]      beat_resp;
   logic            beat_pop;
+  logic            beat_next_valid;
+  logic [1023:0]   beat_next_data;
 
   tce_resp_buffer u_resp (
     .clk        (gated_clk),
@@ -191,6 +193,8 @@ module tce_slice #(
     .head_data  (beat_data),
     .head_resp  (beat_resp),
     .pop        (beat_pop),
+    .next_valid (beat_next_valid),
+    .next_data  (beat_next_data),
     .taken      (read_taken),
     .busy       (resp_busy)
   );
@@ -211,6 +215,13 @@ module tce_slice #(
   logic            entry_fits;
   logic [7:0]      entry_group_sum;
   logic [7:0]      entry_rest_sum;
+  logic [3:0]      entry_first;
+  logic [5:0]      entry_first_count;
+  logic [31:0]     entry_first_mask;
+  logic [14:0]     entry_first_base;
+  logic            entry_several;
+  logic [7:0]      entry_later_group;
+  logic [7:0]      entry_later_rest;
   logic [31:0]     entry_fill_word;
   logic [15:0]     entry_tag;
   logic [5:0]      entry_limit;
@@ -242,6 +253,13 @@ module tce_slice #(
     .out_fits         (entry_fits),
     .out_group_sum    (entry_group_sum),
     .out_rest_sum     (entry_rest_sum),
+    .out_first        (entry_first),
+    .out_first_count  (entry_first_count),
+    .out_first_mask   (entry_first_mask),
+    .out_first_base   (entry_first_base),
+    .out_several      (entry_several),
+    .out_later_group  (entry_later_group),
+    .out_later_rest   (entry_later_rest),
     .out_fill_word    (entry_fill_word),
     .out_tag          (entry_tag),
     .out_limit        (entry_limit),
@@ -266,6 +284,7 @@ module tce_slice #(
   logic [7:0]                step_data;
   logic [7:0]                step_end;
   logic                      step_flush;
+  logic                      step_join;
   logic [31:0]               step_fill_word;
   logic [15:0]               step_tag;
   logic [5:0]                step_limit;
@@ -293,6 +312,13 @@ module tce_slice #(
     .entry_fits         (entry_fits),
     .entry_group_sum    (entry_group_sum),
     .entry_rest_sum     (entry_rest_sum),
+    .entry_first        (entry_first),
+    .entry_first_count  (entry_first_count),
+    .entry_first_mask   (entry_first_mask),
+    .entry_first_base   (entry_first_base),
+    .entry_several      (entry_several),
+    .entry_later_group  (entry_later_group),
+    .entry_later_rest   (entry_later_rest),
     .entry_fill_word (entry_fill_word),
     .entry_tag       (entry_tag),
     .entry_limit     (entry_limit),
@@ -300,6 +326,8 @@ module tce_slice #(
     .beat_data       (beat_data),
     .beat_resp       (beat_resp),
     .beat_pop        (beat_pop),
+    .beat_next_valid (beat_next_valid),
+    .beat_next_data  (beat_next_data),
     .step_valid      (step_valid),
     .step_slot_valid (step_slot_valid),
     .step_slot_data  (step_slot_data),
@@ -312,6 +340,7 @@ module tce_slice #(
     .step_data       (step_data),
     .step_end        (step_end),
     .step_flush      (step_flush),
+    .step_join       (step_join),
     .step_fill_word  (step_fill_word),
     .step_tag        (step_tag),
     .step_limit      (step_limit),
@@ -351,6 +380,7 @@ module tce_slice #(
     .step_data          (step_data),
     .step_end           (step_end),
     .step_flush         (step_flush),
+    .step_join          (step_join),
     .step_fill_word     (step_fill_word),
     .step_tag           (step_tag),
     .step_limit         (step_limit),

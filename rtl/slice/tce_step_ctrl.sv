@@ -19,6 +19,7 @@ module tce_step_ctrl #(
   input  logic [7:0]              step_data,
   input  logic [7:0]              step_end,
   input  logic                    step_flush,
+  input  logic                    step_join,
   input  logic [31:0]             step_fill_word,
   input  logic [15:0]             step_tag,
   input  logic [5:0]              step_limit,
@@ -50,6 +51,8 @@ module tce_step_ctrl #(
 
   // A slot starts at stream offset (offset + lead + earlier slots) from the
   // step's line, below 192, so bit 6 of that sum is the parity of its line.
+  // On a joined step slot 1 holds the next descriptor's first sector, which
+  // starts the next line.
   logic [SLOTS-1:0][7:0] slot_start;
   logic [SLOTS-1:0][5:0] slot_lane;
   logic [SLOTS-1:0]      slot_half;
@@ -58,6 +61,8 @@ module tce_step_ctrl #(
     for (int m = 0; m < SLOTS; m++) begin
       if (m == 0) begin
         slot_start[m] = {2'b00, step_offset} + step_lead;
+      end else if (m == 1 && step_join) begin
+        slot_start[m] = 8'd64;
       end else begin
         slot_start[m] = slot_start[m-1] + (step_slot_valid[m-1] ? 8'(step_slot_count[m-1]) : 8'd0);
       end
