@@ -1246,6 +1246,26 @@ module tce_tb;
     end
     wait_idle(20000, "back-to-back descriptors");
 
+    // Descriptors whose last window holds one or three sectors, each followed
+    // by one that starts at sector 0, 1 or 2 of a window. The read data is
+    // held and then let go, so that beats queue at the merge, which can then
+    // take the end of one descriptor and the start of the next in one cycle.
+    for (int p = 0; p < 4; p++) begin
+      axi_hold_r[p] = 1;
+    end
+    for (int k = 0; k < 24; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        int start = 32 * (k % 3);
+        post(p, rows_desc(57'h22_0000_0000 + 57'(p * 65536 + k * 1024 + start), 2,
+                          (start == 32) ? 48 : 40, 1, 0, 64));
+      end
+    end
+    cycles(600);
+    for (int p = 0; p < 4; p++) begin
+      axi_hold_r[p] = 0;
+    end
+    wait_idle(20000, "joined descriptor ends");
+
     // Large signed starts and strides on every port
     set_noc(1, 60, 90, 90);
     set_ready(90, 90);
