@@ -1250,14 +1250,17 @@ module tce_tb;
     // by one that starts at sector 0, 1 or 2 of a window. The read data is
     // held and then let go, so that beats queue at the merge, which can then
     // take the end of one descriptor and the start of the next in one cycle.
+    // Every fourth descriptor reads one window more, so that the next beat
+    // of a join meets every place of the response buffer.
     for (int p = 0; p < 4; p++) begin
       axi_hold_r[p] = 1;
     end
     for (int k = 0; k < 24; k++) begin
       for (int p = 0; p < 4; p++) begin
         int start = 32 * (k % 3);
+        int extra = (k % 4 == 0) ? 32 : 0;
         post(p, rows_desc(57'h22_0000_0000 + 57'(p * 65536 + k * 1024 + start), 2,
-                          (start == 32) ? 48 : 40, 1, 0, 64));
+                          ((start == 32) ? 48 : 40) + extra, 1, 0, 64));
       end
     end
     cycles(600);
