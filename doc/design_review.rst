@@ -64,7 +64,7 @@ The findings of the plan review are listed in the following table.
      - ``+test=workload`` (1 KB descriptors on all four ports,
        ``FIGURE port_gbps``), ``+test=stall`` (1 KB descriptors after a
        backlog, ``FIGURE desc1k_gbps``)
-     - ``desc1k_gbps`` 800 Gb/s, pass. ``port_gbps`` 762.8 Gb/s misses the goal
+     - ``desc1k_gbps`` 800 Gb/s, pass. ``port_gbps`` 755.6 Gb/s misses the goal
        (specification, section 3.5).
    * - R4
      - A row of 8 bytes of leading fill, a 112-byte read and 8 bytes of
@@ -249,13 +249,13 @@ the following table.
      - serious
      - The read planner joins a row that continues the previous one in
        memory, so contiguous rows take one entry for each window (port slice,
-       section 1). With two sectors a cycle, a descriptor's partial first and
-       last windows still cost a merge cycle each. No fix yet: the merge
-       would have to take sectors of two beats in one cycle.
+       section 1). A descriptor's last lone sector and the next descriptor's
+       first sector share a merge cycle, from two beats, and the planner
+       starts a descriptor's rows in the last cycle of its setup (port
+       slice, sections 1 and 4).
      - ``+test=boundary`` (``FIGURE joined64_gbps``)
-     - fail, listed: 752 Gb/s with 1 KB descriptors (run record R07 and
-       ``signoff/pending``); up from about 530 Gb/s before the rows were
-       joined
+     - pass: 800 Gb/s with 1 KB descriptors (run record R12), up from
+       752 Gb/s (R07) and about 530 Gb/s before the rows were joined
    * - S6
      - With 4-byte elements and a base 2 bytes past a multiple of 4, one
        contiguous element in 32 lay across a 128-byte window boundary, which

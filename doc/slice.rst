@@ -35,6 +35,15 @@ descriptor read the same window, in which case the entry shares that beat.
 The record of the last window read is cleared at the start of every
 descriptor.
 
+The planner holds the constants of two descriptors, in two slots used in
+turn. A slot is set up again once the last row of the descriptor that used
+it has left the planner's pipeline. Setup takes 10 cycles, and the first row
+of the new descriptor may enter the pipeline in the last of them.
+Descriptors of 16 rows or more therefore follow each other with no gap in
+the rows. A shorter descriptor can leave a gap, but with rows of 64 bytes or
+more the gap costs output only when a descriptor is below 1 KB, since its
+output then takes fewer than 16 cycles.
+
 Fill is carried as follows. A read entry carries up to 128 bytes of its
 row's leading fill (on the row's first entry) and up to 128 bytes of
 trailing fill (on its last). Fill beyond that, and the fill of rows
@@ -106,3 +115,22 @@ position into a two-line assembly register and writes complete lines. A
 packet is offered to read-out when its last line is written. Read-out reads
 one line a cycle from alternating banks, and a read has priority over a
 write to the same bank.
+
+At two sectors a cycle, a descriptor whose last step holds one sector would
+leave the second slot empty. The step then also takes the first sector of
+the next descriptor, on the following conditions:
+
+* the step holds no fill, the entry has no fill left after it, and the
+  step starts by offset 32 of its line, so the descriptor ends by offset 64
+* the next entry reads a window, has no leading fill and has needed bytes
+  in at least two sectors
+* the next entry's beat, the one after the head of the response buffer, has
+  arrived
+
+The joined sector is placed at offset 0 of the line after the descriptor's
+padded last line, which is the only line that the step writes. The rest of
+the next entry follows in steps of its own. The entry intake registers each
+entry's first sector with its needed-byte mask and count, and the sums of
+the groups that the remaining sectors form, so the dispatch only selects
+registered values. At a descriptor of 16 lines whose first window holds
+three sectors and last window one, the join saves the 17th merge step.

@@ -244,6 +244,12 @@ no action, because packets are whole 64-byte units and therefore start on a
 line. At the end of a descriptor the position rises to the next line, and
 the gap is written as zeros.
 
+At ``SECTORS`` = 2, a descriptor's last cycle that carries one sector and
+no fill can also carry the first sector of the next descriptor, placed at
+the start of the line after the padded last line. The next descriptor then
+still starts on a line, and the order and bytes of the stream are those
+above. The conditions are given in the port slice document, section 4.
+
 Each descriptor starts on a line and every element is s bytes, so a fill
 byte at stream position P is byte P mod s of the fill value. The merge
 writes the bytes of each item into a two-line assembly register at line
@@ -342,7 +348,9 @@ latency.
 The descriptor port moves one 256-bit beat a cycle, so it carries one
 descriptor every 4 cycles for the four ports together, or one every 16
 cycles for each port when all four are busy. Walk setup also takes up to 16
-cycles for each descriptor of a port. At 64 bytes a cycle, a port therefore
+cycles for each descriptor of a port, and the read planner of the slice
+takes the rows of consecutive descriptors without a gap under the condition
+of the port slice document, section 1. At 64 bytes a cycle, a port therefore
 needs 16 × 64 = 1,024 bytes a descriptor on average to keep its flit output
 busy. A descriptor is padded to a whole flit at its end, so one whose size is
 not a multiple of 64 bytes also loses the rest of its last flit.
@@ -378,22 +386,26 @@ its run under 800 Gb/s. ``port_gbps`` is the specification's goal of
 =================  ===================  ========  ========  ==========================================================
 Figure             Run                  Judged    Gb/s      Traffic
 =================  ===================  ========  ========  ==========================================================
-``port_gbps``      ``+test=workload``   goal      762.8     contiguous, sector-unaligned rows, 1 to 4 KB descriptors
+``port_gbps``      ``+test=workload``   goal      755.6     contiguous, sector-unaligned rows, 1 to 4 KB descriptors
 ``offset64_gbps``  ``+test=boundary``   yes       800.0     sector-aligned 64-byte rows at a 128-byte pitch
 ``stall_gbps``     ``+test=stall``      yes       800.0     ports 1 to 3 while the flit output of port 0 is held
 ``desc1k_gbps``    ``+test=stall``      yes       800.0     contiguous aligned 64-byte rows, 1 KB descriptors
-``joined64_gbps``  ``+test=boundary``   yes       752.0     contiguous aligned 64-byte rows starting 32 bytes into a window, 1 KB descriptors
+``joined64_gbps``  ``+test=boundary``   yes       800.0     contiguous aligned 64-byte rows starting 32 bytes into a window, 1 KB descriptors
 ``rows80_gbps``    ``+test=boundary``   no        780.8     contiguous 80-byte rows, not sector aligned
 ``clipped_gbps``   ``+test=fill``       no        392.8     rows with fill on both sides of a read
 ``strided_gbps``   ``+test=strided``    no        496.0     strided rows that cross windows (section 3.4)
 =================  ===================  ========  ========  ==========================================================
 
-The figures are those of the testbench runs on the RTL of commit e963182
-and later (run record R07). ``joined64_gbps`` was added in commit 9a8ae77 and
-misses its 800 Gb/s by one merge cycle a descriptor, so ``+test=boundary``
-fails and stays in as a listed miss. ``port_gbps`` misses the goal of
-800 Gb/s, as section 3.1 explains, and the miss is listed in
-``signoff/pending``.
+The figures are those of the testbench runs on the RTL of commit b89fc3e
+(run record R12), where every judged figure passes. Only ``joined64_gbps``
+and ``port_gbps`` differ from the earlier runs (run record R07).
+``joined64_gbps`` was 752.0 Gb/s before the joined cycle of section 2.7 and
+the read planner's earlier start of a descriptor. ``port_gbps`` is the
+slowest port over a window of 2,000 cycles, and moves by a few Gb/s with the
+timing of the traffic. Over seeds 1 to 6 of the run it lay between 755.6 and
+764.4 Gb/s on commit b89fc3e, and between 758.4 and 763.2 Gb/s before. It
+misses the goal of 800 Gb/s, as section 3.1 explains, and the miss is listed
+in ``signoff/pending``.
 
 4. Invalid descriptors
 ======================
@@ -932,7 +944,8 @@ line-rate claim at that value              sector-aligned rows of 64 bytes or mo
 =========================================  ==============================================
 
 Later changes to the slice brought it to 62,194 synthesized cells at
-``SECTORS`` = 2 (section 1.1). The RTL is not yet frozen.
+``SECTORS`` = 2 (section 1.1), and the joined cycle of section 2.7 to
+64,562 (run record R12). The RTL is not yet frozen.
 
 11. Second revision
 ===================

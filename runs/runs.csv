@@ -19,3 +19,8 @@ r09,2026-12-22,tce_top,place,-23.1,-41.7,,,,,836821e,r09-top-route.rst
 r07b,2026-12-22,tce_top,bench,,,,,,,9a8ae77,r07-testbench.rst
 r10,2026-12-22,tce_top,signoff,-121.9,,-57.6,0,0,183779,bde53ba,r10-top-signoff.rst
 r11,2026-12-22,tce_top,checks,-122.9,-149863.3,-33.6,,,,d4285a9,r11-routed-checks.rst
+r12a,2026-12-22,tce_slice,synth,,,,,,22849,ed2ecc9,r12-joined-merge.rst
+r12a,2026-12-22,tce_slice,place,-15.4,-39.8,10.4,,,25523,ed2ecc9,r12-joined-merge.rst
+r12b,2026-12-22,tce_slice,synth,,,,,,23154,b89fc3e,r12-joined-merge.rst
+r12b,2026-12-22,tce_slice,place,-11.8,-19.6,0.3,,,25803,b89fc3e,r12-joined-merge.rst
+r12c,2026-12-22,tce_top,bench,,,,,,,c2de652,r12-joined-merge.rst

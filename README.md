@@ -24,8 +24,8 @@ The placed top level, drawn by `make tce_top-picture PICTURE_PIXELS=1000 PICTURE
 | Static IR drop | at most 2.5% a rail (top 1.5%, each partition 1.0%) | clip 0.39%, slice 0.88% | R05, R08 | 345eccd, e069ee0 |
 | SLVT share | at most 32% of cells at each level | slice 7.80%, clip 9.74%, top 3.21% (placed) | R03 | 7645987 |
 | Idle standard-cell power | at most 15% of full load | 4.4% (14.0 of 317.4 mW), before the clock tree | R06 | 372b0eb |
-| Port payload rate (`port_gbps`) | at least 800 Gb/s | 762.8 Gb/s, missed | R07 | e963182 |
-| Judged rates (`offset64`, `stall`, `desc1k`) | 800 Gb/s | 800, 800, 800 Gb/s | R07 | e963182 |
+| Port payload rate (`port_gbps`) | at least 800 Gb/s | 755.6 Gb/s, missed | R12 | b89fc3e |
+| Judged rates (`offset64`, `stall`, `desc1k`, `joined64`) | 800 Gb/s | 800, 800, 800, 800 Gb/s | R12 | b89fc3e |
 | Packet read-out | at most 6 cycles | 4 by design, not measured by a run | | |
 | Starting utilization | slice 62%, clip 52% | slice 61.1% (north 62.3%, south 53.9%), clip 51.2% | R03 | 7645987 |
 | Channels between partitions | at most 12 um | 7.74 to 8.32 um | R03 | 7645987 |
@@ -38,15 +38,14 @@ The placed top level, drawn by `make tce_top-picture PICTURE_PIXELS=1000 PICTURE
 
 ## Closed and open
 
-Closed so far: the slice parameter `SECTORS` is 2 (run R01), the floorplan check passes at every level (R03), the slice and the clip route without overflow or router violation and have their GDS, views and hand-off files (R04), 11 of the 12 testbench runs and the four-state reset check pass (R07; `+test=boundary` is a listed miss), the scan shift passes on all 40 chains (R06), and line coverage is 99.6% by the testbench's own measure (R07) and 100% at the clip's sign-off (R05).
+Closed so far: the slice parameter `SECTORS` is 2 (run R01), the floorplan check passes at every level (R03), the slice and the clip route without overflow or router violation and have their GDS, views and hand-off files (R04), all 12 testbench runs and the four-state reset check pass (R12), the scan shift passes on all 40 chains (R06), and sign-off's coverage check reaches 100% of lines and branches at every level (R12).
 
 Open, each with its figure in `signoff/pending` where it has one:
 
-- the port rate `port_gbps` of 762.8 Gb/s, because two sectors a cycle do not carry contiguous sector-unaligned rows at line rate
-- the judged rate `joined64_gbps` of 752.0 Gb/s for contiguous sector-aligned 64-byte rows that start 32 bytes into a window, a listed miss of `+test=boundary`, which also holds up the mutant check at every level
+- the port rate `port_gbps` of 755.6 Gb/s, because two sectors a cycle do not carry contiguous sector-unaligned rows at line rate
 - setup and hold of the slice and the clip on their port paths, and the partition port budgets, which leave no window for SS setup and FF hold together
 - the clip's scan-enable slew and unbuffered `scan_in` ports, and the sign-off record row of each level
-- the mutant bars at every level (before the boundary test was added, the slice caught 25 of 30, bar 26)
+- the slice's mutant bar (25 of 30 caught, bar 26), where four survivors are root clock gate terms and one cannot alter a join (R12)
 - the top's timing after routing (-162.8 ps setup on the flit outputs, hold -46.9/-57.6 ps) and its sign-off
 - the clock tree across both levels, and the idle power after the clock tree
 - the equivalence check of the flow's last netlist in CI
