@@ -109,7 +109,35 @@ stay positive. The join decision reaches only registers with more than
 60 ps to spare. The slice grows by 2,368 cells (3.8%). Synthesis flattens
 the slice, so the growth was not split by unit.
 
-2. Sign-off groups
+2. Routed timing
+================
+
+Both builds were then taken through the clock tree and routing (``make
+tce_slice-route``, 4 threads). The build of commit ed2ecc9 repeats the
+figures of record R04 exactly. The results are compared in the following
+table, at SS with extracted parasitics, hold also at FF.
+
+=========================================  ==============  ==============
+Item                                       ed2ecc9         b89fc3e
+=========================================  ==============  ==============
+WNS (ps)                                   -28.8           -13.9
+TNS (ps)                                   -1,551.5        -194.0
+worst register to register (ps)            -7.4            +3.6
+``u_dispatch.step_slot_base`` (ps)         -7.4            +8.0
+hold at SS / FF (ps)                       -43.4 / -39.0   -69.8 / -50.7
+overflow, router violations, open nets     0, 0, 0         0, 0, 0
+=========================================  ==============  ==============
+
+The worst setup paths after the change run from the row link inputs
+(``row_addr[26]`` -13.9 ps) and ``cpl_credit`` into their input registers.
+The register path that was worst before, into the slot base of the step
+register, now has +8.0 ps, so the second source of slot 1 did not make it
+worse in this layout. Hold is worst on ``scan_in[4]`` into a scan input of
+the planner, 26 ps worse than before, on the same port budgets whose window
+is listed in ``signoff/pending``. The scan chains are stitched by location,
+so their order differs between the two layouts.
+
+3. Sign-off groups
 ==================
 
 ``signoff run signoff/LEVEL.toml --only bench,coverage,mutants -j 4`` was
@@ -142,11 +170,10 @@ was tried against a copy with that fault and passed, so it was not kept.
 The survivor in the new logic at the top is answered by commit 4cb0755, as
 described above.
 
-3. Not run
+4. Not run
 ==========
 
-The slice was not routed, so its routed timing, the views that the top
-takes from it and the sign-off of the layout stand on the RTL of commit
-7645987 (records R04 and R08) and are now out of date. Gate-level
-simulation and the equivalence proof were not run on the new netlist, and
-the top was not placed again.
+The sign-off of the slice's layout was not run on the new RTL, so its
+figures stand on commit 7645987 (record R08) and are out of date. Gate-level
+simulation, the equivalence proof, the slice's views, GDS and hand-off, and
+the top's placement on the new slice were not run either.

@@ -24,3 +24,5 @@ r12a,2026-12-22,tce_slice,place,-15.4,-39.8,10.4,,,25523,ed2ecc9,r12-joined-merg
 r12b,2026-12-22,tce_slice,synth,,,,,,23154,b89fc3e,r12-joined-merge.rst
 r12b,2026-12-22,tce_slice,place,-11.8,-19.6,0.3,,,25803,b89fc3e,r12-joined-merge.rst
 r12c,2026-12-22,tce_top,bench,,,,,,,c2de652,r12-joined-merge.rst
+r12a,2026-12-22,tce_slice,route,-28.8,-1551.5,-43.4,0,0,26558,ed2ecc9,r12-joined-merge.rst
+r12b,2026-12-22,tce_slice,route,-13.9,-194.0,-69.8,0,0,26673,b89fc3e,r12-joined-merge.rst

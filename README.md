@@ -12,12 +12,12 @@ The placed top level, drawn by `make tce_top-picture PICTURE_PIXELS=1000 PICTURE
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| `core_clk` setup | 640 ps, no negative slack | slice -28.8 ps and clip -15.9 ps routed, on port paths (register to register -7.4 and +2.3 ps), top -162.8 ps routed, on the flit outputs | R04, R09 | 7645987, 836821e |
-| Placed WNS at SS | no worse than -32 ps (5% of the period) at every level | slice -15.4 ps, clip -4.7 ps, top -23.1 ps | R03, R09 | 7645987, 836821e |
+| `core_clk` setup | 640 ps, no negative slack | slice -13.9 ps and clip -15.9 ps routed, on port paths (register to register +3.6 and +2.3 ps), top -162.8 ps routed, on the flit outputs | R12, R04, R09 | b89fc3e, 7645987, 836821e |
+| Placed WNS at SS | no worse than -32 ps (5% of the period) at every level | slice -11.8 ps, clip -4.7 ps, top -23.1 ps | R12, R03, R09 | b89fc3e, 7645987, 836821e |
 | `core_clk` setup, clip sign-off | no negative slack | +6.4 ps | R05 | 345eccd |
 | Flat timing across the levels | no negative slack | SS setup -21.3 ps, FF hold -5.5 ps, placed, estimated parasitics | R06 | 372b0eb |
 | `cfg_clk` setup | 5 ns, no negative slack | not yet run at the top | | |
-| Hold | no negative slack at SS and FF | slice -43.4 / -39.0 ps, clip -62.4 / -44.7 ps routed, clip sign-off -70.4 / -49.3 ps, on link and scan inputs; top -46.9 / -57.6 ps routed | R04, R05, R09 | 7645987, 345eccd, 836821e |
+| Hold | no negative slack at SS and FF | slice -69.8 / -50.7 ps, clip -62.4 / -44.7 ps routed, clip sign-off -70.4 / -49.3 ps, on link and scan inputs; top -46.9 / -57.6 ps routed | R12, R04, R05, R09 | b89fc3e, 7645987, 345eccd, 836821e |
 | Clock insertion delay | at most 650 ps across both levels | not judged across both levels. Clip 278 ps (share 320 ps), top to partition pins 323 ps | R05, R04 | 345eccd, 7645987 |
 | Clock skew | at most 120 ps across both levels | not judged across both levels. Clip 31 ps (share 60 ps), partition pins within 10 ps | R05, R04 | 345eccd, 7645987 |
 | Port registers | within 25 ps of the mean clock arrival | clip 16 ps | R05 | 345eccd |
