@@ -137,6 +137,11 @@ the planner, 26 ps worse than before, on the same port budgets whose window
 is listed in ``signoff/pending``. The scan chains are stitched by location,
 so their order differs between the two layouts.
 
+On the routed build of commit b89fc3e, the equivalence check proved the
+routed netlist equal to the RTL (``make tce_slice-equiv``, 33 s), the flow's
+gate passed against ``signoff/pending``, ``make tce_slice-early`` on the
+placed DEF passed its five checks, and the floorplan check passed.
+
 3. Sign-off groups
 ==================
 
@@ -175,5 +180,5 @@ described above.
 
 The sign-off of the slice's layout was not run on the new RTL, so its
 figures stand on commit 7645987 (record R08) and are out of date. Gate-level
-simulation, the equivalence proof, the slice's views, GDS and hand-off, and
-the top's placement on the new slice were not run either.
+simulation, the slice's views, GDS and hand-off, and the top's placement on
+the new slice were not run either.
