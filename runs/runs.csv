@@ -28,3 +28,10 @@ r12c,2026-12-22,tce_slice,eco,6.1,0.0,4.2,0,0,,5fef244,r12-partition-closure.rst
 r12c,2026-12-22,tce_slice,signoff,7.4,,2.2,,,,5fef244,r12-partition-closure.rst
 r13,2026-12-22,tce_top,route,-39.3,-13222.1,-14.6,0,0,183364,a5f9755,r13-top-closure.rst
 r13,2026-12-22,tce_top,signoff,-32.4,,-24.7,0,,183364,a5f9755,r13-top-closure.rst
+r14a,2026-12-22,tce_slice,synth,,,,,,22849,ed2ecc9,r14-joined-merge.rst
+r14a,2026-12-22,tce_slice,place,-15.4,-39.8,10.4,,,25523,ed2ecc9,r14-joined-merge.rst
+r14b,2026-12-22,tce_slice,synth,,,,,,23154,b89fc3e,r14-joined-merge.rst
+r14b,2026-12-22,tce_slice,place,-11.8,-19.6,0.3,,,25803,b89fc3e,r14-joined-merge.rst
+r14c,2026-12-22,tce_top,bench,,,,,,,c2de652,r14-joined-merge.rst
+r14a,2026-12-22,tce_slice,route,-28.8,-1551.5,-43.4,0,0,26558,ed2ecc9,r14-joined-merge.rst
+r14b,2026-12-22,tce_slice,route,-13.9,-194.0,-69.8,0,0,26673,b89fc3e,r14-joined-merge.rst
