@@ -141,6 +141,9 @@ On the routed build of commit b89fc3e, the equivalence check proved the
 routed netlist equal to the RTL (``make tce_slice-equiv``, 33 s), the flow's
 gate passed against ``signoff/pending``, ``make tce_slice-early`` on the
 placed DEF passed its five checks, and the floorplan check passed.
+Sign-off's gate-level simulation (``--only gatesim`` on that build) passed
+all 24 items, the runs on the synthesized and the routed netlist, in
+746 s.
 
 3. Sign-off groups
 ==================
@@ -178,7 +181,7 @@ described above.
 4. Not run
 ==========
 
-The sign-off of the slice's layout was not run on the new RTL, so its
-figures stand on commit 7645987 (record R08) and are out of date. Gate-level
-simulation, the slice's views, GDS and hand-off, and the top's placement on
-the new slice were not run either.
+The whole sign-off of the slice's layout was not run on the new RTL, so
+its figures stand on commit 7645987 (record R08) and are out of date. The
+slice's views, GDS and hand-off, and the top's placement on the new slice,
+were not run either.
