@@ -15,13 +15,17 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 extract_parasitics -for_timing
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [expr {min([worst_slack_at {ss ff} ss min], [worst_slack_at {ss ff} ff min])}]
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+set limits_met [expr {[string trim $limits] eq ""}]
 report_line $report_dir/eco_summary.txt [format "before_setup_ps  %.1f\nbefore_hold_ps   %.1f" \
   $setup_slack $hold_slack]
+report_line $report_dir/eco_summary.txt "before_limits    [expr {$limits_met ? "met" : "violated"}]"
 
 set routed_violations [lindex [regexp -inline {router_violations\s+(\d+)} \
   [read_file $report_dir/route_summary.txt]] 1]
-# A database within the repair's margins is passed on unchanged.
-set clean [expr {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin}]
+# A database within the limits and the repair's margins is passed on
+# unchanged.
+set clean [expr {$limits_met && $setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin}]
 if {$clean} {
   report_line $report_dir/eco_summary.txt "changed_cells    0"
   report_routed final $routed_violations
@@ -40,6 +44,10 @@ if {$clean} {
 
   remove_fillers
   global_route -start_incremental
+
+  # Detailed routes lengthen some nets beyond what repair on the global
+  # routes saw: the slice's routed u_resp data nets broke the slew limit.
+  repair_design -slew_margin $route_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   if {[llength $route_hold_dont_use] > 0} {
     set_dont_use $route_hold_dont_use
