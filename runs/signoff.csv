@@ -1,0 +1,27 @@
+name,figure,value
+tce_clip,bench_clipped_gbps,392.8
+tce_clip,bench_cycles,5284
+tce_clip,bench_desc1k_gbps,800
+tce_clip,bench_idle_end_ns,3369.3
+tce_clip,bench_idle_start_ns,2729.3
+tce_clip,bench_joined64_gbps,800
+tce_clip,bench_offset64_gbps,800
+tce_clip,bench_port_gbps,755.6
+tce_clip,bench_rows160_gbps,800
+tce_clip,bench_rows80_gbps,780.8
+tce_clip,bench_stall_gbps,800
+tce_clip,bench_strided_gbps,496
+tce_clip,bench_window_end_ns,1827.8
+tce_clip,bench_window_start_ns,547.5
+tce_clip,cell_area_um2,11168.4
+tce_clip,core_area_um2,27605.3
+tce_clip,die_area_um2,28404.9
+tce_clip,excepted_endpoints,0
+tce_clip,exceptions,1
+tce_clip,hold_slack_ns,0.004823
+tce_clip,period_ns,0.64
+tce_clip,power_mw,44.8933
+tce_clip,setup_slack_ns,0.011875
+tce_clip,synth_cells,58383
+tce_clip,timed_endpoints,66824
+tce_clip,wire_length_um,554902
