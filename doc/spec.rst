@@ -959,7 +959,8 @@ line-rate claim at that value              sector-aligned rows of 64 bytes or mo
 
 Later changes to the slice brought it to 62,194 synthesized cells at
 ``SECTORS`` = 2 (section 1.1), and the joined cycle of section 2.7 to
-64,562 (run record R14). The RTL is not yet frozen.
+64,562 (run record R14). The RTL is frozen at commit 34ddb70, and a
+later change needs a reason from a report, a review or a failing test.
 
 11. Second revision
 ===================
