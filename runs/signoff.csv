@@ -25,3 +25,29 @@ tce_clip,setup_slack_ns,0.011875
 tce_clip,synth_cells,58383
 tce_clip,timed_endpoints,66824
 tce_clip,wire_length_um,554902
+tce_slice,bench_clipped_gbps,392.8
+tce_slice,bench_cycles,5284
+tce_slice,bench_desc1k_gbps,800
+tce_slice,bench_idle_end_ns,3369.3
+tce_slice,bench_idle_start_ns,2729.3
+tce_slice,bench_joined64_gbps,800
+tce_slice,bench_offset64_gbps,800
+tce_slice,bench_port_gbps,755.6
+tce_slice,bench_rows160_gbps,800
+tce_slice,bench_rows80_gbps,780.8
+tce_slice,bench_stall_gbps,800
+tce_slice,bench_strided_gbps,496
+tce_slice,bench_window_end_ns,1827.8
+tce_slice,bench_window_start_ns,547.5
+tce_slice,cell_area_um2,15178.4
+tce_slice,core_area_um2,37077.1
+tce_slice,die_area_um2,37948.4
+tce_slice,excepted_endpoints,0
+tce_slice,exceptions,1
+tce_slice,hold_slack_ns,0.00299
+tce_slice,period_ns,0.64
+tce_slice,power_mw,175.2
+tce_slice,setup_slack_ns,0.013366
+tce_slice,synth_cells,64552
+tce_slice,timed_endpoints,102686
+tce_slice,wire_length_um,766806
