@@ -35,3 +35,11 @@ r14b,2026-12-22,tce_slice,place,-11.8,-19.6,0.3,,,25803,b89fc3e,r14-joined-merge
 r14c,2026-12-22,tce_top,bench,,,,,,,c2de652,r14-joined-merge.rst
 r14a,2026-12-22,tce_slice,route,-28.8,-1551.5,-43.4,0,0,26558,ed2ecc9,r14-joined-merge.rst
 r14b,2026-12-22,tce_slice,route,-13.9,-194.0,-69.8,0,0,26673,b89fc3e,r14-joined-merge.rst
+r15,2026-12-22,tce_slice,route,13.4,0.0,3.0,0,0,,9ce3b87,r15-integrated-signoff.rst
+r15,2026-12-22,tce_clip,route,9.9,0.0,5.8,0,0,17485,9ce3b87,r15-integrated-signoff.rst
+r15,2026-12-22,tce_top,eco,-22.5,-619.0,-15.3,0,0,183646,9ce3b87,r15-integrated-signoff.rst
+r15,2026-12-22,tce_clip,signoff,11.9,,4.8,0,0,,9ce3b87,r15-integrated-signoff.rst
+r15,2026-12-22,tce_slice,eco,13.4,0.0,3.8,0,0,,1cfbee1,r15-integrated-signoff.rst
+r15,2026-12-22,tce_slice,signoff,13.4,,3.0,0,0,15178,1cfbee1,r15-integrated-signoff.rst
+r15,2026-12-22,tce_top,eco,-38.7,,1.3,0,0,,1cfbee1,r15-integrated-signoff.rst
+r15,2026-12-22,tce_top,checks,-39.6,-1881.4,1.8,,,,1cfbee1,r15-integrated-signoff.rst

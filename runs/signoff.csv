@@ -51,3 +51,30 @@ tce_slice,setup_slack_ns,0.013366
 tce_slice,synth_cells,64552
 tce_slice,timed_endpoints,102686
 tce_slice,wire_length_um,766806
+tce_top,bench_clipped_gbps,392.8
+tce_top,bench_cycles,5284
+tce_top,bench_desc1k_gbps,800
+tce_top,bench_idle_end_ns,3369.3
+tce_top,bench_idle_start_ns,2729.3
+tce_top,bench_joined64_gbps,800
+tce_top,bench_offset64_gbps,800
+tce_top,bench_port_gbps,755.6
+tce_top,bench_rows160_gbps,800
+tce_top,bench_rows80_gbps,780.8
+tce_top,bench_stall_gbps,800
+tce_top,bench_strided_gbps,496
+tce_top,bench_window_end_ns,1827.8
+tce_top,bench_window_start_ns,547.5
+tce_top,cell_area_um2,3060.97
+tce_top,core_area_um2,183292
+tce_top,die_area_um2,212320
+tce_top,excepted_endpoints,396
+tce_top,exceptions,10
+tce_top,hold_slack_ns,0.001034
+tce_top,max_delays_ns,0.64
+tce_top,period_ns,0.64
+tce_top,power_mw,760.732
+tce_top,setup_slack_ns,-0.038468
+tce_top,synth_cells,5665
+tce_top,timed_endpoints,23454
+tce_top,wire_length_um,599008

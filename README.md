@@ -1,64 +1,67 @@
 # Pitohui-TCE
 
-Pitohui-TCE is the bounding-box tensor copy engine of a four-port 800 Gb/s scale-up NIC. It reads boxes of up to five dimensions over four AXI4 read ports, clips them against their arrays, fills what lies outside, and sends the result as packets on four 512-bit flit outputs. It is built in ASAP7 at 1.5625 GHz as one top, four port slices and a box clip partition, with 44 SRAM macros and about 355,000 placed cells (run R03).
+Pitohui-TCE is the bounding-box tensor copy engine of a four-port 800 Gb/s scale-up NIC. It reads boxes of up to five dimensions over four AXI4 read ports, clips them against their arrays, fills what lies outside, and sends the result as packets on four 512-bit flit outputs. It is built in ASAP7 at 1.5625 GHz (640 ps) as one top, four hardened port slices and a hardened box clip partition, with 44 SRAM macros and 433,117 placed standard cells after routing.
 
-![Placed top level](doc/img/tce_top_placed.png)
+![Routed top level](doc/img/tce_top_routed.png)
 
-The placed top level, drawn by `make tce_top-picture PICTURE_PIXELS=1000 PICTURE=doc/img/tce_top_placed.png` on the flow of commit 7645987.
+The routed top level of commit 9ce3b87, drawn by `make tce_top-picture PICTURE_STAGE=final PICTURE_PIXELS=800 PICTURE=doc/img/tce_top_routed.png`. The routed slice and clip are drawn alike in `doc/img/tce_slice_routed.png` and `doc/img/tce_clip_routed.png` (500 pixels).
 
 ## Targets and results
 
-**The design is not signed off.** Results are at the slow corner (SS, 0.63 V, 100 °C) with 5% derates unless the target names another. Figures that rest on the typical-only Liberty of the SRAM macros are estimates. The runs are recorded in `runs/`, and the testbench figures (R07) come from the RTL of commit e963182 and later.
+**The design is not signed off: the slice and the clip pass sign-off, the top does not.** Every figure below comes from the integrated build of run record R15, made from commit 1cfbee1 at every level, unless the table names another run. Results are at the slow corner (SS, 0.63 V, 100 °C) with 5% derates unless the target names another. Figures that rest on the typical-only Liberty of the SRAM macros are estimates.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| `core_clk` setup | 640 ps, no negative slack | slice -28.8 ps and clip -15.9 ps routed, on port paths (register to register -7.4 and +2.3 ps), top -39.3 ps routed and -32.4 ps in sign-off, on `flit0_ready` | R04, R13 | 7645987, a5f9755 |
-| Placed WNS at SS | no worse than -32 ps (5% of the period) at every level | slice -15.4 ps, clip -4.7 ps, top -23.1 ps | R03, R09 | 7645987, 836821e |
-| `core_clk` setup, clip sign-off | no negative slack | +6.4 ps | R05 | 345eccd |
-| Flat timing across the levels | no negative slack | SS setup -21.3 ps, FF hold -5.5 ps, placed, estimated parasitics | R06 | 372b0eb |
-| `cfg_clk` setup | 5 ns, no negative slack | not yet run at the top | | |
-| Hold | no negative slack at SS and FF | slice -43.4 / -39.0 ps, clip -62.4 / -44.7 ps routed, clip sign-off -70.4 / -49.3 ps, on link and scan inputs; top -9.7 / -14.6 ps routed, sign-off -20.4 / -24.4 ps on the descriptor inputs | R04, R05, R13 | 7645987, 345eccd, a5f9755 |
-| Clock insertion delay | at most 650 ps across both levels | 648.2 ps at SS (453.3 ps at FF); top to partition pins 322 to 340 ps (share 280 ps), partitions 306 to 308 ps (share 320 ps) | R13 | a5f9755 |
-| Clock skew | at most 120 ps across both levels | 57.8 ps at SS (54.2 ps at FF); partition pins within 18.3 ps (share 25 ps) | R13 | a5f9755 |
-| Port registers | within 25 ps of the mean clock arrival | clip 16 ps | R05 | 345eccd |
-| Static IR drop | at most 2.5% a rail (top 1.5%, each partition 1.0%) | clip 0.39%, slice 0.88%, top 0.85% (VSS) and 1.17% (VDD) | R05, R08, R13 | 345eccd, e069ee0, a5f9755 |
-| SLVT share | at most 32% of cells at each level | slice 7.80%, clip 9.74%, top 3.21% (placed) | R03 | 7645987 |
-| Idle standard-cell power | at most 15% of full load | 4.4% (14.0 of 317.4 mW), before the clock tree | R06 | 372b0eb |
-| Port payload rate (`port_gbps`) | at least 800 Gb/s | 762.8 Gb/s, missed | R07 | e963182 |
-| Judged rates (`offset64`, `stall`, `desc1k`) | 800 Gb/s | 800, 800, 800 Gb/s | R07 | e963182 |
+| Sign-off | SIGNOFF PASS at every level | slice PASS (27 passed), clip PASS (27 passed), top FAIL (25 passed; ir and drc failed, slack and goals open) | R15 | 9ce3b87 (clip), 1cfbee1 |
+| `core_clk` setup, sign-off | no negative slack | clip +11.9 ps, slice +13.4 ps, top -38.5 ps (`flit0_ready` into slice 0, 419 of 9,277 endpoints) | R15 | 9ce3b87, 1cfbee1 |
+| Hold, sign-off | no negative slack at SS, TT and FF | clip +4.8 ps, slice +3.0 ps, top met | R15 | 9ce3b87, 1cfbee1 |
+| `cfg_clk` setup | 5 ns, no negative slack | met at the top (sign-off's slack check) | R15 | 1cfbee1 |
+| Flat timing across the levels | no negative slack at SS and FF | SS setup -39.6 ps (525 endpoints, the top's port paths of section 3.1 of the timing budgets), SS hold +8.7 ps, FF setup +95.5 ps, FF hold +1.8 ps | R15 | 1cfbee1 |
+| Clock insertion delay | at most 650 ps across both levels | 650.7 ps at SS, missed by 0.7 ps (449.5 ps at FF); top to partition pins 330 to 346 ps against its 280 ps share, partitions within their 320 ps | R15 | 1cfbee1 |
+| Clock skew | at most 120 ps across both levels | 65.5 ps at SS, 51.0 ps at FF; partition pins within 16.2 ps | R15 | 1cfbee1 |
+| Port registers | within 25 ps of their partition's mean arrival | clip 15 ps, slices 26.1 ps at SS by the project's script (over by 1.1 ps); sign-off's clock check passes at every level | R15 | 1cfbee1 |
+| Static IR drop | at most 2.5% a rail (top 1.5%, each partition 1.0%) | top 5.70% on VDD and 4.89% on VSS, missed (listed), read at one node in the middle of each slice; slice and clip pass sign-off's ir check | R15 | 1cfbee1 |
+| SLVT share | at most 32% of cells at each level | slice 22.49%, clip 20.50%, top 20.23% (routed netlists) | R15 | 9ce3b87 |
+| Idle standard-cell power | at most 15% of full load | 14.6% (52.7 mW idle, standard cells, clock tree included) | R15 | 9ce3b87 |
+| Scan shift | 40 chains, each shifts its length | all 40 chains pass | R15 | 9ce3b87 |
+| Four-state reset | no control output unknown after reset | pass (`make reset-x`) | R15 | 9ce3b87 |
+| Port payload rate (`port_gbps`) | at least 800 Gb/s | 755.6 Gb/s, missed (listed) | R15 | 9ce3b87 |
+| Judged rates (`offset64`, `stall`, `desc1k`, `joined64`, `rows160`) | 800 Gb/s | 800 Gb/s each | R14, R15 | 9ce3b87 |
+| Coverage | 90% of lines and branches | 100% and 100% at every level (sign-off's coverage check) | R15 | 9ce3b87 |
+| Mutants | the sign-off bars | slice 26 of 30 (bar 26, control 17 of 20), clip 29 of 33 with 3 equivalent (control 16 of 20), top passes | R15 | 9ce3b87, 1cfbee1 |
+| Equivalence of the routed netlists | proved equal to the RTL | proved at every level (sign-off's equiv and rtl checks; `make equiv` in CI) | R15 | 1cfbee1 |
+| Routing | no overflow, no router violation | none at any level | R15 | 1cfbee1 |
+| DRC and LVS | no class of error beyond a stock ASAP7 block's | LVS passes at every level; DRC passes at the slice and the clip (the deck on a sample of windows) and fails at the top on the 45 nm V6 spacing rule in the grid's M6 to M7 via arrays (listed) | R15 | 9ce3b87, 1cfbee1 |
 | Packet read-out | at most 6 cycles | 4 by design, not measured by a run | | |
 | Starting utilization | slice 62%, clip 52% | slice 61.1% (north 62.3%, south 53.9%), clip 51.2% | R03 | 7645987 |
 | Channels between partitions | at most 12 um | 7.74 to 8.32 um | R03 | 7645987 |
-| Placed cells and macros | about 340,000 cells, 44 macros | 355,288 cells, 44 macros | R03 | 7645987 |
-| Scan shift | every chain shifts its length | all 40 chains pass | R06 | 372b0eb |
-| Routing | no overflow, no router violation | slice, clip and top clean | R04, R09 | 7645987, 836821e |
-| DRC and LVS | no class of error beyond a stock ASAP7 block's | clip and slice pass (DRC on a sample of windows), top fails LVS on its GDS merge | R05, R08, R10 | 345eccd, e069ee0, 836821e |
-| Sign-off | SIGNOFF PASS at every level | clip FAIL (24 passed; mutants, slack, electrical, record failed), slice FAIL (23 passed; mutants, rtl, slack, record failed), top FAIL (see R10) | R05, R08, R10 | 345eccd, e069ee0, 836821e |
+| Placed cells and macros | about 340,000 cells, 44 macros | 433,117 cells after routing (slice 83,758 each, clip 66,230, top 31,855), 44 macros | R15 | 9ce3b87 |
 | Second revision | unmoved north, south and west pins, identical slice GDS, clip utilization about 65% | not started | | |
 
 ## Closed and open
 
-Closed so far: the slice parameter `SECTORS` is 2 (run R01), the floorplan check passes at every level (R03), the slice and the clip route without overflow or router violation and have their GDS, views and hand-off files (R04), 11 of the 12 testbench runs and the four-state reset check pass (R07; `+test=boundary` is a listed miss), the scan shift passes on all 40 chains (R06), and line coverage is 99.6% by the testbench's own measure (R07) and 100% at the clip's sign-off (R05).
+The RTL is frozen at commit 34ddb70 (its last change is commit b89fc3e). A later RTL change needs a reason from a report, a review or a failing test.
 
-Open, each with its figure in `signoff/pending` where it has one:
+Closed: every level routes without overflow or router violation, with GDS, views and hand-off files from `make handoff`; the slice and the clip sign off (SIGNOFF PASS, run R15); every testbench run passes at every level, including the judged 800 Gb/s rates; coverage is 100% of lines and branches; the routed netlists are proved equal to the RTL; the scan shift passes on all 40 chains; the SLVT share and the four-state reset check pass; the partitions' hold window (timing budgets, section 3.4) and the top's supply drop on VSS (run R13) are fixed.
 
-- the port rate `port_gbps` of 762.8 Gb/s, because two sectors a cycle do not carry contiguous sector-unaligned rows at line rate
-- the judged rate `joined64_gbps` of 752.0 Gb/s for contiguous sector-aligned 64-byte rows that start 32 bytes into a window, a listed miss of `+test=boundary`, which also holds up the mutant check at every level
-- setup and hold of the slice and the clip on their port paths, and the partition port budgets, which leave no window for SS setup and FF hold together
-- the clip's scan-enable slew and unbuffered `scan_in` ports, and the sign-off record row of each level
-- the mutant bars at every level (before the boundary test was added, the slice caught 25 of 30, bar 26)
-- the top's port timing (sign-off setup -32.4 ps on `flit0_ready`, hold -24.4 ps at FF on the descriptor inputs), because the slices' AXI and flit budgets leave out the derates' parting at the top, and the top's clock share (322 to 340 ps against 280 ps), and its whole sign-off
-- the idle power after the clock tree
-- the equivalence check of the flow's last netlist in CI
-- the second revision, not started, and the RTL freeze, not declared
+Open, each with its figure in `signoff/pending`:
+
+- the port rate `port_gbps` of 755.6 Gb/s, because two sectors a cycle do not carry contiguous sector-unaligned rows at line rate (the requirements state that two sectors a cycle carry line rate only for sector-aligned rows, so the goal row stands as the goal's limit misstates them)
+- the top's setup on the flit and AXI ports of the slices: the derates part the top's reference register from a slice's clock pin by about 49 ps at SS, which the slices' port budgets leave out (timing budgets, section 3.1); closing it needs new slice budgets and a partition rebuild, or a registered `flit_ready` in the slice
+- the top's clock share: the trunk reaches the partition pins in 329.5 to 345.7 ps at SS against 280 ps. The plan asks for a double-width M6 trunk, but the kit's table of M6 widths allows 32 nm or 160 nm and no double width, so the trunk has double spacing at the least width; a 160 nm rule was tried and refused by the rule command (run R15)
+- four surviving mutants of the slice (root clock gate wake and busy terms), which change only when the slice's root clock gate opens and no port shows; the slice meets its bar with them
+- the top's DRC: 47,523 markers of the V6 spacing rule in the grid's via arrays between M6 and M7, which need a cut pitch of 0.078 um
+- the top's static IR drop: sign-off reads 5.70% on VDD and 4.89% on VSS at one node in the middle of each slice, where run R13 read under 0.01% with the same top grid and the same slice pin shapes; its cause was not found in this build
+- the project's clock script: insertion delay 0.7 ps over 650 ps at SS, and the slices' port registers 1.1 ps over 25 ps from their mean at SS
+- the second revision, not started
 
 One limit is known and stays listed: a strided row that touches more 128-byte windows than it has 64-byte units cannot be carried at 800 Gb/s by one read channel. The testbench reports its rate as `strided_gbps` (496.0 Gb/s).
 
-The design is described in `doc/`: the Pitohui-TCE specification, interface specification, partition links, port slice, timing budgets, design review and integration notes.
+The design is described in `doc/`: the Pitohui-TCE specification, interface specification, partition links, port slice, timing budgets, design review and integration notes. The runs are recorded in `runs/`, with excerpts of the sign-off reports in `runs/excerpts/`.
 
 ## Tools
 
-The project needs the machine's `signoff` command, with Verilator for the testbench runs that it makes, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions and steps in `tools/README.rst`.
+The project needs the machine's `signoff` command, which is its sign-off, with Verilator for the testbench runs that it makes, and the synthesis, place-and-route, simulation and equivalence tools listed with their versions and steps in `tools/README.rst`. Only SIGNOFF PASS from `signoff run` is signed off.
 
 ## Test
 
@@ -66,4 +69,4 @@ The project needs the machine's `signoff` command, with Verilator for the testbe
 make ci
 ```
 
-`.ci/run` installs what CI needs and calls this; from an empty HOME in a fresh checkout on this machine it took 17.5 minutes and passed at commit 66f4ee2. It runs the `lock`, `design`, `bench` and `mutants` groups of `signoff` on every level, then the flow at full size through detailed routing on every level, judged against `signoff/pending`, then `signoff run --early` and the floorplan check on every placed level.
+`.ci/run` installs what CI needs and calls this. From an empty HOME in a fresh checkout on this machine it passed at commit 82aaf41 in 36.5 minutes. It runs the `lock`, `design`, `bench`, `mutants` and `coverage` groups of `signoff` on every level, then the flow at full size through detailed routing and the ECO stage on every level, judged against `signoff/pending` (router violations and negative slack that it does not list fail), then the equivalence proof of each level's routed netlist against the RTL, `signoff run --early` and the floorplan check on every placed level.
