@@ -24,3 +24,7 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+[[goal]]                        # outline at the starting utilization of 52%: 118.496 x 239.712 um
+figure = "die_area_um2"
+max = 28410.0

@@ -77,3 +77,7 @@ load_ff = 5
 [[goal]]                        # lowest port's payload rate, FIGURE port_gbps
 figure = "bench_port_gbps"
 min = 800.0
+
+[[goal]]                        # die of the first revision: 885.728 x 239.712 um
+figure = "die_area_um2"
+max = 212330.0
