@@ -132,6 +132,33 @@ stage  = "layout"
 reason = "flip-flops become scan flops after the floorplan and are stitched by location after global placement"
 
 # --------------------------------------------------------------------------
+# Probes in the cells
+# --------------------------------------------------------------------------
+
+# The same testbench with checkers bound to the kit's clock gate cells and
+# to the staging macros, which judge the root clock gates and measure the
+# packet read-out. The sign-off bench may not reach inside the design, so
+# they run here, where they count for coverage and mutants.
+[[extra_bench]]
+top      = "tce_tb"
+files    = ["rtl/common/tce_sync.sv", "rtl/common/tce_sram_64x256.sv",
+            "rtl/clip/tce_clip_clocking.sv", "rtl/clip/tce_desc_intake.sv",
+            "rtl/clip/tce_multiplier.sv", "rtl/clip/tce_stride_divider.sv",
+            "rtl/clip/tce_walk_setup.sv", "rtl/clip/tce_row_walker.sv",
+            "rtl/clip/tce_row_link_tx.sv", "rtl/clip/tce_clip_cpl_tx.sv",
+            "rtl/clip/tce_clip.sv", "rtl/top/tce_payload_stage.sv",
+            "rtl/top/tce_payload_pipe.sv", "rtl/top/tce_control_pipe.sv",
+            "rtl/top/tce_reset.sv", "rtl/top/tce_desc_link.sv",
+            "rtl/top/tce_cpl_link.sv", "rtl/top/tce_reg_bridge.sv",
+            "rtl/top/tce_event_counter.sv", "rtl/top/tce_regs.sv",
+            "rtl/top/tce_top.sv", "tb/tce_tb_pkg.sv", "tb/tce_axi_slave.sv",
+            "tb/tce_flit_sink.sv", "tb/tce_cpl_sink.sv",
+            "tb/tce_desc_driver.sv", "tb/tce_root_gate_probe.sv",
+            "tb/tce_staging_probe.sv", "tb/tce_tb.sv"]
+defines  = ["TCE_PROBES"]
+plusargs = ["+test=regs", "+test=workload"]
+
+# --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 

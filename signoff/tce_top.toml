@@ -191,6 +191,23 @@ stage  = "layout"
 reason = "flip-flops become scan flops after the floorplan and are stitched by location after global placement"
 
 # --------------------------------------------------------------------------
+# Probes in the cells
+# --------------------------------------------------------------------------
+
+# The same testbench with checkers bound to the kit's clock gate cells and
+# to the staging macros, which judge the root clock gates and measure the
+# packet read-out. The sign-off bench may not reach inside the design, so
+# they run here, where they count for coverage and mutants.
+[[extra_bench]]
+top      = "tce_tb"
+files    = ["tb/tce_tb_pkg.sv", "tb/tce_axi_slave.sv", "tb/tce_flit_sink.sv",
+            "tb/tce_cpl_sink.sv", "tb/tce_desc_driver.sv",
+            "tb/tce_root_gate_probe.sv", "tb/tce_staging_probe.sv",
+            "tb/tce_tb.sv"]
+defines  = ["TCE_PROBES"]
+plusargs = ["+test=regs", "+test=workload"]
+
+# --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 

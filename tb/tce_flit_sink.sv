@@ -26,6 +26,8 @@ module tce_flit_sink
   logic        last_q    = 0;
   logic [5:0]  bytes_q   = 0;
   logic [15:0] tag_q     = 0;
+  bit          packet_start = 1;
+  longint      taken_cycle  = -1;
 
   initial begin
     ready = 0;
@@ -41,13 +43,46 @@ module tce_flit_sink
     return "";
   endfunction
 
+  // Line n of the staging stream carries flit n of the port, from bank
+  // n mod 2 at word (n div 2) mod 256. The count runs from the cycle in
+  // which read-out presents that line's address to the cycle in which the
+  // flit is first valid here, both included. A line read while the port's
+  // previous flit still waited at the output is counted from the cycle
+  // after that flit was taken, because the wait is the link's and not the
+  // read-out's.
+  function automatic void readout_latency();
+    longint line  = flits_seen[PORT];
+    longint read  = staging_read[PORT][1'(line % 2)][8'((line / 2) % 256)];
+    int     count = int'(cycle - read);
+    if (read < 0 || count < 1 || count > 200) begin
+      fail($sformatf("port %0d: no staging read of line %0d found for the packet's first flit (last read at cycle %0d)",
+                     PORT, line, read));
+    end
+    if (count > readout_waits_max) readout_waits_max = count;
+    if (taken_cycle > read) count = int'(cycle - taken_cycle);
+    if (count > readout_max) readout_max = count;
+    if (count > 6) begin
+      fail($sformatf("port %0d: first flit of a packet %0d cycles after the staging read of its line, over 6",
+                     PORT, count));
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     flit_t expected;
 
     if (!core_rst_n) begin
-      ready     <= 0;
-      waiting_q <= 0;
+      ready        <= 0;
+      waiting_q    <= 0;
+      packet_start = 1;
+      taken_cycle  = -1;
     end else begin
+
+      // Read-out latency of each packet's first flit
+`ifdef TCE_PROBES
+      if (valid && !waiting_q && packet_start && !core_in_reset) begin
+        readout_latency();
+      end
+`endif
 
       // Held until taken
       if (waiting_q && !core_in_reset) begin
@@ -75,6 +110,8 @@ module tce_flit_sink
                          tag, last, bytes, lane_difference(expected.data, data)));
         end
         flits_seen[PORT]++;
+        packet_start = last;
+        taken_cycle  = cycle;
         total_flits++;
         bytes_seen[PORT] += (bytes == 0) ? 64 : longint'(bytes);
       end

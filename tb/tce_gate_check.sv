@@ -12,6 +12,7 @@ module tce_gate_check
   input logic                core_clk,
   input logic                gated_clk,
   input logic                logic_rst_n,
+  input logic                clock_on,
   input logic [HELD-1:0]     held_busy,
   input logic [ARRIVING-1:0] arriving
 );
@@ -38,13 +39,21 @@ module tce_gate_check
   // ends it. A transfer in a link input register, or an arrival flag, must
   // open the gate by the edge after that, because the enable is a
   // flip-flop. Both are sampled at falling edges, one and two cycles before
-  // the edge that they judge.
+  // the edge that they judge. The gate must not pass an edge after a cycle
+  // in which nothing behind it was busy and nothing arrived, once
+  // ctl_clock_on has been 0 for that cycle and the one before, because the
+  // slice registers ctl_clock_on ahead of the enable flip-flop.
   logic [HELD-1:0]     held_last      = '0;
   logic [ARRIVING-1:0] arriving_last  = '0;
   logic [ARRIVING-1:0] arriving_early = '0;
   bit                  armed_last     = 0;
   bit                  armed_early    = 0;
   bit                  reset_seen     = 0;
+  bit                  idle_last      = 0;
+  bit                  idle_early     = 0;
+  bit                  off_last       = 0;
+  bit                  off_early      = 0;
+  bit                  off_earlier    = 0;
 
   always @(negedge core_clk) begin
     bit passed;
@@ -58,6 +67,9 @@ module tce_gate_check
     if (!passed && armed_early && arriving_early != '0) begin
       fail($sformatf("%s: root gate still closed one edge after arrivals %b", where, arriving_early));
     end
+    if (passed && armed_early && armed_last && idle_early && off_early && off_earlier) begin
+      fail($sformatf("%s: root gate passed an edge after an idle cycle", where));
+    end
 
     // The gate is forced open through reset, so the rules start once the
     // logic behind it has been through reset and left it. Power-up values
@@ -68,6 +80,11 @@ module tce_gate_check
     arriving_early = arriving_last;
     arriving_last  = arriving;
     held_last      = held_busy;
+    idle_early     = idle_last;
+    idle_last      = held_busy == '0 && arriving == '0;
+    off_earlier    = off_early;
+    off_early      = off_last;
+    off_last       = clock_on === 1'b0;
   end
 
 endmodule
@@ -84,6 +101,7 @@ bind tce_slice tce_gate_check #(
   .core_clk    (core_clk),
   .gated_clk   (gated_clk),
   .logic_rst_n (logic_rst_n),
+  .clock_on    (ctl_clock_on),
   .held_busy   ({readout_busy, merge_busy, step_busy, dispatch_busy, prep_busy, resp_busy,
                  tracker_busy, plan_busy}),
   .arriving    (row_rx_busy)
@@ -97,6 +115,7 @@ bind tce_clip tce_gate_check #(
   .core_clk    (core_clk),
   .gated_clk   (gated_clk),
   .logic_rst_n (logic_rst_n),
+  .clock_on    (ctl_clock_on),
   .held_busy   ({port_busy, intake_busy}),
   .arriving    ({desc_valid, desc_arrival, |credit_arrival, cpl_arrival})
 );

@@ -187,6 +187,22 @@ package tce_tb_pkg;
   longint    total_flits      = 0;
   longint    total_cpl        = 0;
 
+  // ------------------------------------------------------------------------
+  // Probes in the cells
+  // ------------------------------------------------------------------------
+
+  // Kept by checkers bound to the kit's clock gate cells and to the staging
+  // macros, which keep their instance names in the RTL, in the netlists and
+  // in sign-off's mutant builds. Partitions 0 to 3 are the slices and 4 is
+  // the clip.
+  bit        root_gate_found  [5];
+  longint    root_gate_edges  [5];
+  string     root_gate_path   [5];
+  longint    staging_read     [4][2][256];
+  int        staging_banks    [4];
+  int        readout_max      = 0;
+  int        readout_waits_max = 0;
+
   function automatic void scoreboard_clear();
     for (int p = 0; p < 4; p++) begin
       expected_flits[p].delete();
@@ -200,6 +216,25 @@ package tce_tb_pkg;
       done_count[p]     = 0;
     end
     error_count = 0;
+    foreach (staging_read[p, b, w]) begin
+      staging_read[p][b][w] = -1;
+    end
+  endfunction
+
+  // Place of word in text, or -1
+  function automatic int find_text(string text, string word);
+    for (int k = 0; k + word.len() <= text.len(); k++) begin
+      if (text.substr(k, k + word.len() - 1) == word) return k;
+    end
+    return -1;
+  endfunction
+
+  // The digit after word in text, or -1
+  function automatic int digit_after(string text, string word);
+    int at = find_text(text, word);
+    if (at < 0 || at + word.len() >= text.len()) return -1;
+    if (text[at + word.len()] < "0" || text[at + word.len()] > "9") return -1;
+    return int'(text[at + word.len()] - "0");
   endfunction
 
   function automatic int pending_work(int port);
@@ -481,9 +516,9 @@ package tce_tb_pkg;
     end
   endfunction
 
-  // Row conditions of the line-rate claim: sector-aligned rows of 64 bytes
-  // or more without fill, which either continue each other in memory or
-  // each touch no more 128-byte windows than they have 64-byte units.
+  // Row conditions of the line-rate claim: dense, sector-aligned rows of 64
+  // bytes or more without fill, which either continue each other in memory
+  // or each touch no more 128-byte windows than they have 64-byte units.
   function automatic bit meets_row_conditions(bit [1023:0] bits);
     tce_desc   desc = new();
     longint    use_start  [5];
@@ -519,6 +554,9 @@ package tce_tb_pkg;
       index[d]      = 0;
       if (d > 0) rows *= use_extent[d];
     end
+
+    // Dense rows, whose bytes fill every sector between the row's ends
+    if (estride * use_stride[0] != 1) return 0;
 
     // No fill anywhere
     if (use_start[0] < 0 || use_start[0] + (use_extent[0] - 1) * estride >= use_bound[0]) return 0;
