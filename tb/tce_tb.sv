@@ -700,7 +700,8 @@ module tce_tb;
   // Plusargs that pin one feature of the draw, for runs that take the mix
   // apart: +aligned_form (0 one long row, 1 contiguous rows, 2 strided
   // rows), +aligned_row_bytes, +aligned_pitch (bytes), +aligned_offset (in
-  // sectors), +aligned_dims, +aligned_size (size code), +aligned_limit.
+  // sectors), +aligned_dims, +aligned_size (size code), +aligned_limit, and
+  // +aligned_any_limit, which draws the limit afresh for each descriptor.
   int aligned_form      = -1;
   int aligned_row_bytes = -1;
   int aligned_pitch     = -1;
@@ -708,6 +709,7 @@ module tce_tb;
   int aligned_dims      = -1;
   int aligned_size      = -1;
   int aligned_limit     = -1;
+  bit aligned_any_limit = 0;
 
   initial begin
     void'($value$plusargs("aligned_form=%d", aligned_form));
@@ -717,6 +719,7 @@ module tce_tb;
     void'($value$plusargs("aligned_dims=%d", aligned_dims));
     void'($value$plusargs("aligned_size=%d", aligned_size));
     void'($value$plusargs("aligned_limit=%d", aligned_limit));
+    aligned_any_limit = $test$plusargs("aligned_any_limit");
   end
 
   function automatic tce_desc aligned_draw(bit [56:0] region, int port);
@@ -740,6 +743,7 @@ module tce_tb;
     desc.size_code  = 2'(aligned_size >= 0 ? aligned_size : urange(0, 2));
     size            = longint'(desc.size());
     desc.limit_code = 6'(aligned_limit >= 0 ? aligned_limit : limits[port]);
+    if (aligned_any_limit) desc.limit_code = 6'(urange(0, 63));
     desc.tag        = take_tag();
     desc.fill       = rand32();
     form            = aligned_form >= 0 ? aligned_form : (chance(10) ? 0 : urange(1, 2));
