@@ -64,8 +64,9 @@ The findings of the plan review are listed in the following table.
      - ``+test=workload`` (1 KB descriptors on all four ports,
        ``FIGURE port_gbps``), ``+test=stall`` (1 KB descriptors after a
        backlog, ``FIGURE desc1k_gbps``)
-     - ``desc1k_gbps`` 800 Gb/s, pass. ``port_gbps`` 755.6 Gb/s misses the goal
-       (specification, section 3.5).
+     - ``desc1k_gbps`` 800 Gb/s, pass. ``port_gbps`` 734.0 Gb/s misses the goal
+       on merge steps, not on the descriptor port (specification, sections
+       3.1 and 3.5).
    * - R4
      - A row of 8 bytes of leading fill, a 112-byte read and 8 bytes of
        trailing fill took three tracker entries, leaving 85 reads in flight,

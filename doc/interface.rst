@@ -252,8 +252,9 @@ hold:
 
 * the read latency is at most 256 cycles and the NoC returns one beat a
   cycle,
-* dimension 0 rows are sector aligned (their in-bounds bytes start and end
-  on 32-byte boundaries), 64 bytes or longer and without fill, and either
+* dimension 0 rows are dense (e and stride_0 are 1), sector aligned (their
+  in-bounds bytes start and end on 32-byte boundaries), 64 bytes or longer
+  and without fill, and either
   consecutive rows continue each other in memory or each row touches no
   more 128-byte windows than it has 64-byte units,
 * descriptors of all four ports average at least 1 KB, since the descriptor
@@ -263,7 +264,10 @@ hold:
 Rows that continue each other in memory are joined into one stream of
 reads, so only a descriptor's first and last window can be partly used, and
 contiguous rows that are not sector aligned come within a few percent of
-line rate (the testbench reports ``port_gbps`` for such a workload).
+line rate (the testbench reports ``unaligned_gbps`` for such a workload).
+The RTL falls short of line rate for strided rows whose windows hold an odd
+number of their sectors, and for descriptors whose first window holds one
+sector, as the Pitohui-TCE specification gives in section 3.1.
 Clipped rows, whose fill is merged in steps of its own, run below line rate.
 
 A strided row that touches more 128-byte windows than it has 64-byte units

@@ -315,8 +315,28 @@ flit output always ready                                    a stalled output fil
 Rows that continue each other in memory are joined into one stream of
 reads (section 2.4), so only the first and last window of a descriptor can
 be partly used. Contiguous rows that are not sector aligned therefore come
-within a few percent of line rate, but do not reach it. This is a listed
-miss against the 800 Gb/s goal (section 3.5).
+within a few percent of line rate, but do not reach it. This is the limit
+of two sectors a cycle, reported as ``unaligned_gbps`` (section 3.5).
+
+The RTL does not meet the table for every sector-aligned row. The
+sustained workload of run record R17 found two cases in which the merge
+takes more steps than its lines, so the port sends fewer flits than
+cycles:
+
+* Strided rows pair sectors only within one window. A window that holds an
+  odd number of a row's sectors costs half a step more, so a 96-byte row
+  runs at 600 Gb/s, a 160-byte row from a window boundary at 667 Gb/s and a
+  128-byte row that starts 32 bytes into a window at 533 Gb/s.
+* A descriptor whose first window holds one sector, because its first row
+  starts 96 bytes into the window, takes one step more, so 1 KB
+  descriptors of contiguous rows run at 16/17 of line rate (753 Gb/s).
+
+Strided rows that fill whole sector pairs in every window, such as 64-byte
+rows at a 128-byte pitch or 128-byte rows from a window boundary, and
+contiguous rows that start at sector 0, 1 or 2 of a window, hold line
+rate. Both cases are misses of the RTL against this section, listed with
+``port_gbps`` in section 3.5. The RTL is frozen, and a fix needs a change
+to the merge's dispatch.
 
 3.2 Read latency covered
 ------------------------
@@ -386,7 +406,10 @@ its run under 800 Gb/s. ``port_gbps`` is the specification's goal of
 =================  ===================  ========  ========  ==========================================================
 Figure             Run                  Judged    Gb/s      Traffic
 =================  ===================  ========  ========  ==========================================================
-``port_gbps``      ``+test=workload``   goal      755.6     contiguous, sector-unaligned rows, 1 to 4 KB descriptors
+``port_gbps``      ``+test=workload``   goal      734.0     sector-aligned contiguous and strided rows of 64 to 512
+                                                            bytes, one to five dimensions, 1 to 4 KB descriptors
+``unaligned_gbps`` ``+test=workload``   no        755.6     contiguous, sector-unaligned rows, 1 to 4 KB descriptors,
+                                                            the limit of two sectors a cycle (section 3.1)
 ``offset64_gbps``  ``+test=boundary``   yes       800.0     sector-aligned 64-byte rows at a 128-byte pitch
 ``stall_gbps``     ``+test=stall``      yes       800.0     ports 1 to 3 while the flit output of port 0 is held
 ``desc1k_gbps``    ``+test=stall``      yes       800.0     contiguous aligned 64-byte rows, 1 KB descriptors
@@ -397,17 +420,25 @@ Figure             Run                  Judged    Gb/s      Traffic
 ``strided_gbps``   ``+test=strided``    no        496.0     strided rows that cross windows (section 3.4)
 =================  ===================  ========  ========  ==========================================================
 
-The figures are those of the testbench runs on the RTL of commit b89fc3e
-(run record R14), where every judged figure passes. Only ``joined64_gbps``
-and ``port_gbps`` differ from the earlier runs (run record R07), and
-``rows160_gbps`` was added with the tests of commit deb7d96.
+The figures are those of the testbench runs on the RTL of commit 34ddb70
+(run record R17), where every judged figure passes. The judged figures and
+the reported ones other than ``port_gbps`` are those of run record R14.
 ``joined64_gbps`` was 752.0 Gb/s before the joined cycle of section 2.7 and
-the read planner's earlier start of a descriptor. ``port_gbps`` is the
-slowest port over a window of 2,000 cycles, and moves by a few Gb/s with the
-timing of the traffic. Over seeds 1 to 6 of the run it lay between 755.6 and
-764.4 Gb/s on commit b89fc3e, and between 758.4 and 763.2 Gb/s before. It
-misses the goal of 800 Gb/s, as section 3.1 explains, and the miss is listed
-in ``signoff/pending``.
+the read planner's earlier start of a descriptor.
+
+``port_gbps`` is the slowest port over a window of 2,000 cycles of the
+sustained workload, which meets every condition of section 3.1. Each port
+keeps one payload limit (4, 2, 1 and 0.5 KB on ports 0 to 3), and every
+descriptor is a whole number of flits, so the formula of sections 3.3 and
+3.4 gives 800 Gb/s for every port. The run prints that formula's rate, and
+fails if it falls below line rate. It also prints the rate that the merge
+steps of section 3.1 allow, 744.5 Gb/s on the slowest port of seed 1,
+which the measured figure follows. Over seeds 1 to 6 ``port_gbps`` lay
+between 734.0 and 747.2 Gb/s. It misses the goal of 800 Gb/s because of
+the two cases of section 3.1, and the miss is listed in
+``signoff/pending``. ``unaligned_gbps`` is the earlier workload of the run,
+with its rows unchanged, and lay between 755.6 and 764.4 Gb/s over the same
+seeds.
 
 4. Invalid descriptors
 ======================
@@ -449,9 +480,19 @@ Edge   Stage             Action
 
 No stage waits for the merge (section 2.9), and the flit output register is
 in the slice, with no register of the top after it.
+
 The skid FIFO holds the lines that are in the read pipeline when
 ``flitN_ready`` falls, so the packet continues at one flit a cycle when it
 rises again.
+
+The testbench measures the read-out of every packet as ``readout_cycles``,
+counted from the cycle in which read-out presents the first line's address
+to staging to the cycle in which the first flit is valid at the port, both
+included. A line read while the port's previous flit still waits for
+``flitN_ready`` is counted from the cycle after that flit is taken, because
+the wait belongs to the link. A run fails above the 6 cycles of the
+requirement, and also above the 4 cycles of the stages in the table. The
+largest count over every run is 4 cycles (run record R17).
 
 6. Memories
 ===========
@@ -532,6 +573,18 @@ A credit that returns during a gated idle period is therefore counted, and a
 transfer that arrives opens the gate. The top has no root gate, because its
 own logic is mostly the pipeline stages of the links, which must pass
 credits at any time.
+
+The gate closes one cycle after its partition becomes idle. The edge that
+ends the first cycle in which no unit behind the gate is busy and no
+transfer arrives still passes, because the enable flip-flop takes the idle
+state at that edge, and no later edge passes until the partition has work
+again. ``ctl_clock_on`` must have been 0 for that cycle and the one before,
+because the slice registers it at its pin ahead of the enable flip-flop.
+Seen at the ports of the engine, a partition is quiet while none of its
+descriptors, reads, flits or completions is in flight and ``CTRL.clock_on``
+is 0. Its gate passes no edge from the eighth cycle of a quiet spell, which
+covers the clip's completion credits that return through the completion
+link after the last completion is taken (5 cycles in run record R17).
 
 7.3 Resets
 ----------

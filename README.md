@@ -25,14 +25,15 @@ The routed top level of commit 9ce3b87, drawn by `make tce_top-picture PICTURE_S
 | Idle standard-cell power | at most 15% of full load | 14.6% (52.7 mW idle, standard cells, clock tree included) | R15 | 9ce3b87 |
 | Scan shift | 40 chains, each shifts its length | all 40 chains pass | R15 | 9ce3b87 |
 | Four-state reset | no control output unknown after reset | pass (`make reset-x`) | R15 | 9ce3b87 |
-| Port payload rate (`port_gbps`) | at least 800 Gb/s | 755.6 Gb/s, missed (listed) | R15 | 9ce3b87 |
+| Port payload rate (`port_gbps`) | at least 800 Gb/s | 734.0 Gb/s on sector-aligned contiguous and strided rows, missed (listed) | R17 | 2c97c89 |
+| Unaligned rows (`unaligned_gbps`) | reported, the limit of two sectors a cycle | 755.6 Gb/s | R17 | 2c97c89 |
 | Judged rates (`offset64`, `stall`, `desc1k`, `joined64`, `rows160`) | 800 Gb/s | 800 Gb/s each | R14, R15 | 9ce3b87 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level (sign-off's coverage check) | R15 | 9ce3b87 |
-| Mutants | the sign-off bars | slice 26 of 30 (bar 26, control 17 of 20), clip 29 of 33 with 3 equivalent (control 16 of 20), top passes | R15 | 9ce3b87, 1cfbee1 |
+| Mutants | the sign-off bars | slice 29 of 30 with the probes' extra bench and 26 of 30 by its own bench, which binds at a release (bar 26; control 18 of 20), clip 29 of 33 with 3 equivalent (control 16 of 20), top passes | R17 (slice), R15 | 5df2eb9, 9ce3b87, 1cfbee1 |
 | Equivalence of the routed netlists | proved equal to the RTL | proved at every level (sign-off's equiv and rtl checks; `make equiv` in CI) | R15 | 1cfbee1 |
 | Routing | no overflow, no router violation | none at any level | R15 | 1cfbee1 |
 | DRC and LVS | no class of error beyond a stock ASAP7 block's | LVS passes at every level; DRC passes at the slice and the clip (the deck on a sample of windows) and fails at the top on the 45 nm V6 spacing rule in the grid's M6 to M7 via arrays (listed) | R15 | 9ce3b87, 1cfbee1 |
-| Packet read-out | at most 6 cycles | 4 by design, not measured by a run | | |
+| Packet read-out (`readout_cycles`) | at most 6 cycles | 4, the largest over every testbench run | R17 | 2c97c89 |
 | Starting utilization | slice 62%, clip 52% | slice 61.1% (north 62.3%, south 53.9%), clip 51.2% | R03 | 7645987 |
 | Channels between partitions | at most 12 um | 7.74 to 8.32 um | R03 | 7645987 |
 | Placed cells and macros | about 340,000 cells, 44 macros | 433,117 cells after routing (slice 83,758 each, clip 66,230, top 31,855), 44 macros | R15 | 9ce3b87 |
@@ -46,10 +47,10 @@ Closed: every level routes without overflow or router violation, with GDS, views
 
 Open, each with its figure in `signoff/pending`:
 
-- the port rate `port_gbps` of 755.6 Gb/s, because two sectors a cycle do not carry contiguous sector-unaligned rows at line rate (the requirements state that two sectors a cycle carry line rate only for sector-aligned rows, so the goal row stands as the goal's limit misstates them)
+- the port rate `port_gbps` of 734.0 Gb/s on a workload that meets every line-rate condition: the merge pairs the sectors of strided rows only within a window, and takes a step more for a descriptor whose first window holds one sector (specification, section 3.1), which needs an RTL change
 - the top's setup on the flit and AXI ports of the slices: the derates part the top's reference register from a slice's clock pin by about 49 ps at SS, which the slices' port budgets leave out (timing budgets, section 3.1); closing it needs new slice budgets and a partition rebuild, or a registered `flit_ready` in the slice
 - the top's clock share: the trunk reaches the partition pins in 329.5 to 345.7 ps at SS against 280 ps. The plan asks for a double-width M6 trunk, but the kit's table of M6 widths allows 32 nm or 160 nm and no double width, so the trunk has double spacing at the least width; a 160 nm rule was tried and refused by the rule command (run R15)
-- four surviving mutants of the slice (root clock gate wake and busy terms), which change only when the slice's root clock gate opens and no port shows; the slice meets its bar with them
+- three surviving mutants of the slice (the dispatch's term in the root gate's wake, read-out's issue term in its busy flag and a condition of the read planner's push), whose reasons record R17 gives; the slice meets its bar with them
 - the top's DRC: 47,523 markers of the V6 spacing rule in the grid's via arrays between M6 and M7, which need a cut pitch of 0.078 um
 - the top's static IR drop: sign-off reads 5.70% on VDD and 4.89% on VSS at one node in the middle of each slice, where run R13 read under 0.01% with the same top grid and the same slice pin shapes; its cause was not found in this build
 - the project's clock script: insertion delay 0.7 ps over 650 ps at SS, and the slices' port registers 1.1 ps over 25 ps from their mean at SS
