@@ -66,8 +66,8 @@ module tce_flit_sink
                      PORT, count));
     end
 
-    // The read, capture, skid and output stages of the specification's
-    // section 5 take 4 of the 6 cycles, which every run holds to.
+    // The read, capture, skid and output stages take 4 of the 6 cycles,
+    // which every run holds to.
     if (count > 4) begin
       fail($sformatf("port %0d: first flit of a packet %0d cycles after the staging read of its line, over the 4 of read-out's stages",
                      PORT, count));

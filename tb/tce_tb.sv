@@ -1179,9 +1179,9 @@ module tce_tb;
   endfunction
 
   // Cycles that a port spends on a descriptor at best: a flit, a beat or a
-  // sixteenth of the descriptor port's share a cycle (specification,
-  // sections 3.3 and 3.4), whichever needs the most. With steps, the merge
-  // steps that the sustained workload was seen to take count too.
+  // sixteenth of the descriptor port's share a cycle, whichever needs the
+  // most. With steps, the merge steps that the sustained workload was seen
+  // to take count too.
   function automatic longint desc_cycles(tce_desc desc, bit steps);
     flit_t     flits [$];
     bit [56:0] reads [$];
@@ -1197,12 +1197,11 @@ module tce_tb;
   endfunction
 
   // Merge steps of a descriptor of dense, sector-aligned rows without fill
-  // (0 for any other),
-  // as the runs of record R17 found them at two sectors a cycle. Rows that
-  // continue each other pair their sectors across windows, but a first
-  // window of one sector takes a step of its own. Strided rows pair only
-  // within a window, so a window with an odd number of the row's sectors
-  // costs half a step more.
+  // (0 for any other), as runs of the sustained workload found them at two
+  // sectors a cycle. Rows that continue each other pair their sectors
+  // across windows, but a first window of one sector takes a step of its
+  // own. Strided rows pair only within a window, so a window with an odd
+  // number of the row's sectors costs half a step more.
   function automatic longint merge_steps(tce_desc desc);
     longint    size      = longint'(desc.size());
     longint    extent    [5];
@@ -1368,16 +1367,16 @@ module tce_tb;
     measure(4'hF, 2000, figure);
     rate_figure("port_gbps", figure, 1, 4'hF, 1);
 
-    // The specification's formula must give line rate for what was fed, or
-    // the workload has left the conditions of its claim. The merge steps
-    // that record R17 found give the rate that the RTL can reach.
+    // The line-rate formula must give line rate for what was fed, or the
+    // workload has left the conditions of its claim. The merge steps that
+    // the RTL was seen to take give the rate that it can reach.
     for (int p = 0; p < 4; p++) begin
-      $display("  port %0d: %0.1f Gb/s by the specification's formula, %0.1f Gb/s with the merge steps of record R17",
+      $display("  port %0d: %0.1f Gb/s by the line-rate formula, %0.1f Gb/s with the merge steps seen",
                p, formula_rate(4'(1 << p), 0), formula_rate(4'(1 << p), 1));
     end
     formula = formula_rate(4'hF, 0);
     if (formula < 800.0) begin
-      fail($sformatf("port_gbps: the specification's formula gives %0.1f Gb/s for the fed descriptors", formula));
+      fail($sformatf("port_gbps: the line-rate formula gives %0.1f Gb/s for the fed descriptors", formula));
     end
     $display("FIGURE window_start_ns %0.1f", start_ns);
     $display("FIGURE window_end_ns %0.1f", $realtime);
@@ -1393,8 +1392,8 @@ module tce_tb;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
   endtask
 
-  // Lowest rate of the fed ports that the specification's sections 3.3 and
-  // 3.4 allow for the descriptors fed so far.
+  // Lowest rate of the fed ports that the line-rate formula allows for the
+  // descriptors fed so far, or with steps the merge steps seen.
   function automatic real formula_rate(bit [3:0] ports, bit steps);
     real    lowest = 1.0e9;
     real    gbps;
