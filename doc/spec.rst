@@ -403,22 +403,22 @@ line-rate conditions of the interface specification, section 6, and fails
 its run under 800 Gb/s. ``port_gbps`` is the specification's goal of
 800 Gb/s, which sign-off judges, and the testbench only prints it.
 
-=================  ===================  ========  ========  ==========================================================
-Figure             Run                  Judged    Gb/s      Traffic
-=================  ===================  ========  ========  ==========================================================
-``port_gbps``      ``+test=workload``   goal      734.0     sector-aligned contiguous and strided rows of 64 to 512
-                                                            bytes, one to five dimensions, 1 to 4 KB descriptors
-``unaligned_gbps`` ``+test=workload``   no        755.6     contiguous, sector-unaligned rows, 1 to 4 KB descriptors,
-                                                            the limit of two sectors a cycle (section 3.1)
-``offset64_gbps``  ``+test=boundary``   yes       800.0     sector-aligned 64-byte rows at a 128-byte pitch
-``stall_gbps``     ``+test=stall``      yes       800.0     ports 1 to 3 while the flit output of port 0 is held
-``desc1k_gbps``    ``+test=stall``      yes       800.0     contiguous aligned 64-byte rows, 1 KB descriptors
-``joined64_gbps``  ``+test=boundary``   yes       800.0     contiguous aligned 64-byte rows starting 32 bytes into a window, 1 KB descriptors
-``rows160_gbps``   ``+test=boundary``   yes       800.0     contiguous aligned 160-byte rows from a window boundary, 2.5 KB descriptors
-``rows80_gbps``    ``+test=boundary``   no        780.8     contiguous 80-byte rows, not sector aligned
-``clipped_gbps``   ``+test=fill``       no        392.8     rows with fill on both sides of a read
-``strided_gbps``   ``+test=strided``    no        496.0     strided rows that cross windows (section 3.4)
-=================  ===================  ========  ========  ==========================================================
+==================  ===================  ========  ========  ==========================================================
+Figure              Run                  Judged    Gb/s      Traffic
+==================  ===================  ========  ========  ==========================================================
+``port_gbps``       ``+test=workload``   goal      734.0     sector-aligned contiguous and strided rows of 64 to 512
+                                                             bytes, one to five dimensions, 1 to 4 KB descriptors
+``unaligned_gbps``  ``+test=workload``   no        755.6     contiguous, sector-unaligned rows, 1 to 4 KB descriptors,
+                                                             the limit of two sectors a cycle (section 3.1)
+``offset64_gbps``   ``+test=boundary``   yes       800.0     sector-aligned 64-byte rows at a 128-byte pitch
+``stall_gbps``      ``+test=stall``      yes       800.0     ports 1 to 3 while the flit output of port 0 is held
+``desc1k_gbps``     ``+test=stall``      yes       800.0     contiguous aligned 64-byte rows, 1 KB descriptors
+``joined64_gbps``   ``+test=boundary``   yes       800.0     contiguous aligned 64-byte rows starting 32 bytes into a window, 1 KB descriptors
+``rows160_gbps``    ``+test=boundary``   yes       800.0     contiguous aligned 160-byte rows from a window boundary, 2.5 KB descriptors
+``rows80_gbps``     ``+test=boundary``   no        780.8     contiguous 80-byte rows, not sector aligned
+``clipped_gbps``    ``+test=fill``       no        392.8     rows with fill on both sides of a read
+``strided_gbps``    ``+test=strided``    no        496.0     strided rows that cross windows (section 3.4)
+==================  ===================  ========  ========  ==========================================================
 
 The figures are those of the testbench runs on the RTL of commit 34ddb70
 (run record R17), where every judged figure passes. The judged figures and

@@ -22,7 +22,7 @@ The routed top level of commit 9ce3b87, drawn by `make tce_top-picture PICTURE_S
 | Port registers | within 25 ps of their partition's mean arrival | clip 15 ps, slices 26.1 ps at SS by the project's script (over by 1.1 ps); sign-off's clock check passes at every level | R15 | 1cfbee1 |
 | Static IR drop | at most 2.5% a rail (top 1.5%, each partition 1.0%) | top 5.70% on VDD and 4.89% on VSS, missed (listed), read at one node in the middle of each slice; slice and clip pass sign-off's ir check | R15 | 1cfbee1 |
 | SLVT share | at most 32% of cells at each level | slice 22.49%, clip 20.50%, top 20.23% (routed netlists) | R15 | 9ce3b87 |
-| Idle standard-cell power | at most 15% of full load | 14.6% (52.7 mW idle, standard cells, clock tree included) | R15 | 9ce3b87 |
+| Idle standard-cell power | at most 15% of full load | 15.1% on the sustained workload (53.0 of 350.4 mW, standard cells, clock tree included), missed (listed); 14.6% on the earlier workload (R15) | R17 | 9ce3b87 netlists, 916cd78 bench |
 | Scan shift | 40 chains, each shifts its length | all 40 chains pass | R15 | 9ce3b87 |
 | Four-state reset | no control output unknown after reset | pass (`make reset-x`) | R15 | 9ce3b87 |
 | Port payload rate (`port_gbps`) | at least 800 Gb/s | 734.0 Gb/s on sector-aligned contiguous and strided rows, missed (listed) | R17 | 2c97c89 |
@@ -53,6 +53,7 @@ Open, each with its figure in `signoff/pending`:
 - three surviving mutants of the slice (the dispatch's term in the root gate's wake, read-out's issue term in its busy flag and a condition of the read planner's push), whose reasons record R17 gives; the slice meets its bar with them
 - the top's DRC: 47,523 markers of the V6 spacing rule in the grid's via arrays between M6 and M7, which need a cut pitch of 0.078 um
 - the top's static IR drop: sign-off reads 5.70% on VDD and 4.89% on VSS at one node in the middle of each slice, where run R13 read under 0.01% with the same top grid and the same slice pin shapes; its cause was not found in this build
+- idle standard-cell power at 15.1% of full load on the sustained workload, against 15% (14.6% on the earlier workload), read on the routed netlists of 9ce3b87
 - the project's clock script: insertion delay 0.7 ps over 650 ps at SS, and the slices' port registers 1.1 ps over 25 ps from their mean at SS
 - the second revision, not started
 
