@@ -582,9 +582,10 @@ again. ``ctl_clock_on`` must have been 0 for that cycle and the one before,
 because the slice registers it at its pin ahead of the enable flip-flop.
 Seen at the ports of the engine, a partition is quiet while none of its
 descriptors, reads, flits or completions is in flight and ``CTRL.clock_on``
-is 0. Its gate passes no edge from the eighth cycle of a quiet spell, which
-covers the clip's completion credits that return through the completion
-link after the last completion is taken (5 cycles in run record R17).
+is 0. Its gate passes no edge from the eighth cycle of a quiet spell. The
+longest spell seen before a gate closed was 5 cycles, in the clip (run
+record R17), whose completion credits come back after its last completion
+is taken.
 
 7.3 Resets
 ----------

@@ -29,7 +29,7 @@ The routed top level of commit 9ce3b87, drawn by `make tce_top-picture PICTURE_S
 | Unaligned rows (`unaligned_gbps`) | reported, the limit of two sectors a cycle | 755.6 Gb/s | R17 | 2c97c89 |
 | Judged rates (`offset64`, `stall`, `desc1k`, `joined64`, `rows160`) | 800 Gb/s | 800 Gb/s each | R14, R15 | 9ce3b87 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level (sign-off's coverage check) | R15 | 9ce3b87 |
-| Mutants | the sign-off bars | slice 29 of 30 with the probes' extra bench and 26 of 30 by its own bench, which binds at a release (bar 26; control 18 of 20), clip 29 of 33 with 3 equivalent (control 16 of 20), top passes | R17 (slice), R15 | 5df2eb9, 9ce3b87, 1cfbee1 |
+| Mutants | the sign-off bars | with the probes' extra bench: slice 29 of 30 (26 of 30 by its own bench, which binds at a release; bar 26; control 18 of 20), clip 30 of 30 with 3 replaced by proof (control 16 of 20), top 29 of 30 with 1 replaced (control 20 of 20) | R17 | 5df2eb9 |
 | Equivalence of the routed netlists | proved equal to the RTL | proved at every level (sign-off's equiv and rtl checks; `make equiv` in CI) | R15 | 1cfbee1 |
 | Routing | no overflow, no router violation | none at any level | R15 | 1cfbee1 |
 | DRC and LVS | no class of error beyond a stock ASAP7 block's | LVS passes at every level; DRC passes at the slice and the clip (the deck on a sample of windows) and fails at the top on the 45 nm V6 spacing rule in the grid's M6 to M7 via arrays (listed) | R15 | 9ce3b87, 1cfbee1 |
