@@ -43,3 +43,4 @@ r15,2026-12-22,tce_slice,eco,13.4,0.0,3.8,0,0,,1cfbee1,r15-integrated-signoff.rs
 r15,2026-12-22,tce_slice,signoff,13.4,,3.0,0,0,15178,1cfbee1,r15-integrated-signoff.rst
 r15,2026-12-22,tce_top,eco,-38.7,,1.3,0,0,,1cfbee1,r15-integrated-signoff.rst
 r15,2026-12-22,tce_top,checks,-39.6,-1881.4,1.8,,,,1cfbee1,r15-integrated-signoff.rst
+r17,2026-12-22,tce_top,bench,,,,,,,916cd78,r17-workloads.rst
