@@ -18,6 +18,92 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # --------------------------------------------------------------------------
 
+# Middle (microns) of an instance's pin shapes of a net, across their width
+proc pin_middle_x {inst net} {
+  if {[$inst getOrient] ne "R0"} {
+    error "pdn: [$inst getName] is not placed unrotated"
+  }
+  set low {}
+  set high {}
+  foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend low [$box xMin]
+      lappend high [$box xMax]
+    }
+  }
+  lassign [$inst getOrigin] origin_x origin_y
+  return [microns [expr {$origin_x + ([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2}]]
+}
+
+# Spacing, pitch and offset (to the first centreline) of horizontal VSS
+# and VDD straps that each cover one pin pair of a master's first
+# instance: the VSS strap ends at the top of a VSS pin, and the VDD strap
+# starts at the bottom of the VDD pin above it.
+proc aligned_pairs {master_name width} {
+  set inst [lindex [instances_of_master $master_name] 0]
+  lassign [$inst getOrigin] origin_x origin_y
+  foreach net {VSS VDD} {
+    set bottoms {}
+    foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend bottoms [list [$box yMin] [$box yMax]]
+      }
+    }
+    set edges($net) [lsort -integer -index 0 $bottoms]
+  }
+  lassign [lindex $edges(VSS) 0] vss_bottom vss_top
+  set vdd_bottom ""
+  foreach pair $edges(VDD) {
+    if {[lindex $pair 0] > $vss_top} {
+      set vdd_bottom [lindex $pair 0]
+      break
+    }
+  }
+  set pitch [expr {[lindex $edges(VDD) 1 0] - [lindex $edges(VDD) 0 0]}]
+  set spacing [microns [expr {$vdd_bottom - $vss_top}]]
+  set start [expr {[microns [expr {$origin_y + $vss_top}]] - $width / 2.0}]
+  set pitch [microns $pitch]
+  set offset [expr {fmod($start, $pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $pitch}]
+  }
+  return [list $spacing $pitch [format %.3f $offset]]
+}
+
+# Offset nearest the given one, on the layer's track pitch, at which a
+# VDD-VSS pair of regular straps keeps clear of every stack. Offsets are
+# to a strap's centreline.
+proc clear_offset {layer width spacing pitch offset centres} {
+  if {[llength $centres] == 0} {
+    return $offset
+  }
+  lassign [dict get $::grid_stacks $layer] stack_width stack_spacing
+  set reach [expr {1.5 * $stack_width + $stack_spacing + [dict get $::grid_stack_clearance $layer]}]
+  set die [microns [[[ord::get_db_block] getDieArea] dx]]
+  set track [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  for {set step 0} {$step * $track < $pitch} {incr step} {
+    foreach candidate [list [expr {$offset + $step * $track}] [expr {$offset - $step * $track}]] {
+      if {$candidate < 0 || $candidate >= $pitch} {
+        continue
+      }
+      set clear 1
+      for {set start [expr {$candidate - $width / 2.0}]} {$start < $die && $clear} {set start [expr {$start + $pitch}]} {
+        set end [expr {$start + 2 * $width + $spacing}]
+        foreach x $centres {
+          if {$end > $x - $reach && $start < $x + $reach} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {$clear} {
+        return [format %.3f $candidate]
+      }
+    }
+  }
+  error "pdn: no offset keeps the $layer straps clear of the stacks"
+}
+
 if {$grid_pins ne ""} {
   define_pdn_grid -name core -voltage_domains CORE -pins $grid_pins
 } else {
@@ -27,10 +113,42 @@ foreach layer $grid_rails {
   add_pdn_stripe -grid core -layer $layer -width $grid_rail_width -pitch $grid_rail_pitch \
     -offset 0 -followpins
 }
+
+# In the drop analysis a partition's current enters at the middle of each
+# of its supply pins. A level can stand a stack of straps over that point
+# on each layer of grid_stacks (a VDD strap right over it, a VSS strap
+# beside it to the west) and shift its regular straps of those layers
+# clear of them. A second VSS strap to the east was dropped by the grid
+# generator without a message.
+set stack_centres {}
+if {[info exists grid_stacks]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend stack_centres [pin_middle_x $inst VDD]
+    }
+  }
+}
+
 foreach strap $grid_straps {
   lassign $strap layer width spacing pitch offset
+  set order {}
+  if {[info exists grid_aligned] && [dict exists $grid_aligned $layer]} {
+    lassign [aligned_pairs [dict get $grid_aligned $layer] $width] spacing pitch offset
+    set order {-starts_with GROUND}
+  } elseif {[info exists grid_stacks] && [dict exists $grid_stacks $layer]} {
+    set offset [clear_offset $layer $width $spacing $pitch $offset $stack_centres]
+  }
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch \
-    -offset $offset
+    -offset $offset {*}$order
+}
+
+foreach x $stack_centres {
+  dict for {layer stack} $grid_stacks {
+    lassign $stack width spacing
+    set step [expr {$width + $spacing}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch [expr {4 * $step}] \
+      -number_of_straps 2 -offset [snap_down [expr {$x - $step}] 0.004] -starts_with GROUND
+  }
 }
 foreach connect $grid_connects {
   lassign $connect lower upper options
