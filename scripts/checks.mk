@@ -46,7 +46,7 @@ CHECK_SPEFS        = $(foreach level,$(LEVELS),$(call check_spef,$(level)))
 CHECK_MODELS      := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v tb/models/fakeram7_64x256.v
 
 .PHONY: check-all check-flat-timing check-clock-tree check-idle-power check-scan-shift \
-        check-pins-unmoved check-parasitics
+        check-pins-unmoved check-parasitics clock-parts cell-growth hold-padding
 
 check-all: check-flat-timing check-clock-tree check-scan-shift check-idle-power check-pins-unmoved
 
@@ -76,6 +76,35 @@ check-flat-timing: $(if $(filter place,$(CHECK_STAGE)),$(CHECK_SPEFS))
 check-clock-tree: $(if $(filter place,$(CHECK_STAGE)),$(CHECK_SPEFS))
 	$(call CHECK_RUN,check_clock_tree) $(CHECK_DESIGN) --corners ss ff --clock core_clk \
 	  --work $(CHECK_DIR)/clock_tree --report $(CHECK_DIR)/clock_tree/report.txt
+
+# Insertion delay part by part, with the trunk's wires from the top's DEF.
+# It reports and judges nothing.
+CHECK_ROOT_GATES  := u_slice0=u_clock.u_gate.u_icg u_slice1=u_clock.u_gate.u_icg u_slice2=u_clock.u_gate.u_icg \
+                     u_slice3=u_clock.u_gate.u_icg u_clip=u_clocking.u_root_gate.u_icg
+
+clock-parts:
+	$(call CHECK_RUN,clock_parts) $(CHECK_DESIGN) --corners ss ff --clock core_clk \
+	  $(foreach gate,$(CHECK_ROOT_GATES),--root-gate $(gate)) --def $(BUILD)/tce_top/$(CHECK_STAGE).def \
+	  --reference-sdc $(BUILD)/tce_top/handoff/tce_top.func.sdc \
+	  --work $(CHECK_DIR)/clock_parts --report $(CHECK_DIR)/clock_parts/report.txt
+
+# Cells of each kind after each stage of every level
+cell-growth:
+	@for level in $(LEVELS); do \
+	  $(call CHECK_RUN,cell_growth) --build $(BUILD)/$$level --report $(CHECK_DIR)/cell_growth/$$level.txt \
+	    || exit 1; \
+	done
+
+# Hold buffers of each level on its own routed netlist and parasitics,
+# with the level's own constraints
+hold-padding: $(foreach level,$(LEVELS),hold-padding-$(level))
+
+hold-padding-%:
+	$(call CHECK_RUN,hold_padding) --timer "$(CHECK_TIMER_CMD)" --top $* --netlists $(call check_netlist,$*) \
+	  --liberty $(call cell_libs,{CORNER}) $(call macro_libs,$*) $(call block_libs,$*,{corner}) \
+	  --spef $(call check_spef,$*) --sdc $(call func_sdc,$*) --corners ss ff \
+	  --partition-names $(foreach entry,$(if $(filter tce_top,$*),$(CHECK_INSTANCES)),$(call instance_field,$(entry),1)) \
+	  --work $(CHECK_DIR)/hold_padding/$* --report $(CHECK_DIR)/hold_padding/$*/report.txt
 
 # --------------------------------------------------------------------------
 # Idle power
