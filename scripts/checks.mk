@@ -46,7 +46,7 @@ CHECK_SPEFS        = $(foreach level,$(LEVELS),$(call check_spef,$(level)))
 CHECK_MODELS      := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v tb/models/fakeram7_64x256.v
 
 .PHONY: check-all check-flat-timing check-clock-tree check-idle-power check-scan-shift \
-        check-pins-unmoved check-parasitics clock-parts cell-growth hold-padding
+        check-pins-unmoved check-parasitics clock-parts cell-growth hold-padding trunk-rule wire-width
 
 check-all: check-flat-timing check-clock-tree check-scan-shift check-idle-power check-pins-unmoved
 
@@ -87,6 +87,29 @@ clock-parts:
 	  $(foreach gate,$(CHECK_ROOT_GATES),--root-gate $(gate)) --def $(BUILD)/tce_top/$(CHECK_STAGE).def \
 	  --reference-sdc $(BUILD)/tce_top/handoff/tce_top.func.sdc \
 	  --work $(CHECK_DIR)/clock_parts --report $(CHECK_DIR)/clock_parts/report.txt
+
+# A wide trunk rule given to a copy of the top's clock tree database, and
+# the extracted resistance and capacitance of an M6 line at that width
+TRUNK_RULE_DB     ?= $(BUILD)/tce_top/cts.odb
+TRUNK_WIDTH       := M1:M5 *1 M6 0.16 M7 0.16 M8:M9 *1
+TRUNK_SPACING     := M1:M5 *1 M6 0.072 M7 0.072 M8:M9 *1
+
+trunk-rule:
+	@mkdir -p $(CHECK_DIR)/trunk_rule
+	cp $(TRUNK_RULE_DB) $(CHECK_DIR)/trunk_rule/cts.odb
+	env CHECK_DB=$(CHECK_DIR)/trunk_rule/cts.odb CHECK_DEF=$(CHECK_DIR)/trunk_rule/cts.def \
+	  CHECK_TRUNK_WIDTH="$(TRUNK_WIDTH)" CHECK_TRUNK_SPACING="$(TRUNK_SPACING)" \
+	  $(CHECK_TIMER_CMD) scripts/trunk_rule.tcl > $(CHECK_DIR)/trunk_rule/trunk_rule.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/trunk_rule/trunk_rule.log; exit 1; }
+	@grep "^rule\|^net" $(CHECK_DIR)/trunk_rule/trunk_rule.log
+
+wire-width:
+	@mkdir -p $(CHECK_DIR)/wire_width
+	env CHECK_TECH_LEF=$(TECH_LEF) CHECK_RCX_RULES=$(RCX_RULES) CHECK_WIDTH=0.16 CHECK_SPACING=0.072 \
+	  CHECK_SPEF=$(CHECK_DIR)/wire_width/lines.spef \
+	  $(CHECK_TIMER_CMD) scripts/wire_width.tcl > $(CHECK_DIR)/wire_width/wire_width.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/wire_width/wire_width.log; exit 1; }
+	@grep "^line" $(CHECK_DIR)/wire_width/wire_width.log
 
 # Cells of each kind after each stage of every level
 cell-growth:
