@@ -46,7 +46,7 @@ CHECK_SPEFS        = $(foreach level,$(LEVELS),$(call check_spef,$(level)))
 CHECK_MODELS      := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v tb/models/fakeram7_64x256.v
 
 .PHONY: check-all check-flat-timing check-clock-tree check-idle-power check-scan-shift \
-        check-pins-unmoved check-parasitics clock-parts cell-growth hold-padding trunk-rule wire-width
+        check-pins-unmoved check-parasitics clock-parts cell-growth hold-padding trunk-rule wire-width trunk-what-if
 
 check-all: check-flat-timing check-clock-tree check-scan-shift check-idle-power check-pins-unmoved
 
@@ -110,6 +110,24 @@ wire-width:
 	  $(CHECK_TIMER_CMD) scripts/wire_width.tcl > $(CHECK_DIR)/wire_width/wire_width.log 2>&1 \
 	  || { tail -20 $(CHECK_DIR)/wire_width/wire_width.log; exit 1; }
 	@grep "^line" $(CHECK_DIR)/wire_width/wire_width.log
+
+# The clock again with the trunk's extracted resistance and capacitance
+# scaled as for the wide rule. The nets into the partition pins keep the
+# default rule in the flow and are left as they are.
+TRUNK_RESISTANCE  ?= 0.40
+TRUNK_CAPACITANCE ?= 1.33
+
+trunk-what-if:
+	@mkdir -p $(CHECK_DIR)/trunk_what_if
+	@for corner in ss ff; do \
+	  $(PYTHON) scripts/trunk_what_if.py --spef $(subst {corner},$$corner,$(call check_spef,tce_top)) \
+	    --out $(CHECK_DIR)/trunk_what_if/tce_top_$$corner.spef --skip clock_trunk_west_2 clock_trunk_east_2 \
+	    --resistance $(TRUNK_RESISTANCE) --capacitance $(TRUNK_CAPACITANCE) || exit 1; \
+	done
+	$(call CHECK_RUN,clock_parts) $(CHECK_DESIGN) --spef $(CHECK_DIR)/trunk_what_if/tce_top_{corner}.spef \
+	  --corners ss ff --clock core_clk $(foreach gate,$(CHECK_ROOT_GATES),--root-gate $(gate)) \
+	  --reference-sdc $(BUILD)/tce_top/handoff/tce_top.func.sdc \
+	  --work $(CHECK_DIR)/trunk_what_if --report $(CHECK_DIR)/trunk_what_if/report.txt
 
 # Cells of each kind after each stage of every level
 cell-growth:

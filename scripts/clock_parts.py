@@ -363,13 +363,13 @@ def main():
     add_design_arguments(parser)
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--root-gate", action="append", default=[], help="INSTANCE=GATE, the root clock gate")
-    parser.add_argument("--def", dest="def_path", required=True, help="the top's routed DEF, for the trunk's wires")
+    parser.add_argument("--def", dest="def_path", help="the top's routed DEF, for the table of the trunk's wires")
     parser.add_argument("--reference-sdc", required=True, help="the top's constraints that name its reference register")
     args = parser.parse_args()
 
     try:
         os.makedirs(args.work, exist_ok=True)
-        require_files([args.def_path, args.reference_sdc])
+        require_files([args.reference_sdc] + ([args.def_path] if args.def_path else []))
         gates = dict(entry.split("=", 1) for entry in args.root_gate)
         partitions = [entry.split("=", 1)[0] for entry in args.partition]
         if sorted(gates) != sorted(partitions):
@@ -400,7 +400,7 @@ def main():
             parts = corner_parts(corner, paths, pins, registers, partitions, f"{split_buffer(paths)}/Y")
             parts["paths"] = {name: stages(path) for name, path in paths.items()}
             corners.append(parts)
-        nets = routed_nets(args.def_path, lambda name: name.startswith("clock_trunk_"))
+        nets = routed_nets(args.def_path, lambda name: name.startswith("clock_trunk_")) if args.def_path else {}
         lines = report(corners, nets, partitions, reference_name)
     except (Unreadable, OSError, KeyError, ValueError) as error:
         print(f"ERROR cannot measure: {type(error).__name__}: {error}", file=sys.stderr)
