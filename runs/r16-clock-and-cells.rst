@@ -24,6 +24,8 @@ threads:
 * ``make trunk-rule`` and ``make wire-width``, a wide trunk rule given to a
   copy of the top's clock tree database, and the extracted resistance and
   capacitance of an M6 line at two widths.
+* ``make trunk-what-if``, the clock timed again with the trunk's extracted
+  resistance and capacitance scaled as for the wide rule.
 
 The top's build folder was rebuilt from its floorplan at 21:11 UTC, after
 the clock and cell figures had been read from it. The top's hold figures
@@ -212,15 +214,17 @@ derates.
 ============================================  ========  ========  ==========
 Part                                          Plan      R15       Proposed
 ============================================  ========  ========  ==========
-clock port to the latest partition pin        280       345.7     290
-partition pin to its latest register          320       303.3     310
+clock port to the latest partition pin        280       345.7     295
+partition pin to its latest register          320       303.3     305
 margin                                        50        -0.7      50
 clock port to the latest top register         (none)    650.7     600
 total                                         650       650.7     650
 ============================================  ========  ========  ==========
 
-The partition share of 310 ps holds the frozen slice (301.5 ps) and the
-clip without its root delay cell (about 275 ps). The top's registers are
+The partition share of 305 ps holds the frozen slice (301.5 ps) and the
+clip without its root delay cell (about 275 ps). With that cell the clip
+(303.3 ps) keeps under 2 ps of its share, so the cell should go when the
+clip is built again. The top's registers are
 given their own line, because the latest register of R15 is one of them.
 They follow the partitions' mean register arrival, so they meet 600 ps
 where the partitions do and the top's own tree spreads by no more than
@@ -228,12 +232,12 @@ about 25 ps above its mean, as in R15 (19.2 ps). The margin of 50 ps covers
 the 13 ps that a rebuild moves, the balance's landing and the estimate of
 the trunk below, which rests on no routed trial.
 
-The top's share needs the far pins about 45 ps earlier and the tap cells
-in finer steps. Of the top's path, the trunk wire is the part that a rule
-can improve without more buffers. The kit's M6 and M7 widths
-are 32, 160, 288, 416 and 544 nm, and a wire wider than 32 nm needs
-72 nm spacing, so the next width is 160 nm, which takes five tracks where
-the present rule takes three. The extraction rules of the kit give the
+The top's share needs the latest pin 51 ps earlier and the tap cells in
+finer steps. Of the top's path, the trunk wire is the part that a rule can
+improve without more buffers. The kit's M6 and M7 widths are 32, 160, 288,
+416 and 544 nm, and a wire wider than 32 nm needs 72 nm spacing, so the
+next width is 160 nm, which takes five tracks where the present rule takes
+three. The extraction rules of the kit give the
 following figures for a straight line of 100 um alone on M6 (``make
 wire-width``).
 
@@ -245,15 +249,40 @@ Width       R (ohm)       C (fF)
 ==========  ============  ============
 
 The extraction therefore credits the width, with a fifth of the resistance
-and 4.7 fF more capacitance for each 100 um. For a stage of 115 um with
-the present jogs and vias, the wire's share would fall from about 16 ps to
-about 6 ps, and the buffer would drive about 5.5 fF more, about 2 ps at
-SS. The seven trunk stages ahead of the far pins would gain 55 to 65 ps
-at SS and about as much at FF, which would bring the far pins to about
-270 ps at SS. This is an estimate from the figures of this record, and it
-must be read again from a routed trial. At FF the trunk would gain about
-as much as at SS while a delay cell gains less there, so the tap cells must
-be chosen again at both corners.
+and 4.7 fF more capacitance for each 100 um. On the trunk as routed, the
+M6 metal is about 70% of each net's resistance (1,270 of 1,804.5 ohm on
+``clock_trunk_spine_1``), and most of the rest lies in single-cut vias and
+at the M4 and M5 ends, which the rule does not widen. The nets hold about
+0.15 fF/um with their pins. The trunk nets of R15's extracted parasitics
+were therefore scaled to 0.40 of their resistance and 1.33 times their
+capacitance, as for the present vias and jogs, and to 0.25, as for the
+metal alone. The two short nets into the partition pins were left as they
+are. The clock was then timed again with the same buffers and tap cells
+(``make trunk-what-if``, with ``TRUNK_RESISTANCE`` and
+``TRUNK_CAPACITANCE``). The pins arrive as the following table gives, in
+ps, at SS and FF.
+
+====================  ==============  ==============  ==============
+Pin                   R15             0.40 and 1.33   0.25 and 1.33
+====================  ==============  ==============  ==============
+``u_slice0``          331.3 / 247.5   281.7 / 189.4   262.1 / 170.8
+``u_slice1``          345.7 / 243.4   306.2 / 197.0   290.7 / 181.9
+``u_slice2``          337.6 / 230.7   306.0 / 192.5   293.2 / 180.2
+``u_slice3``          329.5 / 239.9   287.2 / 188.5   270.3 / 172.2
+``u_clip``            331.1 / 248.0   280.1 / 188.9   260.4 / 170.0
+====================  ==============  ==============  ==============
+
+With the present vias and jogs the far pins of slice 0 and the clip come
+about 50 ps earlier at SS and 58 ps earlier at FF, and with 1.53 times the
+capacitance they still come 38 ps earlier at SS (293.8 and 292.0 ps). The
+tap cells of slices 1 and 2, chosen for the present trunk, then leave those
+slices up to 26 ps late, so the cells must be chosen again, at both
+corners, because the trunk gains about as much at FF as at SS while a
+delay cell gains less there. With the taps chosen again, the latest pin
+would lie near 285 ps at SS, within the proposed 295 ps, and multi-cut vias
+(the rule's ``-via`` list) and fewer jogs would take it further. These
+figures rest on scaled parasitics of the present routes and must be read
+again from a routed trial.
 
 The rule command takes pairs of a layer, or a range of layers, and a
 value. The form ``{M6:0.16}`` of record R15 gave ODB-1009 for every pair
