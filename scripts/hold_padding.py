@@ -14,6 +14,7 @@ from check_flat_timing import add_design_arguments, design_settings
 from check_support import Unreadable, run_timer, section
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "hold_padding.tcl")
+CHECK_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "hold_spare.tcl")
 HEADER = ["buffer", "cell", "delay_ps", "hold_slack_ps", "setup_slack_ps", "driver", "loads"]
 
 
@@ -83,7 +84,39 @@ def main():
             if len(corners[corner]) != count:
                 raise Unreadable(f"{settings['hold_buffers']} holds {len(corners[corner])} buffers, "
                                  f"the timer counted {count:.0f}")
-        lines = analyse(corners, args)
+        lines, spare = analyse(corners, args)
+
+        # The spare buffers at no delay, timed again: at each corner, the
+        # fast one first, those that a path under its margin needs are given
+        # back, and the rest are timed once more at every corner.
+        lines.append("")
+        order = sorted(args.corners, key=lambda corner: corner != "ff")
+        for corner, refine in [(corner, 1) for corner in order] + [(corner, 0) for corner in args.corners]:
+            spare_list = os.path.join(args.work, f"spare_{corner}_{refine}.txt")
+            with open(spare_list, "w", encoding="utf-8") as stream:
+                stream.write("\n".join(f"{name} {corners[corner][name]['delay']:.3f}" for name in sorted(spare)) + "\n")
+            settings = design_settings(args, corner)
+            kept = os.path.join(args.work, f"kept_{corner}_{refine}.txt")
+            settings.update({"spare": spare_list, "margin": args.margin, "refine": refine, "kept": kept})
+            log = os.path.join(args.work, f"hold_spare_{corner}_{refine}.log")
+            results, _ = run_timer(args.timer, CHECK_SCRIPT, settings, log, args.timeout)
+            before = section(results, "before", ["worst", "below_margin"], log)
+            after = section(results, "after", ["buffers", "rounds", "unfixed", "lost", "worst", "below_margin"], log)
+            with open(kept, encoding="utf-8") as stream:
+                spare = set(stream.read().split())
+            if len(spare) != after["buffers"]:
+                raise Unreadable(f"{kept} holds {len(spare)} buffers, the timer kept {after['buffers']:.0f}")
+            # A buffer given back keeps a stand-in delay in that session, so
+            # only the sessions that time the list again give the figures.
+            if refine:
+                lines.append(f"{corner}: {len(spare)} spare after {after['rounds']:.0f} rounds of giving back")
+                continue
+            lines.append(f"{corner}, timed again: worst hold slack {before['worst']:.1f} ps with every buffer and "
+                         f"{after['worst']:.1f} ps without the {len(spare)} spare; endpoints under "
+                         f"{args.margin:.1f} ps {before['below_margin']:.0f} and {after['below_margin']:.0f}, "
+                         f"of which {after['lost']:.0f} lost slack")
+        with open(os.path.join(args.work, "spare_buffers.txt"), "w", encoding="utf-8") as stream:
+            stream.write("\n".join(sorted(spare)) + "\n")
     except (Unreadable, OSError) as error:
         print(f"ERROR cannot measure: {type(error).__name__}: {error}", file=sys.stderr)
         return 1
@@ -182,7 +215,7 @@ def analyse(corners, args):
     lines.append("Delays are early buffer delays and slacks are the worst hold slack through the buffer's output, "
                  "in ps; delay sums are over the group. A spare buffer can be taken out, with those above it that "
                  "are taken out too, leaving every path through it the margin at every corner, wires unchanged.")
-    return lines
+    return lines, total
 
 
 if __name__ == "__main__":
