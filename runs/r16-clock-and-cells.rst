@@ -204,7 +204,7 @@ differs was not examined.
 
 The slice layout is reused unchanged in the second revision, so a slice
 keeps 301.5 ps from its pin to its latest register, and the division must
-be made around it. Three builds of the same design gave 648.2 ps
+be made around it. Three builds with the present trunk gave 648.2 ps
 (record R13), 660.9 ps (commit 9ce3b87) and 650.7 ps (commit 1cfbee1), so a
 rebuild moves the total by about 13 ps. The balance also lands off its
 aim: the top's registers were aimed at 624.5 ps at SS and reached 638.8 ps
@@ -454,7 +454,9 @@ estimates of a layout that would be routed again.
 
 The flat timing shows the same. At FF the path from ``flit2_data[442]``'s
 slice register to the port passes six top hold buffers of 56.7 ps in all
-and keeps 63.0 ps of hold, and the path from ``axi0_rdata[277]`` to
+and keeps 63.0 ps of hold (the flat timing's reference register is a
+slice register, with 18.6 ps of reconvergence credit on this path), and
+the path from ``axi0_rdata[277]`` to
 ``u_slice0/u_resp.rdata_q[277]`` passes one top and five slice hold
 buffers of 81.2 ps in all and keeps 17.2 ps::
 
@@ -493,10 +495,10 @@ were read only at the two examples above. Why the reference register differs
 between sessions was not found. The top's stage logs and DEFs of R15 were
 overwritten at 21:11 UTC, so the top's cell counts and trunk wires are
 those read before then, and ``make clock-parts`` reads the top's DEF of
-whatever build the folder then holds. The hold check of each level uses
-its Liberty views of the other levels, as the level's own sign-off does,
-and the partitions' SRAM figures rest on typical-only models, so the
-macro pin figures are estimates. The clock tree script
+whatever build the folder then holds. The top's hold figures use the
+partitions' timing views, as its own sign-off does, and the partitions'
+SRAM figures rest on typical-only models, so the macro pin figures are
+estimates. The clock tree script
 (``clock_tree.tcl``) reports 191 buffers and 91 clock gates on
 ``core_clk``. The 191 buffers are the top's own (its 193 clock tree
 buffers less the two of ``cfg_clk``), so that line leaves out the
