@@ -46,7 +46,8 @@ CHECK_SPEFS        = $(foreach level,$(LEVELS),$(call check_spef,$(level)))
 CHECK_MODELS      := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v tb/models/fakeram7_64x256.v
 
 .PHONY: check-all check-flat-timing check-clock-tree check-idle-power check-scan-shift \
-        check-pins-unmoved check-parasitics clock-parts cell-growth hold-padding trunk-rule wire-width trunk-what-if
+        check-pins-unmoved check-parasitics clock-parts cell-growth hold-padding trunk-rule wire-width \
+        trunk-what-if
 
 check-all: check-flat-timing check-clock-tree check-scan-shift check-idle-power check-pins-unmoved
 
@@ -77,8 +78,12 @@ check-clock-tree: $(if $(filter place,$(CHECK_STAGE)),$(CHECK_SPEFS))
 	$(call CHECK_RUN,check_clock_tree) $(CHECK_DESIGN) --corners ss ff --clock core_clk \
 	  --work $(CHECK_DIR)/clock_tree --report $(CHECK_DIR)/clock_tree/report.txt
 
+# --------------------------------------------------------------------------
+# Clock and cell measurements
+# --------------------------------------------------------------------------
+
 # Insertion delay part by part, with the trunk's wires from the top's DEF.
-# It reports and judges nothing.
+# These targets measure and judge nothing.
 CHECK_ROOT_GATES  := u_slice0=u_clock.u_gate.u_icg u_slice1=u_clock.u_gate.u_icg u_slice2=u_clock.u_gate.u_icg \
                      u_slice3=u_clock.u_gate.u_icg u_clip=u_clocking.u_root_gate.u_icg
 
