@@ -31,8 +31,10 @@ threads:
 The top's build folder was rebuilt from its floorplan at 21:11 UTC, after
 the clock and cell figures had been read from it. The top's hold figures
 were therefore read from its hand-off netlist of R15, which has the same
-length in bytes and the same 11,249 hold buffers as its final netlist, and
-the top's figures cannot be read again from that folder.
+length in bytes and the same 11,249 hold buffers as its final netlist.
+With that netlist in place of the final one, ``clock_parts.py`` without
+the DEF gave every clock figure of sections 1 and 3 again unchanged. The
+top's stage DEFs cannot be read again from that folder.
 
 1. Insertion delay by part
 ==========================
