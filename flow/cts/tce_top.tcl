@@ -94,9 +94,9 @@ proc add_trunk_line {part path driver_net} {
   return $segments
 }
 
-# The trunk starts with a buffer at the clock port and runs down the west
-# edge into the south strip, at the height of the clip's clock pin, and east
-# to the middle between slice 0's pin and the clip's. There it splits into
+# The trunk starts with a buffer at the clock port and runs along its edge
+# into the south strip, at the height of the clip's clock pin, and on to
+# the middle between slice 0's pin and the clip's. There it splits into
 # a west branch that ends at slice 0's pin and an east branch of the same
 # length that ends at the clip's. Those two pins are reached through the
 # same buffers and lengths of wire, so they stay together at every corner,
@@ -109,6 +109,10 @@ proc build_trunk {} {
   set port_net [$port getNet]
   set box [$port getBBox]
   set port_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set port_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {$::clock_pin_edge in {west east}} {
+    set port_x $::trunk_port_x
+  }
 
   set clip [lindex [instances_of_master $::clip_master] 0]
   set clip_pin [$clip findITerm $::clock_port]
@@ -126,15 +130,12 @@ proc build_trunk {} {
 
   set ::trunk_nets {}
   set ::trunk_buffers {}
-  set root_net [add_trunk_buffer root $::trunk_port_x $port_y $port_net]
-  set spine_path [list $::trunk_port_x $port_y $::trunk_port_x $trunk_y $middle $trunk_y]
+  set root_net [add_trunk_buffer root $port_x $port_y $port_net]
+  set spine_path [list $port_x $port_y $port_x $trunk_y $middle $trunk_y]
   set spine [add_trunk_line spine $spine_path $root_net]
   set split_net [lindex $spine end 0]
 
-  # The register tree is fed from the spine through a short line of trunk
-  # buffers of its own, rather than from the port through delay cells, so
-  # that its latency holds the trunk's mix of wire and cells at every
-  # corner, as the partitions' does.
+  # Branches of equal length from the split
   set west [add_trunk_line west [list $middle $trunk_y $west_x $trunk_y] $split_net]
   set east [add_trunk_line east [list $middle $trunk_y $clip_x $trunk_y] $split_net]
 

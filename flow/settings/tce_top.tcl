@@ -39,8 +39,12 @@ set clip_master        tce_clip
 # AXI ports stand above their slice and flit ports below it, each over the
 # slice's own pin. The west edge is listed from south to north: the
 # completion and descriptor links feed the south strip, the completion bus
-# nearest to it, and scan feeds the north strip. The clock pin stands low on the west edge, next to the south
-# strip that carries the trunk to the slices and the clip.
+# nearest to it, and scan feeds the north strip. The clock pin stands on
+# the south edge in the gap between slice 1 and slice 2, close to the
+# trunk's split point. From the west edge the trunk ran 780 um to the far
+# partition pins and reached them at 340 ps at SS, and the 5% derates
+# parted the top's registers from the slices' by about 60 ps at SS on that
+# latency (run record R15). From the south edge it runs 375 um.
 set pin_layer_vertical   M5
 set pin_layer_horizontal M4
 set pin_edge_margin      2.0
@@ -50,8 +54,8 @@ set pins_south           {flit*}
 set pins_west            {cpl_* desc_* reg_* cfg_clk cfg_rst_n core_rst_n scan_en scan_*}
 set pins_east            {}
 set clock_port           core_clk
-set clock_pin_edge       west
-set clock_pin_offset     20.0
+set clock_pin_edge       south
+set clock_pin_offset     [format %.3f [expr {$slice_x + 2 * $slice_pitch - ($slice_pitch - $slice_width) / 2}]]
 set clock_pin_gap        4.0
 set clock_pin_companions {}
 set clock_companion_step 0.5
@@ -172,13 +176,22 @@ set trunk_spacing         *2
 set cts_target_latency    0
 set balance_corners       {ss ff}
 
+# The top's registers are held to 20 ps of skew. At 50 the descriptor
+# link's registers stood 15 ps before the mean at SS and 23 ps after it at
+# FF, and their port paths took hold buffers that cost them their setup.
+set cts_max_skew          20
+
 # Delay cells for the balance, the larger step first
-set cts_delay_cells       {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set cts_delay_cells       {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 # The top's port inputs take a hold buffer a bit at FF, and at 20% of the
 # instances the repair stopped with the descriptor inputs still short.
 set cts_hold_buffer_percent 40
 
 # Mean register latency from a partition's clock pin, late, at SS and FF,
-# of the routed slices (run record R11)
-set cts_partition_latency {ss 284 ff 188}
+# of the routed slices (run record R11), less 20 ps at SS: the top's
+# registers reached 18 ps above the partitions' mean there, which cost the
+# port inputs of the slices that much setup and the clock its last
+# picoseconds of insertion (run record R15).
+set cts_partition_latency {ss 264 ff 188}
+
