@@ -11,11 +11,27 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# A held scan enable carries no slew, so where the route stage holds it,
+# its tree is judged and repaired for slew and capacitance with the enable
+# free, and held again for timing.
+proc free_scan_enable {free} {
+  if {$::scan_en_free} {
+    return
+  }
+  if {$free} {
+    unset_case_analysis [get_ports scan_en]
+  } else {
+    set_case_analysis $::scan_en_value [get_ports scan_en]
+  }
+}
+
 # Violations left on the extracted wires
 extract_parasitics -for_timing
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [expr {min([worst_slack_at {ss ff} ss min], [worst_slack_at {ss ff} ff min])}]
+free_scan_enable 1
 with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+free_scan_enable 0
 set limits_met [expr {[string trim $limits] eq ""}]
 report_line $report_dir/eco_summary.txt [format "before_setup_ps  %.1f\nbefore_hold_ps   %.1f" \
   $setup_slack $hold_slack]
@@ -47,7 +63,9 @@ if {$clean} {
 
   # Detailed routes lengthen some nets beyond what repair on the global
   # routes saw: the slice's routed u_resp data nets broke the slew limit.
+  free_scan_enable 1
   repair_design -slew_margin $route_slew_margin
+  free_scan_enable 0
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   if {[llength $route_hold_dont_use] > 0} {
     set_dont_use $route_hold_dont_use

@@ -195,3 +195,13 @@ set cts_hold_buffer_percent 40
 # picoseconds of insertion (run record R15).
 set cts_partition_latency {ss 264 ff 188}
 
+# --------------------------------------------------------------------------
+# Routing and ECO
+# --------------------------------------------------------------------------
+
+# A multi-corner session picks one reference register for the port delays,
+# the one nearest the mean at both corners, while sign-off picks the nearest
+# at each corner alone. At FF the two differed by up to 9 ps on the
+# descriptor ports, so the last repair keeps 10 ps of hold in hand.
+set route_slew_margin    10
+set eco_hold_margin      10
