@@ -19,6 +19,7 @@ include tools/tools.mk
 include tools/sim.mk
 include scripts/checks.mk
 include ci.mk
+include signoff.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
