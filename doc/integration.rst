@@ -26,9 +26,12 @@ Edge       Ports                                            Position
 North      ``axiN_``                                        above slice N, x = 29.952 +
                                                             183.744N to 205.952 +
                                                             183.744N um
-South      ``flitN_``                                       below slice N, same x range
-West       ``desc_``, ``cpl_``, ``reg_``, clocks, resets    full height
-           and scan
+South      ``flitN_``, ``core_clk``                         ``flitN_`` below slice N, same
+                                                            x range; ``core_clk`` at
+                                                            x = 393.568 um, between
+                                                            slice 1 and slice 2
+West       ``desc_``, ``cpl_``, ``reg_``, ``cfg_clk``,      full height
+           resets and scan
 East       none                                             abuts the transport block
 =========  ===============================================  ============================
 
@@ -38,7 +41,8 @@ which takes the east 118.496 um of the block.
 2. Clocks
 =========
 
-The block takes two clocks at its west edge, listed in the following table.
+The block takes ``core_clk`` in the middle of its south edge and ``cfg_clk``
+at its west edge, listed in the following table.
 They are asynchronous to each other, and neither is divided inside the
 block.
 

@@ -826,6 +826,18 @@ top's rows begin one row above the die's south edge, because the flit pins
 on M5 along that edge leave no room for via stacks from the edge row's rail
 to M7.
 
+The drop analysis feeds a partition's whole current into the middle of
+each of its M6 supply pins. Over that point the top stands a VSS and a VDD
+strap on M7, 72 nm apart, and a VDD and a VSS strap on M9, and its M8
+straps run in pairs along the slices' pin pairs, so that the current
+climbs by vias alone. The regular straps are 0.544 um on M7 at 10.8 um,
+and 1.6 um on M9 at 21.6 um, shifted clear of those stacks. Every via
+array that places V6 cuts keeps them 78 nm apart. The top's drop is 0.93%
+on VDD and 1.04% on VSS (run record R19). The M8 pairs and the M9 stacks
+stand closer than the deck's 1 um spacing for long edges (rules M8.S.6,
+M8.S.8, M9.S.6 and M9.S.8), which stock blocks break too and sign-off does
+not judge.
+
 9. Budgets
 ==========
 
@@ -846,7 +858,9 @@ The root clock gates are inside the partitions and count in their share. A
 repeated RVT line on M6 costs about 0.5 ps/um at the slow corner, so a plain
 766 um trunk to the clip would take about 383 ps before fan-out and derate.
 The trunk therefore runs in the south strip on M6 with SLVT clock buffers
-at most 150 um apart. The kit's table of M6 widths has no double width, and
+at most 150 um apart. The clock pin of the top stands on the south edge in
+the channel between slice 1 and slice 2, near the trunk's split point,
+which takes the trunk from 780 um to 375 um to the far pins. The kit's table of M6 widths has no double width, and
 the router lays a wider rule at the least width, so the trunk's nets take
 double spacing alone. The trunk runs from the clock pin to the middle
 between slice 0's pin and the clip's pin, and splits there into two
@@ -858,8 +872,8 @@ registers are balanced to the mean register arrival of the partitions, at
 SS and FF. The division is revised from the first trial tree at the slow
 corner.
 
-The first trees are given in the following table (run records R04, R05
-and R13).
+The trees with the clock pin on the west edge are given in the following
+table (run records R04, R05 and R13).
 
 ==================================  ==============================================
 Tree                                Result at SS
@@ -871,9 +885,13 @@ both levels                         insertion delay 648.2 ps, skew 57.8 ps (FF
                                     453.3 ps and 54.2 ps)
 ==================================  ==============================================
 
-The top's trunk takes 322 to 340 ps against its 280 ps share, and the
-partitions leave enough of theirs for the insertion delay across both
-levels to hold.
+The top's trunk took 322 to 340 ps against its 280 ps share, and the 5%
+derates parted the top's registers from the slices' registers by about
+60 ps at SS on that latency, which the port budgets could not carry (run
+record R15). From the south edge the trunk reaches the partition pins in
+178.9 to 199.2 ps at SS (117.5 to 132.7 ps at FF), and the insertion delay
+across both levels is 500.4 ps at SS with 78.4 ps of skew (334.8 ps and
+57.7 ps at FF, run record R19).
 
 The registers on the ports of a partition are clocked within 25 ps of the
 mean register clock arrival of that partition, at the slow and at the fast

@@ -135,7 +135,17 @@ flit data out) have no window for both at once, and the AXI ports very
 little. To close them, each AXI and flit budget of the table must grow by
 about 50 ps, and each minimum delay fall by about 35 ps at the inputs and
 rise by as much at the outputs, or the clock latency of both levels must
-fall. That revision is open.
+fall.
+
+The latency fell. With the clock pin moved from the west edge to the
+middle of the south edge, the trunk reaches the partition pins in 179 to
+199 ps at SS, and the top's registers stand about 470 ps from the pin.
+The top's registers are held to 20 ps of skew, so that the descriptor
+link's registers no longer lead the mean at SS and trail it at FF. The top
+then meets its port budgets at both corners in sign-off with the slices'
+budgets of the table unchanged, with 1.2 ps of setup and 0.6 ps of hold in
+hand (run record R19). The margin is that thin on the descriptor and
+completion ports, whose window is the narrowest.
 
 3.2 Links between levels
 ------------------------
@@ -280,19 +290,19 @@ alignment allowance of section 3.1 assumes. The root clock gates of the
 partitions are counted inside the partitions' 320 ps. The division is to be
 revised from the first trial tree at SS.
 
-The routed tree of run record R13 is compared with the division in the
-following table, at SS. The top's trunk is over its share, because the
+The routed trees are compared with the division in the following table, at
+SS. In run record R13 the top's trunk was over its share, because the
 router lays the trunk at the least width of M6, where a repeated line of
-SLVT buffers costs about 0.4 ps/um, and the clip's pin lies 781 um of path
-from the clock pin. The partitions' shares leave enough for the total to
-hold.
+SLVT buffers costs about 0.4 ps/um, and the clip's pin lay 781 um of path
+from the clock pin on the west edge. From the south edge it lies 375 um
+away (run record R19).
 
-==========================================  =========  ============
-Part                                        Budget     R13
-==========================================  =========  ============
-Top clock pin to partition clock pins       280        322 to 340
-Partition clock pin to its registers        320        306 to 308
-Insertion delay, both levels                650        648.2
-Between partition clock pins                25         18.3
-Skew, both levels                           120        57.8
-==========================================  =========  ============
+==========================================  =========  ============  ============
+Part                                        Budget     R13           R19
+==========================================  =========  ============  ============
+Top clock pin to partition clock pins       280        322 to 340    179 to 199
+Partition clock pin to its registers        320        306 to 308    299 to 303
+Insertion delay, both levels                650        648.2         500.4
+Between partition clock pins                25         18.3          20.2
+Skew, both levels                           120        57.8          78.4
+==========================================  =========  ============  ============
