@@ -46,7 +46,8 @@ CHECK_SPEFS        = $(foreach level,$(LEVELS),$(call check_spef,$(level)))
 CHECK_MODELS      := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v tb/models/fakeram7_64x256.v
 
 .PHONY: check-all check-flat-timing check-clock-tree check-idle-power check-scan-shift \
-        check-pins-unmoved check-parasitics
+        check-pins-unmoved check-parasitics clock-parts cell-growth hold-padding trunk-rule wire-width \
+        trunk-what-if
 
 check-all: check-flat-timing check-clock-tree check-scan-shift check-idle-power check-pins-unmoved
 
@@ -76,6 +77,80 @@ check-flat-timing: $(if $(filter place,$(CHECK_STAGE)),$(CHECK_SPEFS))
 check-clock-tree: $(if $(filter place,$(CHECK_STAGE)),$(CHECK_SPEFS))
 	$(call CHECK_RUN,check_clock_tree) $(CHECK_DESIGN) --corners ss ff --clock core_clk \
 	  --work $(CHECK_DIR)/clock_tree --report $(CHECK_DIR)/clock_tree/report.txt
+
+# --------------------------------------------------------------------------
+# Clock and cell measurements
+# --------------------------------------------------------------------------
+
+# Insertion delay part by part, with the trunk's wires from the top's DEF.
+# These targets measure and judge nothing.
+CHECK_ROOT_GATES  := u_slice0=u_clock.u_gate.u_icg u_slice1=u_clock.u_gate.u_icg u_slice2=u_clock.u_gate.u_icg \
+                     u_slice3=u_clock.u_gate.u_icg u_clip=u_clocking.u_root_gate.u_icg
+
+clock-parts:
+	$(call CHECK_RUN,clock_parts) $(CHECK_DESIGN) --corners ss ff --clock core_clk \
+	  $(foreach gate,$(CHECK_ROOT_GATES),--root-gate $(gate)) --def $(BUILD)/tce_top/$(CHECK_STAGE).def \
+	  --reference-sdc $(BUILD)/tce_top/handoff/tce_top.func.sdc \
+	  --work $(CHECK_DIR)/clock_parts --report $(CHECK_DIR)/clock_parts/report.txt
+
+# A wide trunk rule given to a copy of the top's clock tree database, and
+# the extracted resistance and capacitance of an M6 line at that width
+TRUNK_RULE_DB     ?= $(BUILD)/tce_top/cts.odb
+TRUNK_WIDTH       := M1:M5 *1 M6 0.16 M7 0.16 M8:M9 *1
+TRUNK_SPACING     := M1:M5 *1 M6 0.072 M7 0.072 M8:M9 *1
+
+trunk-rule:
+	@mkdir -p $(CHECK_DIR)/trunk_rule
+	cp $(TRUNK_RULE_DB) $(CHECK_DIR)/trunk_rule/cts.odb
+	env CHECK_DB=$(CHECK_DIR)/trunk_rule/cts.odb CHECK_DEF=$(CHECK_DIR)/trunk_rule/cts.def \
+	  CHECK_TRUNK_WIDTH="$(TRUNK_WIDTH)" CHECK_TRUNK_SPACING="$(TRUNK_SPACING)" \
+	  $(CHECK_TIMER_CMD) scripts/trunk_rule.tcl > $(CHECK_DIR)/trunk_rule/trunk_rule.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/trunk_rule/trunk_rule.log; exit 1; }
+	@grep "^rule\|^net" $(CHECK_DIR)/trunk_rule/trunk_rule.log
+
+wire-width:
+	@mkdir -p $(CHECK_DIR)/wire_width
+	env CHECK_TECH_LEF=$(TECH_LEF) CHECK_RCX_RULES=$(RCX_RULES) CHECK_WIDTH=0.16 CHECK_SPACING=0.072 \
+	  CHECK_SPEF=$(CHECK_DIR)/wire_width/lines.spef \
+	  $(CHECK_TIMER_CMD) scripts/wire_width.tcl > $(CHECK_DIR)/wire_width/wire_width.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/wire_width/wire_width.log; exit 1; }
+	@grep "^line" $(CHECK_DIR)/wire_width/wire_width.log
+
+# The clock again with the trunk's extracted resistance and capacitance
+# scaled as for the wide rule. The nets into the partition pins keep the
+# default rule in the flow and are left as they are.
+TRUNK_RESISTANCE  ?= 0.40
+TRUNK_CAPACITANCE ?= 1.33
+
+trunk-what-if:
+	@mkdir -p $(CHECK_DIR)/trunk_what_if
+	@for corner in ss ff; do \
+	  $(PYTHON) scripts/trunk_what_if.py --spef $(subst {corner},$$corner,$(call check_spef,tce_top)) \
+	    --out $(CHECK_DIR)/trunk_what_if/tce_top_$$corner.spef --skip clock_trunk_west_2 clock_trunk_east_2 \
+	    --resistance $(TRUNK_RESISTANCE) --capacitance $(TRUNK_CAPACITANCE) || exit 1; \
+	done
+	$(call CHECK_RUN,clock_parts) $(CHECK_DESIGN) --spef $(CHECK_DIR)/trunk_what_if/tce_top_{corner}.spef \
+	  --corners ss ff --clock core_clk $(foreach gate,$(CHECK_ROOT_GATES),--root-gate $(gate)) \
+	  --reference-sdc $(BUILD)/tce_top/handoff/tce_top.func.sdc \
+	  --work $(CHECK_DIR)/trunk_what_if --report $(CHECK_DIR)/trunk_what_if/report.txt
+
+# Cells of each kind after each stage of every level
+cell-growth:
+	@for level in $(LEVELS); do \
+	  $(call CHECK_RUN,cell_growth) --build $(BUILD)/$$level --report $(CHECK_DIR)/cell_growth/$$level.txt \
+	    || exit 1; \
+	done
+
+# Hold buffers of each level on its own routed netlist and parasitics,
+# with the level's own constraints
+hold-padding: $(foreach level,$(LEVELS),hold-padding-$(level))
+
+hold-padding-%:
+	$(call CHECK_RUN,hold_padding) --timer "$(CHECK_TIMER_CMD)" --top $* --netlists $(call check_netlist,$*) \
+	  --liberty $(call cell_libs,{CORNER}) $(call macro_libs,$*) $(call block_libs,$*,{corner}) \
+	  --spef $(call check_spef,$*) --sdc $(call func_sdc,$*) --corners ss ff \
+	  --partition-names $(foreach entry,$(if $(filter tce_top,$*),$(CHECK_INSTANCES)),$(call instance_field,$(entry),1)) \
+	  --work $(CHECK_DIR)/hold_padding/$* --report $(CHECK_DIR)/hold_padding/$*/report.txt
 
 # --------------------------------------------------------------------------
 # Idle power
