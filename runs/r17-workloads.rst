@@ -274,9 +274,9 @@ load would be higher.
 ==========================
 
 Sign-off's groups ``lock``, ``design``, ``bench`` and ``coverage`` passed
-at the clip and the top on commit 916cd78, and ``design``, ``bench`` and
-``coverage`` at the slice on commit 837dc3a, each with 100% of lines and
-branches. ``make ci`` was not run as a whole. Sign-off's gate-level
+at the slice and the clip on commit 0aa1be3 and at the top on commit
+916cd78, each with 100% of lines and branches, and the mutant runs above
+passed their bars at every level. ``make ci`` was not run as a whole. Sign-off's gate-level
 simulation was not run, because this branch has no layout. It runs only
 the main bench, which is built without the probes, and the probes were not
 tried on a netlist of synthesis. No level's whole sign-off run was made,
