@@ -17,6 +17,14 @@ TARGETS = {
     "tce_clip": {"utilization": 52.0, "channel": 12.0, "top_layer": "M6", "chains": 4},
     "tce_top": {"utilization": None, "channel": 12.0, "top_layer": "M7", "chains": 4},
 }
+
+# The second revision cedes a strip of 17.8 um at the east edge, which
+# narrows the clip from 118.496 um and the die from 885.728 um and raises
+# the clip's starting utilization to about 65%.
+SECOND_REVISION = {
+    "tce_clip": {"utilization": 65.0, "width": 100.696},
+    "tce_top": {"width": 867.928},
+}
 SLVT_LIMIT = 32.0
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -391,12 +399,16 @@ def check_placed(checker, design):
                    f"{len(design['components'])} instances, {len(unplaced)} unplaced {unplaced[:3]}")
 
 
-def check_outline(checker, design, settings):
+def check_outline(checker, design, settings, level):
     die = [to_um(design, value) for value in design["die"]]
     width, height = die[2] - die[0], die[3] - die[1]
     wanted_width, wanted_height = number(settings, "die_width"), number(settings, "die_height")
     checker.result("outline", abs(width - wanted_width) < EPSILON and abs(height - wanted_height) < EPSILON,
                    f"{width:.3f} x {height:.3f} um, settings {wanted_width:.3f} x {wanted_height:.3f} um")
+    specified = TARGETS[level].get("width")
+    if specified is not None:
+        checker.result("outline width (specification)", abs(width - specified) < EPSILON,
+                       f"{width:.3f} um, specification {specified:.3f} um")
 
 
 def union_area(boxes, region):
@@ -540,23 +552,27 @@ def clock_root(design, instance, pin_net):
 
 
 def scan_loads(design, net, pin_net, flops):
-    """Scan flops (at SI) and ports that a net reaches through buffers."""
+    """Scan flops (at SI) and ports that a net reaches through buffers and
+    inverter pairs. A load behind an odd number of inverters is listed as a
+    flop of its own, so that the chain shows the fault."""
     reached_flops, reached_ports = [], []
-    pending, seen = [net], set()
+    pending, seen = [(net, False)], set()
     while pending:
-        current = pending.pop()
-        if current is None or current in seen:
+        current, inverted = pending.pop()
+        if current is None or (current, inverted) in seen:
             continue
-        seen.add(current)
+        seen.add((current, inverted))
         for instance, pin in design["nets"].get(current, []):
             if instance == "PIN":
-                reached_ports.append(pin)
+                reached_ports.append(pin if not inverted else f"{pin} (inverted)")
                 continue
             master = design["components"].get(instance, {}).get("master", "")
             if pin == "SI" and instance in flops:
-                reached_flops.append(instance)
+                reached_flops.append(instance if not inverted else f"{instance} (inverted)")
             elif pin == "A" and re.match(r"^(BUF|HB)", master):
-                pending.append(pin_net.get((instance, "Y")))
+                pending.append((pin_net.get((instance, "Y")), inverted))
+            elif pin == "A" and re.match(r"^INV", master):
+                pending.append((pin_net.get((instance, "Y")), not inverted))
     return reached_flops, reached_ports
 
 
@@ -833,8 +849,12 @@ def main():
     parser.add_argument("--start", help="DEF of the floorplan, for the starting utilization")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--unstitched", action="store_true", help="scan chains may be unstitched")
+    parser.add_argument("--revision", type=int, choices=(1, 2), default=1)
     parser.add_argument("--report")
     args = parser.parse_args()
+    if args.revision == 2:
+        for level, targets in SECOND_REVISION.items():
+            TARGETS[level].update(targets)
 
     checker = Checker()
     try:
@@ -850,7 +870,7 @@ def main():
         checker.note(f"      standard cells {len(cells)}, macros {len(macro_names(design, masters))}, "
                      f"rows {design['rows']}")
         check_placed(checker, design)
-        check_outline(checker, design, settings)
+        check_outline(checker, design, settings, args.level)
         check_pin_sides(checker, design, settings)
         check_layers(checker, design, settings, layers, args.level)
         check_slvt(checker, design, cells)
