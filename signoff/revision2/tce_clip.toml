@@ -1,0 +1,143 @@
+# ==========================================================================
+# tce_clip.toml -- box clip sign-off, second revision
+# ==========================================================================
+
+include = "signoff/tce_clip.limits.toml"
+design  = "designs/tce_clip.json"
+name    = "tce_clip_rev2"
+
+# --------------------------------------------------------------------------
+# Build results
+# --------------------------------------------------------------------------
+
+# The first revision's results are read from -D first=FOLDER, and this
+# revision's from -D build=FOLDER. The logic is the first revision's, so
+# its synthesized netlist stands as this one's.
+[vars]
+first = "build/tce_clip"
+build = "build/revision2/tce_clip"
+
+[files]
+synth = "$first/synth.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
+
+# --------------------------------------------------------------------------
+# Second revision
+# --------------------------------------------------------------------------
+
+# The clip is placed and routed again on its narrower outline from the
+# first revision's final netlist, whose logic and scan chains it keeps.
+[frozen]
+start  = "$first/final.v"
+keep   = ["logic"]
+reason = "the second revision re-places and reroutes the clip, which may be resized and rebuffered only"
+
+# Outline of 100.696 x 239.712 um, the first revision's less the ceded
+# 17.8 um strip
+[[goal]]
+figure = "die_area_um2"
+max    = 24140.0
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# The testbench runs the rest of the RTL, whose slices hold these two.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# --------------------------------------------------------------------------
+# Timing modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/tce_clip.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tce_clip.shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+
+# The level's own budgets, as derived in Pitohui-TCE timing budgets,
+# section 3.
+
+[[timing.port]]
+name      = "desc_*"
+input_ns  = [0.06, 0.48]
+output_ns = [0.0, 0.48]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "row*"
+input_ns  = [0.06, 0.48]
+output_ns = [0.0, 0.48]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "cpl_*"
+input_ns  = [0.06, 0.48]
+output_ns = [0.0, 0.48]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.06, 0.48]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ctl_*"
+input_ns  = [0.06, 0.48]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_in*"
+input_ns  = [0.06, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 0.40]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops become scan flops after the floorplan and are stitched by location after global placement"
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
