@@ -5,10 +5,10 @@
 # The first revision's results are read from REVISION1_BUILD, which is this
 # checkout's own build by default, so that a clean build makes both
 # revisions in turn. The second revision's results go to REVISION2_BUILD.
+# Its settings take the ceded strip off the outlines that the first
+# revision's TOP_WIDTH gives.
 REVISION1_BUILD     ?= $(BUILD)
 REVISION2_BUILD     ?= $(BUILD)/revision2
-REVISION2_CEDED     := 17.8
-REVISION2_TOP_WIDTH := $(shell awk 'BEGIN { printf "%.3f", $(TOP_WIDTH) - $(REVISION2_CEDED) }')
 
 # The slice is reused as the first revision built it.
 REVISION2_LEVELS    := tce_clip tce_top
@@ -29,7 +29,6 @@ revision2_gds       = $(foreach b,$(BLOCKS_$(1)),$(call revision2_dir,$(b))/fina
 
 # $(1) level, $(2) block LEFs
 revision2_env       = $(call flow_env,$(1)) \
-	FLOW_TOP_WIDTH=$(REVISION2_TOP_WIDTH) \
 	FLOW_BUILD=$(REVISION2_BUILD)/$(1) \
 	FLOW_FIRST_BUILD=$(REVISION1_BUILD)/$(1) \
 	FLOW_SETTINGS=flow/revision2/settings/$(1).tcl \
@@ -43,9 +42,9 @@ revision2_layout    = env $(call revision2_env,$(1),$(or $(4),$(call revision2_l
 	FLOW_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) $(LAYOUT_FLAGS) $(2) \
 	> $(REVISION2_BUILD)/$(1)/logs/$(notdir $(basename $(2)))$(3).log 2>&1
 
-revision2_inputs    = flow/revision2/settings/$(1).tcl flow/settings/$(1).tcl $(call level_sdcs,$(1)) \
-	$(FLOW_COMMON)
-REVISION2_VALUES    = $(LAYOUT_VALUES) $(REVISION2_TOP_WIDTH)
+revision2_inputs    = flow/revision2/settings/$(1).tcl flow/revision2/settings/common.tcl flow/settings/$(1).tcl \
+	$(call level_sdcs,$(1)) $(FLOW_COMMON) $(wildcard $(LAYOUT_HOOKS)/revision2/*.tcl)
+REVISION2_VALUES    = $(LAYOUT_VALUES) $(TOP_WIDTH)
 
 # --------------------------------------------------------------------------
 # Stage rules
@@ -175,7 +174,7 @@ rev2-$(1)-gds: $(REVISION2_BUILD)/$(1)/final.gds
 rev2-$(1)-handoff: $(REVISION2_BUILD)/$(1)/handoff/manifest.txt
 
 rev2-$(1)-check: $(REVISION2_BUILD)/$(1)/place.odb
-	FLOW_TOP_WIDTH=$(REVISION2_TOP_WIDTH) $(PYTHON) scripts/check_floorplan.py --level $(1) \
+	FLOW_TOP_WIDTH=$(TOP_WIDTH) $(PYTHON) scripts/check_floorplan.py --level $(1) \
 	  --revision 2 --settings flow/settings/common.tcl flow/revision2/settings/$(1).tcl \
 	  --def $(REVISION2_BUILD)/$(1)/place.def --start $(REVISION2_BUILD)/$(1)/floorplan.def \
 	  --lefs $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(call revision2_lefs,$(1)) \

@@ -16,6 +16,9 @@ read_timing_views ss
 read_verilog $build_dir/start.v
 link_design $level
 
+# Repair in every later stage may size and buffer, and keeps the logic.
+run_hook revision2/keep_logic
+
 # --------------------------------------------------------------------------
 # Outline and tracks
 # --------------------------------------------------------------------------

@@ -2,18 +2,22 @@
 # tce_clip.tcl -- clip settings of the second revision
 # ==========================================================================
 
-# The outline follows from the die width that the flow is given, less the
-# ceded strip, and the descriptor column stays flush with the east edge.
 source flow/settings/tce_clip.tcl
+source flow/revision2/settings/common.tcl
 
 # --------------------------------------------------------------------------
 # Outline
 # --------------------------------------------------------------------------
 
-set util_target          65.0
+# The descriptor column stays flush with the new east edge, and the west
+# pins keep their places.
+set die_width          [format %.3f [expr {$die_width - $ceded_width}]]
+set util_target        65.0
 
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
 
-set place_density        0.78
+# The density keeps the first revision's margin of 13 points over the
+# starting utilization, so that the placer can still spread the cells.
+set place_density      0.78
