@@ -155,6 +155,60 @@ def file_hash(path):
     return digest.hexdigest()
 
 
+def cell_contents(layout, cell):
+    """Each shape by layer and datatype, and each placement by the name of
+    the cell placed, without the cell indexes that differ between files."""
+    shapes = {}
+    for index in layout.layer_indexes():
+        found = cell.shapes(index)
+        if found.is_empty():
+            continue
+        info = layout.get_info(index)
+        shapes[(info.layer, info.datatype)] = sorted(str(shape) for shape in found.each())
+    placements = sorted((layout.cell(instance.cell_index).name, str(instance.cplx_trans), str(instance.a),
+                         str(instance.b), instance.na, instance.nb) for instance in cell.each_inst())
+    return shapes, placements
+
+
+def compare_hierarchy(reference_path, merged_path, cell_name):
+    """Cells of the hierarchy under cell_name that differ between a
+    reference GDS and a merged one, and the number compared."""
+    import klayout.db as db
+
+    require_files([reference_path, merged_path])
+    reference = db.Layout()
+    reference.read(reference_path)
+    merged = db.Layout()
+    merged.read(merged_path)
+    if abs(reference.dbu - merged.dbu) > 1e-12:
+        return [f"database units {reference.dbu} and {merged.dbu}"], 0
+    top = reference.cell(cell_name)
+    if top is None:
+        raise Unreadable(f"{reference_path}: no cell {cell_name}")
+    if merged.cell(cell_name) is None:
+        raise Unreadable(f"{merged_path}: no cell {cell_name}")
+
+    differing = []
+    indexes = [top.cell_index()] + sorted(top.called_cells())
+    for index in indexes:
+        cell = reference.cell(index)
+        other = merged.cell(cell.name)
+        if other is None:
+            differing.append(f"{cell.name}: missing from the merged GDS")
+            continue
+        shapes, placements = cell_contents(reference, cell)
+        other_shapes, other_placements = cell_contents(merged, other)
+        if shapes != other_shapes:
+            layers = sorted(key for key in set(shapes) | set(other_shapes) if shapes.get(key) != other_shapes.get(key))
+            differing.append(f"{cell.name}: shapes differ on layers {layers[:4]}")
+        if placements != other_placements:
+            differing.append(f"{cell.name}: placements differ")
+    merged_cells = {merged.cell(index).name for index in merged.cell(cell_name).called_cells()}
+    for name in sorted(merged_cells - {reference.cell(index).name for index in indexes}):
+        differing.append(f"{name}: in the merged GDS only")
+    return differing, len(indexes)
+
+
 # --------------------------------------------------------------------------
 # Main
 # --------------------------------------------------------------------------
@@ -164,7 +218,9 @@ def main():
     parser.add_argument("--first-def", required=True, help="the first revision's top DEF")
     parser.add_argument("--second-def", required=True, help="the second revision's top DEF")
     parser.add_argument("--first-gds", required=True, help="the first revision's slice GDS")
-    parser.add_argument("--second-gds", required=True, help="the second revision's slice GDS")
+    parser.add_argument("--second-gds", required=True, help="the slice GDS that the second revision uses")
+    parser.add_argument("--merged-gds", required=True, help="the second revision's top GDS")
+    parser.add_argument("--slice-cell", default="tce_slice")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -197,6 +253,7 @@ def main():
         if not kept:
             raise Unreadable(f"{args.first_def}: no signal pin on the north, south or west edge")
 
+        # Name, layer, shape and place of every port of each kept pin
         moved = []
         for name in sorted(kept):
             if name not in second_pins:
@@ -205,23 +262,39 @@ def main():
                 moved.append(f"{name}: {describe(first_pins[name], first_units)} became "
                              f"{describe(second_pins[name], second_units)}")
         added = []
+        east = []
         for name, pin in second_pins.items():
-            if pin["use"] in ("POWER", "GROUND") or name in kept:
+            if pin["use"] in ("POWER", "GROUND"):
                 continue
-            edges = pin_edges(pin, second_die) & set(KEPT_EDGES)
-            if edges:
+            edges = pin_edges(pin, second_die)
+            if "east" in edges:
+                east.append(f"{name}: on the east edge in the second revision")
+            if name not in kept and edges & set(KEPT_EDGES):
                 added.append(f"{name}: on the {' and '.join(sorted(edges))} edge in the second revision only")
-        for line in (moved + added)[:40]:
+        for line in (moved + added + east)[:40]:
             judge.note(f"     {line}")
         judge.judge("kept-edge pins moved, changed or missing", f"{len(moved)}", f"0 of {len(kept)}", not moved)
         judge.judge("pins new on a kept edge", f"{len(added)}", "0", not added)
+        judge.judge("signal pins on the east edge", f"{len(east)}", "0", not east)
 
+        # The slice GDS file that the second revision uses, byte for byte
         first_hash = file_hash(args.first_gds)
         second_hash = file_hash(args.second_gds)
         judge.note(f"     {args.first_gds} sha256 {first_hash}")
         judge.note(f"     {args.second_gds} sha256 {second_hash}")
         judge.judge("slice GDS identical", "yes" if first_hash == second_hash else "no", "yes",
                     first_hash == second_hash)
+
+        # The slice cell and every cell under it as the merge wrote them
+        # into the top's GDS, against the first revision's slice GDS. The
+        # merge writes the records again, so cells are compared by their
+        # shapes and placements.
+        differing, compared = compare_hierarchy(args.first_gds, args.merged_gds, args.slice_cell)
+        judge.note(f"     {args.slice_cell} in {args.merged_gds}: {compared} cells compared")
+        for line in differing[:20]:
+            judge.note(f"     {line}")
+        judge.judge(f"{args.slice_cell} cells differing in the merged GDS", f"{len(differing)}", f"0 of {compared}",
+                    not differing and compared > 0)
     except Exception as error:  # a check that cannot run is a miss
         judge.error(error)
     return judge.finish(args.report)

@@ -178,14 +178,17 @@ check-scan-shift:
 # Second revision
 # --------------------------------------------------------------------------
 
-# The first revision's top DEF and slice GDS against the second's
-REVISION_BUILD    ?= $(BUILD)/revision2
-CHECK_FIRST_DEF   ?= $(BUILD)/tce_top/final.def
-CHECK_SECOND_DEF  ?= $(REVISION_BUILD)/tce_top/final.def
-CHECK_FIRST_GDS   ?= $(BUILD)/tce_slice/final.gds
-CHECK_SECOND_GDS  ?= $(REVISION_BUILD)/tce_slice/final.gds
+# The first revision's top DEF against the second's, and the first
+# revision's delivered slice GDS against the file that the second
+# revision's top merges and the slice cell in the merged GDS. The build
+# folders of both revisions are those of revision2.mk.
+CHECK_FIRST_DEF   ?= $(REVISION1_BUILD)/tce_top/final.def
+CHECK_SECOND_DEF  ?= $(REVISION2_BUILD)/tce_top/final.def
+CHECK_FIRST_GDS   ?= $(REVISION1_BUILD)/tce_slice/handoff/tce_slice.gds
+CHECK_SECOND_GDS  ?= $(call revision2_dir,tce_slice)/final.gds
+CHECK_MERGED_GDS  ?= $(REVISION2_BUILD)/tce_top/final.gds
 
 check-pins-unmoved:
 	$(call CHECK_RUN,check_pins_unmoved) --first-def $(CHECK_FIRST_DEF) --second-def $(CHECK_SECOND_DEF) \
-	  --first-gds $(CHECK_FIRST_GDS) --second-gds $(CHECK_SECOND_GDS) \
+	  --first-gds $(CHECK_FIRST_GDS) --second-gds $(CHECK_SECOND_GDS) --merged-gds $(CHECK_MERGED_GDS) \
 	  --report $(CHECK_DIR)/pins_unmoved/report.txt
