@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
-# Clock tree and hold buffers
+# Clock tree and buffers
 # --------------------------------------------------------------------------
 
 # Buffers between a clock port and its sinks, through the clock gates,
@@ -90,19 +90,43 @@ proc clock_buffers {} {
   return $found
 }
 
+# A buffer on a port's net, which the first revision put in at placement
+# and kept from repair
+proc port_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 read_constraints
 set clock_tree [clock_buffers]
 
-# Hold buffers were sized to the first layout's wires and clock arrivals.
-set hold {}
+# Every other buffer was sized to the first layout's wires, and repair puts
+# in what the new placement needs. Port buffers stay, as the first
+# revision keeps them.
+set clock_names {}
+foreach inst $clock_tree {
+  lappend clock_names [$inst getName]
+}
+set data {}
+set kept 0
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-    lappend hold $inst
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] in $clock_names} {
+    continue
   }
+  if {[port_buffer $inst]} {
+    incr kept
+    continue
+  }
+  lappend data $inst
 }
 
 set names {}
-foreach inst [concat $clock_tree $hold] {
+foreach inst [concat $clock_tree $data] {
   $inst setDoNotTouch 0
   lappend names [$inst getName]
 }
@@ -116,7 +140,7 @@ set channel [open $report_dir/start.txt w]
 puts $channel "start            $::env(FLOW_FIRST_BUILD)/final.odb"
 puts $channel "physical_cells   $physical removed"
 puts $channel "clock_buffers    [llength $clock_tree] removed"
-puts $channel "hold_buffers     [llength $hold] removed"
+puts $channel "data_buffers     [llength $data] removed, $kept on ports kept"
 puts $channel "cells            [llength [$block getInsts]]"
 close $channel
 puts [read_file $report_dir/start.txt]

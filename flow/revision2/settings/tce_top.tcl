@@ -13,3 +13,13 @@ source flow/revision2/settings/common.tcl
 # edge.
 set clip_width         [format %.3f [expr {$clip_width - $ceded_width}]]
 set die_width          [format %.3f [expr {$clip_x + $clip_width}]]
+
+# --------------------------------------------------------------------------
+# Link pipeline stages
+# --------------------------------------------------------------------------
+
+# The completion link stages of 20 and 22 registers stood in fences 2.6 and
+# 2.9 um wide below slice 2, and global routing overflowed by one vertical
+# track at the first of them (x = 488 um), where their stacked registers,
+# scan nets and a clock leaf met. Small stages get a wider fence.
+set link_min_width     4.0
