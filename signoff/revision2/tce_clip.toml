@@ -27,17 +27,17 @@ gds   = "$build/final.gds"
 # --------------------------------------------------------------------------
 
 # The clip is placed and routed again on its narrower outline from the
-# first revision's final netlist, whose logic and scan chains it keeps.
+# first revision's final layout, whose logic, scan chains and pins it keeps.
 [frozen]
-start  = "$first/final.v"
-keep   = ["logic"]
+start  = "$first/final.def"
+keep   = ["ports", "logic", "pins", "pin_order"]
 reason = "the second revision re-places and reroutes the clip, which may be resized and rebuffered only"
 
-# Outline of 100.696 x 239.712 um, the first revision's less the ceded
-# 17.8 um strip
+# At least 15% of the first revision's 118.496 um is ceded, so the outline
+# is at most 100.722 x 239.712 um. It is built at 100.696 um.
 [[goal]]
 figure = "die_area_um2"
-max    = 24140.0
+max    = 24144.1
 
 # --------------------------------------------------------------------------
 # Macros

@@ -33,14 +33,14 @@ gds   = "$build/final.gds"
 # revision's final layout, whose logic, scan chains and pins it keeps.
 [frozen]
 start  = "$first/final.def"
-keep   = ["logic", "pins"]
+keep   = ["ports", "logic", "pins", "pin_order"]
 reason = "the second revision re-places and reroutes the top, which may be rebuffered only, and keeps every pin"
 
-# Die of 867.928 x 239.712 um, the first revision's less the ceded 17.8 um
-# strip
+# At least 15% of the first clip's 118.496 um is ceded, so the die is at
+# most 867.954 x 239.712 um. It is built at 867.928 um.
 [[goal]]
 figure = "die_area_um2"
-max    = 208060.0
+max    = 208058.8
 
 # --------------------------------------------------------------------------
 # Macros
