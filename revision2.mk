@@ -224,3 +224,21 @@ rev2-views:   $(foreach level,$(REVISION2_LEVELS),rev2-$(level)-views)
 rev2-gds:     $(foreach level,$(REVISION2_LEVELS),rev2-$(level)-gds)
 rev2-handoff: $(foreach level,$(REVISION2_LEVELS),rev2-$(level)-handoff)
 rev2-check:   $(foreach level,$(REVISION2_LEVELS),rev2-$(level)-check)
+
+# --------------------------------------------------------------------------
+# Checks across the levels
+# --------------------------------------------------------------------------
+
+# The project's own checks read each level from one build folder, so the
+# second revision's levels are linked into one: the first revision's slice
+# and this revision's clip and top, each with its hand-off files.
+REVISION2_LEVELS_DIR := $(REVISION2_BUILD)/levels
+REVISION2_CHECK_DIR  := $(REVISION2_BUILD)/checks
+
+.PHONY: rev2-checks
+
+rev2-checks: rev2-handoff rev2-gds $(REVISION1_BUILD)/tce_slice/handoff/manifest.txt
+	@mkdir -p $(REVISION2_LEVELS_DIR)
+	@$(foreach level,$(LEVELS),ln -sfn $(abspath $(call revision2_dir,$(level))) $(REVISION2_LEVELS_DIR)/$(level);)
+	@$(MAKE) --no-print-directory -k check-all BUILD=$(REVISION2_LEVELS_DIR) CHECK_STAGE=final \
+	  CHECK_DIR=$(REVISION2_CHECK_DIR) REVISION1_BUILD=$(REVISION1_BUILD) REVISION2_BUILD=$(REVISION2_BUILD)
