@@ -269,3 +269,136 @@ the following table.
        invalid (interface specification, section 2.3).
      - ``+test=invalid``
      - pass
+
+3. Second revision
+==================
+
+The plan of the second revision, which cedes the east strip, was reviewed
+in the same way before its layout was built. Its findings are listed in the
+following table, with the results of run record R18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - The flow sets the clip beside an 8 um channel and the top places it
+       after a 10 um one, so the die is the width parameter plus 1.728 um.
+       Set to the specification's 867.9 um, the parameter gave a die of
+       869.628 um that ceded 16.1 um (13.6%), and the integration notes gave
+       866.2 um.
+     - serious
+     - The width parameter keeps its first-revision value, and the second
+       revision's settings take the 17.8 um strip off the first revision's
+       clip and die (867.928 um). The integration notes give 867.928 um
+       (specification, section 11.1).
+     - the second revision's die-area goals (at most 24,144.1 and
+       208,058.8 um², at least 15% ceded), the floorplan check's outline
+       lines
+     - pass: clip 24,138 um² (sign-off goals), top outline 867.928 um
+       (floorplan check)
+   * - E2
+     - The same cells in the narrower clip fill about 65% of its free core
+       before repair and 66.6% after it, above the placer's target density
+       of 0.65, which leaves no room to spread.
+     - serious
+     - The second revision's clip is placed at a target density of 0.78,
+       13 points above its utilization as in the first revision
+       (specification, section 11.2).
+     - the clip's placement and global route
+     - pass: placed at 66.8%, no overflow at global route, +9.0 ps routed
+   * - E3
+     - The floorplan check held the clip to 52% +- 4, so the second
+       revision at about 65% would fail it on every build, and the locked
+       die-area goal of 28,410 um² does not describe the new outline.
+     - serious
+     - The floorplan check takes the second revision's targets
+       (``--revision 2``: 65% and the new outline widths), and the clip's
+       own goal bounds its die area (specification, section 11.2).
+     - the floorplan check of the second revision's clip, sign-off's goals
+     - pass: starting 66.01%, placed 66.83%; goals 2 of 2
+   * - E4
+     - The top's setup on the slices' ``flit`` and ``axi`` ready inputs
+       (-38.5 ps, run record R15), the slices' port registers at 26.1 ps
+       from their mean and ``port_gbps`` need the slice, which the change
+       order freezes.
+     - serious
+     - None in the second revision: the slice is the first revision's.
+       The inherited items are named in the specification, section 11.4,
+       and in ``signoff/pending``.
+     - the second revision's flow and flat timing, the clock tree script
+     - open: -87.2 ps on ``flit0_ready`` after hold repair, flat -74.0 ps
+       at SS; port registers 26.1 ps
+   * - E5
+     - The first revision's top misses its static drop share (5.70% on VDD)
+       and has V6 spacing markers in its grid's via arrays, and the second
+       revision keeps that grid. Over the clip one pair of M7 straps and
+       the VDD M9 strap at 868.8 um fall in the ceded strip.
+     - serious
+     - The second revision takes the top's grid settings from the first
+       revision's, so a fix there carries over. Its strap offsets are
+       unchanged over the slices.
+     - the second revision's top sign-off (ir, drc) and clip sign-off (ir)
+     - not run
+   * - E6
+     - Stitching the chains again after the new placement rewires SI pins,
+       which a frozen logic check refuses, and the new outline keeps no
+       placement or clock tree.
+     - serious
+     - Each level starts from the first revision's final netlist with its
+       scan chains stitched and is not stitched again. Its ``[frozen]``
+       table keeps ports, logic, pins and pin order (specification,
+       section 11.3).
+     - sign-off's frozen check at each level, the floorplan check's chains,
+       the scan shift script
+     - clip: frozen 4 of 4, chains 3,910 and 3,911; top: chains pass the
+       floorplan check
+   * - E7
+     - The GDS writer records the time, so a slice GDS rebuilt from a clean
+       checkout differs from the delivered one in its header.
+     - serious
+     - The second revision never rebuilds the slice and merges the first
+       revision's file. The script compares that file with the delivered
+       one byte for byte, and the slice cell in the merged GDS by its
+       shapes and placements.
+     - the pin and slice GDS script, seen to fail on a copy with one byte
+       changed
+     - pass: identical digest, 275 cells equal
+   * - E8
+     - Built under the level names, the second revision would overwrite
+       the first revision's databases and sign-off reports.
+     - serious
+     - The second revision builds under ``build/revision2``, and its
+       sign-off configurations are named ``tce_clip_rev2`` and
+       ``tce_top_rev2``, whose top reads the second clip's run.
+     - both revisions built side by side in one checkout
+     - pass
+   * - E9
+     - The clip's clock pin does not move, so the trunk is no shorter, and
+       the first revision's insertion delay of 650.7 ps stays over 650 ps.
+     - minor
+     - The second revision uses the first revision's top tree and its
+       balance, so the fix of the first revision's top carries over.
+     - the clock tree script on the second revision
+     - open: 655.4 ps at SS, at a register of slice 2
+   * - E10
+     - Section 9.1 put the clip's clock pin at the middle of its west edge,
+       about 114 um from where the layout has it.
+     - minor
+     - Section 9.1 gives y = 6.06 um, the height of the trunk.
+     - the floorplan check's pin lines
+     - pass
+   * - E11
+     - The figures of section 11 were loose: the column moves 17.712 um,
+       the core is 98.496 um wide in rows, and the start is about 65%.
+     - minor
+     - Section 11 gives the figures of the built floorplan and of the
+       floorplan check.
+     - the floorplan check on the second revision
+     - pass

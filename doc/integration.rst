@@ -199,11 +199,12 @@ views, and no level is signed off.
 11. Second revision
 ===================
 
-The second revision cedes a full-height strip of about 17.8 um at the east
-edge to the transport block. The block becomes about 866.2 x 239.712 um, and
-the transport block may extend to that edge. Every pin on the north, south and west
-edges keeps its coordinates, and the ports are unchanged. The views of
-``tce_slice`` are the same files as in the first revision, with bit-identical
-GDS, while those of ``tce_clip`` and ``tce_top`` are new. The report of the
-script that compares the pins of the two revisions is handed over with the
-views.
+The second revision cedes a full-height strip of 17.8 um at the east edge
+to the transport block. The block becomes 867.928 x 239.712 um, and the
+transport block may extend to x = 867.928 um. Every pin on the north, south
+and west edges keeps its coordinates, layer and shape, the east edge still
+has no pin, and the ports are unchanged. The views of ``tce_slice`` are the
+same files as in the first revision, with bit-identical GDS, while those of
+``tce_clip`` and ``tce_top`` are new. The report of the script that
+compares the pins and the slice GDS of the two revisions is handed over
+with the views.

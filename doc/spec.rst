@@ -919,8 +919,9 @@ double spacing alone. The trunk runs from the clock pin to the middle
 between slice 0's pin and the clip's pin, and splits there into two
 branches of equal length that end at those two pins. The slices between
 tap the branches, and their taps are delayed to match the two far pins at
-SS and FF. The clock pin of each slice is at the middle of its south edge
-and that of the clip at the middle of its west edge. The top's own
+SS and FF. The clock pin of each slice is at the middle of its south edge,
+and that of the clip is on its west edge at y = 6.06 um, the height of the
+trunk in the south strip (section 8.4). The top's own
 registers are balanced to the mean register arrival of the partitions, at
 SS and FF. The division is revised from the first trial tree at the slow
 corner.
@@ -1036,12 +1037,25 @@ later change needs a reason from a report, a review or a failing test.
 11. Second revision
 ===================
 
-The second revision cedes a full-height strip at the east edge, 15% of the
-width of the clip, to the NIC's transport block::
+11.1 Outline
+------------
 
-    0.15 × 118.496 = 17.8 um
-    die  885.728 - 17.8 = 867.9 um wide
-    clip 118.496 - 17.8 = 100.7 um wide
+The second revision cedes a full-height strip at the east edge to the NIC's
+transport block. The strip is 15% of the width of the clip, rounded up to
+the next 0.1 um::
+
+    0.15 × 118.496 = 17.774 um, taken as 17.8 um
+    die   885.728 - 17.8 = 867.928 um wide
+    clip  118.496 - 17.8 = 100.696 um wide
+
+The die keeps its height of 239.712 um, and the clip keeps its place at
+x = 767.232 um, so the transport block may extend to x = 867.928 um. The
+flow's width parameter (``TOP_WIDTH``) keeps its first-revision value, which
+sets the clip beside a channel of 8 um. The top then places the clip 1.728 um
+further east, after its 10 um channel (section 8.4), so the parameter is not
+the die width. The second revision's own settings therefore take the strip
+off the clip and the die that the first revision's outline gives, and its
+die-area goals hold at least 15% of the clip's width ceded.
 
 What is kept and what changes is given in the following table.
 
@@ -1049,23 +1063,87 @@ What is kept and what changes is given in the following table.
 Item                                                  Second revision
 ====================================================  ==========================================================
 RTL and slice netlist                                 frozen
-slice layout                                          reused unchanged, with bit-identical GDS
-positions of the slices, every north, south and       unchanged coordinates
-west pin
-clip partition                                        100.7 x 239.712 um, re-placed and rerouted, may be resized
-                                                      and rebuffered
-descriptor column                                     moves 17.8 um west with the east edge
-top                                                   re-placed and rerouted, may be rebuffered
+slice layout                                          the first revision's files (GDS, LEF, Liberty), not rebuilt
+positions of the slices and of every north, south     unchanged coordinates, layers and shapes
+and west pin
+clip partition                                        100.696 x 239.712 um, re-placed and rerouted, resized and
+                                                      rebuffered
+descriptor column                                     x = 66.096 um in the clip, 17.712 um west of its first
+                                                      place on the 0.432 um macro grid, 1.35 um from the new
+                                                      east edge
+top                                                   867.928 x 239.712 um, re-placed and rerouted, rebuffered
 requirements                                          every one still holds
 ====================================================  ==========================================================
 
-The core of the clip becomes 98.56 × 237.552 = 23,413.5 um², and its
-placeable area falls from 20,401.4 um² to 16,179.1 um². The same 10,454 um²
-of cells (section 8.4) then fill 64.6% of it, close to the 65% expected
-for the second revision. The second revision has not been started.
+11.2 Clip utilization
+---------------------
 
-The revision is built as an ECO script on the frozen database of the first
-revision, with its own sign-off configuration that holds the same limits and
-a ``[frozen]`` table. A script compares every pin on the north, south and
-west edges between the two revisions, and the slice GDS of both revisions
-must be bit-identical.
+The clip's core becomes 98.496 × 237.33 um in rows. Its column of macros
+with their halos blocks the same area as before, so the free core of
+section 8.6 falls from 20,401.4 um² to 16,190.9 um². The second revision
+starts from the first revision's final netlist with only its port buffers
+(section 11.3), whose 10,688 um² of cells fill 66.0% of it. The target for
+this revision is 65%, which replaces the 52% of section 8.6, with the same
+tolerance of 4 points. The placer's target density is 0.78, 13 points above
+the utilization as in the first revision, so that the cells can still
+spread. Repair brings the placed clip to 66.8% (run record R18).
+
+11.3 Build
+----------
+
+The second revision is built from the first revision's final databases by
+its own make targets (``rev2-LEVEL-STAGE``), beside those of the first
+revision, whose scripts are unchanged. Each level of the second revision
+starts from the first revision's final netlist and pins. The clock tree,
+every buffer but those on ports, the taps and the fill are taken out,
+because they were sized to the first layout. The logic, the scan flip-flops
+and the order of every scan chain are kept, and each pin is put back with
+its first-revision layer and shape. The level is then floorplanned on the
+new outline and taken through the first revision's stages from the power
+grid to the ECO, with repair held to sizing and buffering, so that no pin
+is swapped and no logic is rebuilt. The slice is not rebuilt, and the top
+merges the first revision's slice GDS as it is.
+
+Each level of the second revision has its own sign-off configuration with
+the same locked limits. Its ``[frozen]`` table keeps the ports, the logic,
+the pins and their order against the first revision's final layout, and its
+goals bound the die area to at most 24,144.1 um² for the clip and
+208,058.8 um² for the top, that is at least 17.774 um ceded. The locked
+limits still carry the first revision's die-area goals (28,410 and
+212,330 um²). Sign-off judges both goals on the same figure, so the
+first revision's bound passes and the second's binds.
+
+A script compares every signal pin on the north, south and west edges of
+the two revisions' tops by name, layer, shape and place, and checks that
+the east edge of the second revision has no pin. It also checks that the
+slice GDS that the second revision merges is byte for byte the first
+revision's delivered file, and that the slice cell and every cell under
+it in the second revision's merged GDS have the same shapes and placements
+as in that file.
+
+11.4 Results
+------------
+
+The results of the second revision are given in the following table
+(run record R18). The slice is the first revision's.
+
+=====================================  =============================================  ====================================
+Item                                   Clip                                           Top
+=====================================  =============================================  ====================================
+setup at SS, routed, extracted         +9.0 ps                                        -87.2 ps (``flit0_ready`` into
+                                                                                      slice 0)
+hold at FF, routed, extracted          +6.9 ps                                        +0.7 ps
+overflow, router violations            0, 0                                           0, 0
+SLVT share, routed netlist             22.87%                                         18.21%
+unmoved pins, slice GDS                                                               pass: 6,958 pins, 0 moved, 0 on the
+                                                                                      east edge, slice GDS identical
+=====================================  =============================================  ====================================
+
+The second revision inherits what the frozen slice and the first
+revision's top scripts leave open (section 9.1, and the pending list): the
+setup of the top's ``flit`` and ``axi`` ready inputs into the slices, the
+slices' port registers 26.1 ps from their mean, the port rate
+``port_gbps``, and the top's supply grid with its static drop and V6
+spacing markers. The top's tree, settings and repair are those of the
+first revision, so a fix of the first revision's top carries over when the
+second revision's targets are run again.

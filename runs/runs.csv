@@ -43,3 +43,10 @@ r15,2026-12-22,tce_slice,eco,13.4,0.0,3.8,0,0,,1cfbee1,r15-integrated-signoff.rs
 r15,2026-12-22,tce_slice,signoff,13.4,,3.0,0,0,15178,1cfbee1,r15-integrated-signoff.rst
 r15,2026-12-22,tce_top,eco,-38.7,,1.3,0,0,,1cfbee1,r15-integrated-signoff.rst
 r15,2026-12-22,tce_top,checks,-39.6,-1881.4,1.8,,,,1cfbee1,r15-integrated-signoff.rst
+r18-a,2026-12-22,tce_clip_rev2,eco,7.7,0.0,7.1,0,0,,7cfb929,r18-second-revision.rst
+r18-a,2026-12-22,tce_top_rev2,global_route,-67.4,-6820.2,-69.0,1,,,7cfb929,r18-second-revision.rst
+r18,2026-12-22,tce_clip_rev2,place,17.9,0.0,,,,,71403d5,r18-second-revision.rst
+r18,2026-12-22,tce_clip_rev2,eco,9.0,0.0,6.9,0,0,11299,71403d5,r18-second-revision.rst
+r18,2026-12-22,tce_top_rev2,place,-100.7,-100.7,,,,,71403d5,r18-second-revision.rst
+r18,2026-12-22,tce_top_rev2,eco,-87.2,-1384.1,0.7,0,0,,71403d5,r18-second-revision.rst
+r18,2026-12-22,tce_top_rev2,checks,-74.0,-15293.4,-15.2,,,,71403d5,r18-second-revision.rst

@@ -1,0 +1,177 @@
+.. ==========================================================================
+.. r18-second-revision.rst -- second revision with the east strip ceded
+.. ==========================================================================
+
+=====================================================
+R18 Second revision with the east strip ceded
+=====================================================
+
+The second revision was built from the first revision's final databases of
+the integrated build (run record R15, commits 1cfbee1 and 9ce3b87), copied
+into a build folder of its own and named by ``REVISION1_BUILD``. The clip
+and the top were taken from their start through the ECO stage with
+``make rev2-tce_clip-route rev2-tce_top-route`` (4 threads), then to their
+views, GDS and hand-off files. The slice is the first revision's, not
+rebuilt.
+
+1. Start
+========
+
+The first attempt kept every cell of the first revision's final netlist
+but the clock tree, the hold buffers, the taps and the fill. The clip
+routed with +3.1 ps, but its global-route repair rebuilt 123 cones of
+logic::
+
+    [INFO RSZ-9903] Rebuilt 123 cones of logic; equivalence checks take longer for it
+
+A frozen logic check allows only sizes, buffers, inverter pairs, cloned
+gates and swaps of like pins, so the second revision now holds every repair
+to sizing and buffering from its floorplan on. The clip then routed with
++7.7 ps and no cone rebuilt.
+
+The top of that attempt overflowed by one track at global route, twice in
+different places::
+
+    violation type: Vertical congestion
+        srcs: net:_01452_ net:clknet_leaf_14_core_clk
+        comment: capacity:3 usage:4 congestion:1
+        bbox = (487.9200, 10.2600) - (488.4900, 10.8300) on Layer -
+
+The first was at the fence of the completion link's first stage for slice
+3, 20 registers in 2.6 um below slice 2, where their scan nets and a clock
+leaf met. The small link stages were given fences of at least 4 um, and the
+second overflow was one horizontal track inside the descriptor link's beat
+stage at x = 520 um. Besides its port buffers, the first revision's final
+top carries 17,200 buffers sized for its own wires, among them 3,621
+``load_slew`` buffers of its route and ECO repair against 1,416 in its
+placed netlist. The start was therefore changed to keep only the buffers on
+ports, which the first revision's placement also starts from, and to take
+every other buffer out with the clock tree. With that start the top routed
+without overflow.
+The run with the new start and the first revision's fence widths was not
+made, so the wider fences stay.
+
+The start of each level is given in the following table.
+
+==========================  ==========  ==========
+Item                        Clip        Top
+==========================  ==========  ==========
+fill, taps and end caps     324,242     863,931
+clock tree buffers          375         193
+other buffers removed       4,492       17,200
+port buffers kept           627         6,927
+cells at the start          61,367      12,610
+==========================  ==========  ==========
+
+2. Layout
+=========
+
+The results of both levels are given in the following table, at SS with
+estimated parasitics after placement and extracted ones after routing.
+
+=====================================  ==================  ==================  ==================
+Item                                   Clip, first         Clip, second        Top, second
+                                       revision (R15)
+=====================================  ==================  ==================  ==================
+die (um)                               118.496 x 239.712   100.696 x 239.712   867.928 x 239.712
+placed WNS (ps)                        -3.3                +17.9               -100.7
+global route overflow                  0                   0                   0
+routed WNS (ps)                        +9.9                +9.0                -87.2
+routed TNS (ps)                        0.0                 0.0                 -1,384.1
+hold at SS / FF (ps)                   +13.9 / +5.8        +18.2 / +6.9        +4.7 / +0.7
+router violations, open nets           0, 0                0, 0                0, 0
+cells after routing                    66,230              67,924              29,965
+SLVT share of the routed netlist       20.50%              22.87%              18.21%
+=====================================  ==================  ==================  ==================
+
+The clip's mean register latency came to 304.0 ps against its 300 ps
+target. The top's worst placed path (-100.7 ps) ran 302 um from
+``u_regs`` to ``u_reg_bridge.core_rdata_q[2]`` and was repaired to
+-11.6 ps. The top's routed misses are its port inputs into the slices::
+
+    -87.2     920.2      0.0      95.3     0.5     3    13.4  flit0_ready -> u_slice0/flit_ready
+    -84.6     919.8      0.0      94.8     1.4     3    13.3  flit3_ready -> u_slice3/flit_ready
+    -78.5     876.9      0.0     100.0     0.9     3    13.0  axi0_arready -> u_slice0/axi_arready
+
+Each of them carries two hold buffers behind its port buffer
+(``hold13812`` and ``hold12905`` on ``flit0_ready``), which hold repair at
+FF put in because the slices' port budgets leave these inputs no window
+for setup and hold at once (``signoff/pending``). In the first revision the
+same paths missed by 38.5 ps with one buffer. The top's tree and repair are
+the first revision's, which its own closure is changing.
+
+3. Checks
+=========
+
+The floorplan check (``make rev2-tce_clip-check rev2-tce_top-check``)
+passes at both levels with the second revision's targets. Its figures for
+the clip are::
+
+    pass  descriptor column            one column at x 66.10 um, east side 99.35, core edge 99.62
+          utilization whole   66.83%  cells   10820.4 um2  free   16190.9 um2  starting  66.01%
+    pass  starting utilization         66.01% of the free core, target 65.0 +- 4.0
+    pass  scan chains (design)         15641 flops, lengths 3910 to 3911; []
+
+The chains of the second revision's clip pass through inverter pairs that
+repair put on them, which the check now follows. The pin and slice GDS
+comparison (``make check-pins-unmoved``) passes on the routed top::
+
+    ok   kept-edge pins moved, changed or missing                              0   limit 0 of 6958
+    ok   signal pins on the east edge                                          0   limit 0
+    ok   slice GDS identical                                                 yes   limit yes
+    ok   tce_slice cells differing in the merged GDS                           0   limit 0 of 275
+
+It was seen to fail on a copy of the second revision's placed DEF with
+``desc_data[7]`` moved one track north, and on a copy of the slice GDS with
+one byte of a coordinate changed, which failed both the digest and the
+cell comparison::
+
+    MISS kept-edge pins moved, changed or missing                              1   limit 0 of 6958
+    MISS slice GDS identical                                                  no   limit yes
+         tce_slice: shapes differ on layers [(60, 0)]
+    MISS tce_slice cells differing in the merged GDS                           1   limit 0 of 275
+
+The project's cross-level checks on the second revision (``make
+rev2-checks``) gave the figures in the following table, beside those of the
+first revision (R15).
+
+=============================================  ==================  ==================
+Item                                           First revision      Second revision
+=============================================  ==================  ==================
+flat setup at SS (ps)                          -39.6               -74.0 (346 ends)
+flat hold at SS / FF (ps)                      +8.7 / +1.8         -15.2 / -1.6
+insertion delay at SS (ps)                     650.7               655.4
+skew at SS (ps)                                65.5                76.6
+skew between partition clock pins (ps)         16.2                29.8
+=============================================  ==================  ==================
+
+The latest register is now in slice 2, whose clock pin the top reaches at
+353.4 ps against 323.6 to 339.9 ps for the others. The flat hold misses
+start at the descriptor inputs (``desc_port[1]`` into
+``u_desc_link.middle_q[1]``, -15.2 ps at SS).
+
+4. Sign-off
+===========
+
+``signoff run signoff/revision2/tce_clip.toml -D first=FOLDER --only
+lock,frozen,placement,macros,grid,routing,antenna,goals,structure,equiv``
+gave SIGNOFF PARTIAL with 9 checks passed and antenna not applicable. The
+frozen check found no change of ports, logic, pins or pin order against
+the first revision's final DEF, with 4,869 cells added, 3,175 removed and
+5,838 resized. Both die-area goals were judged on the same figure::
+
+    die_area_um2  24138 (at most 28410)
+    die_area_um2  24138 (at most 24144)
+
+The locked goal of the first revision is kept by the include and passes,
+and the second revision's own goal binds.
+
+5. Not run
+==========
+
+The top's sign-off was not run. The clip's bench, gate-level simulation,
+coverage, mutants, power, static drop, DRC and LVS were not run on the
+second revision, nor the idle power of the second revision. The top's
+static drop at the clip's east end, where the VDD strap on M9 at 868.8 um
+no longer exists, was not read. The new netlists were not simulated at
+gate level.
