@@ -131,6 +131,13 @@ cell comparison::
          tce_slice: shapes differ on layers [(60, 0)]
     MISS tce_slice cells differing in the merged GDS                           1   limit 0 of 275
 
+A copy with ``desc_data[7]`` moved to the east edge failed both the kept
+pins and the east edge. The floorplan check's chain trace was seen to fail
+on a copy of the clip's placed DEF in which one scan input was moved from
+the second inverter of a pair to the first::
+
+    MISS  scan chains (design)         15641 flops, lengths 1234 to 3911; ['0: g_port\\[3\\].u_setup.u_multiplier.level_c_q\\[1\\]\\[27\\]$_DFF_P_ (inverted) on clock None', ...
+
 The project's cross-level checks on the second revision (``make
 rev2-checks``) gave the figures in the following table, beside those of the
 first revision (R15).
