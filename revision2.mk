@@ -231,7 +231,8 @@ rev2-check:   $(foreach level,$(REVISION2_LEVELS),rev2-$(level)-check)
 
 # The project's own checks read each level from one build folder, so the
 # second revision's levels are linked into one: the first revision's slice
-# and this revision's clip and top, each with its hand-off files.
+# and this revision's clip and top, each with its hand-off files. The pins
+# and slice GDS of both revisions are compared by check-pins-unmoved.
 REVISION2_LEVELS_DIR := $(REVISION2_BUILD)/levels
 REVISION2_CHECK_DIR  := $(REVISION2_BUILD)/checks
 
@@ -240,5 +241,8 @@ REVISION2_CHECK_DIR  := $(REVISION2_BUILD)/checks
 rev2-checks: rev2-handoff rev2-gds $(REVISION1_BUILD)/tce_slice/handoff/manifest.txt
 	@mkdir -p $(REVISION2_LEVELS_DIR)
 	@$(foreach level,$(LEVELS),ln -sfn $(abspath $(call revision2_dir,$(level))) $(REVISION2_LEVELS_DIR)/$(level);)
-	@$(MAKE) --no-print-directory -k check-all BUILD=$(REVISION2_LEVELS_DIR) CHECK_STAGE=final \
+	@$(MAKE) --no-print-directory -k check-flat-timing check-clock-tree check-scan-shift check-idle-power \
+	  BUILD=$(REVISION2_LEVELS_DIR) CHECK_STAGE=final \
 	  CHECK_DIR=$(REVISION2_CHECK_DIR) REVISION1_BUILD=$(REVISION1_BUILD) REVISION2_BUILD=$(REVISION2_BUILD)
+
+check-pins-unmoved: rev2-gds $(REVISION1_BUILD)/tce_slice/handoff/manifest.txt

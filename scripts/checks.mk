@@ -49,7 +49,8 @@ CHECK_MODELS      := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v 
         check-pins-unmoved check-parasitics clock-parts cell-growth hold-padding trunk-rule wire-width \
         trunk-what-if
 
-check-all: check-flat-timing check-clock-tree check-scan-shift check-idle-power check-pins-unmoved
+check-all: check-flat-timing check-clock-tree check-scan-shift check-idle-power check-pins-unmoved \
+           rev2-check rev2-checks
 
 # --------------------------------------------------------------------------
 # Estimated parasitics of a placed level
