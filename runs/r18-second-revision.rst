@@ -84,8 +84,12 @@ cells after routing                    66,230              67,924              2
 SLVT share of the routed netlist       20.50%              22.87%              18.21%
 =====================================  ==================  ==================  ==================
 
-The clip's mean register latency came to 304.0 ps against its 300 ps
-target. The top's worst placed path (-100.7 ps) ran 302 um from
+The clip's global route had no overflow, so the router wrote no
+congestion report to draw. The routed clip is drawn in
+``img/r18-clip-routed.png`` (``make rev2-tce_clip-picture
+PICTURE_STAGE=final PICTURE_PIXELS=400``), with the descriptor column at
+its new east edge. Its mean register latency came to 304.0 ps against its
+300 ps target. The top's worst placed path (-100.7 ps) ran 302 um from
 ``u_regs`` to ``u_reg_bridge.core_rdata_q[2]`` and was repaired to
 -11.6 ps. The top's routed misses are its port inputs into the slices::
 
