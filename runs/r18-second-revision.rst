@@ -177,6 +177,12 @@ the first revision's final DEF, with 4,869 cells added, 3,175 removed and
 The locked goal of the first revision is kept by the include and passes,
 and the second revision's own goal binds.
 
+``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``
+then passed all 8 checks, with +20.1 ps of setup and +6.6 ps of hold over
+66,824 endpoints in both modes and at every corner::
+
+    figures: period_ns=0.64 setup_slack_ns=0.020078 hold_slack_ns=0.006628 timed_endpoints=66824 exceptions=1 excepted_endpoints=0
+
 5. Not run
 ==========
 
