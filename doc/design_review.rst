@@ -301,8 +301,7 @@ following table, with the results of run record R18.
      - the second revision's die-area goals (at most 24,144.1 and
        208,058.8 um², at least 15% ceded), the floorplan check's outline
        lines
-     - pass: clip 24,138 um² (sign-off goals), top outline 867.928 um
-       (floorplan check)
+     - pass: clip 24,138 um² and top 208,050 um² (sign-off goals)
    * - E2
      - The same cells in the narrower clip fill about 65% of its free core
        before repair and 66.6% after it, above the placer's target density
@@ -357,8 +356,8 @@ following table, with the results of run record R18.
        section 11.3).
      - sign-off's frozen check at each level, the floorplan check's chains,
        the scan shift script
-     - clip: frozen 4 of 4, chains 3,910 and 3,911; top: chains pass the
-       floorplan check
+     - pass: frozen 4 of 4 at the clip and the top, all 40 chains shift
+       their length
    * - E7
      - The GDS writer records the time, so a slice GDS rebuilt from a clean
        checkout differs from the delivered one in its header.

@@ -177,6 +177,14 @@ the first revision's final DEF, with 4,869 cells added, 3,175 removed and
 The locked goal of the first revision is kept by the include and passes,
 and the second revision's own goal binds.
 
+At the top, ``signoff run signoff/revision2/tce_top.toml -D first=FOLDER
+-D slice=FOLDER --only lock,placement,frozen,goals`` passed lock,
+placement and frozen, with no change of ports, logic, pins or pin order
+against the first revision's final DEF. Its die of 208,050 um² met both
+die-area goals, and the goal on ``bench_port_gbps`` stayed open because
+the bench was not run (``signoff/pending``).
+
+At the clip,
 ``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``
 then passed all 8 checks, with +20.1 ps of setup and +6.6 ps of hold over
 66,824 endpoints in both modes and at every corner::
@@ -186,7 +194,7 @@ then passed all 8 checks, with +20.1 ps of setup and +6.6 ps of hold over
 5. Not run
 ==========
 
-The top's sign-off was not run. The clip's bench, gate-level simulation,
+The top's sign-off was not run beyond the groups above. The clip's bench, gate-level simulation,
 coverage, mutants, power, static drop, DRC and LVS were not run on the
 second revision, nor the idle power of the second revision. The top's
 static drop at the clip's east end, where the VDD strap on M9 at 868.8 um
