@@ -125,7 +125,12 @@ comparison (``make check-pins-unmoved``) passes on the routed top::
     ok   slice GDS identical                                                 yes   limit yes
     ok   tce_slice cells differing in the merged GDS                           0   limit 0 of 275
 
-It was seen to fail on a copy of the second revision's placed DEF with
+The merge writes every cell's records again: of the 273 structures that
+the slice GDS holds, 263 differ byte for byte in the merged GDS, dates
+aside, though their shapes and placements agree. The file that the merge
+reads is therefore compared by its digest, and the cells in the merged GDS
+by their shapes and placements. The check was seen to fail on a copy of
+the second revision's placed DEF with
 ``desc_data[7]`` moved one track north, and on a copy of the slice GDS with
 one byte of a coordinate changed, which failed both the digest and the
 cell comparison::
