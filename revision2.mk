@@ -55,10 +55,11 @@ REVISION2_VALUES    = $(LAYOUT_VALUES) $(TOP_WIDTH)
 # scan chains and pins.
 define revision2_rules
 
-$(REVISION2_BUILD)/$(1)/start.inputs: $(REVISION1_BUILD)/$(1)/final.odb \
-	  $(REVISION1_BUILD)/$(1)/reports/scan_chains.txt $(call revision1_lefs,$(1)) FORCE
+# The scan chain report comes with the first revision's placement.
+$(REVISION2_BUILD)/$(1)/start.inputs: $(REVISION1_BUILD)/$(1)/final.odb $(call revision1_lefs,$(1)) FORCE
 	@mkdir -p $(REVISION2_BUILD)/$(1)/logs $(REVISION2_BUILD)/$(1)/reports
-	@$(STAMP) $$@ --files $$(filter-out FORCE,$$^) $(call revision2_inputs,$(1)) \
+	@$(STAMP) $$@ --files $(REVISION1_BUILD)/$(1)/final.odb $(REVISION1_BUILD)/$(1)/reports/scan_chains.txt \
+	    $(call revision1_lefs,$(1)) $(call revision2_inputs,$(1)) \
 	    flow/revision2/start.tcl flow/scan.tcl --values "$(REVISION2_VALUES)"
 
 $(REVISION2_BUILD)/$(1)/start.v: $(REVISION2_BUILD)/$(1)/start.inputs
