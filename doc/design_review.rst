@@ -344,7 +344,7 @@ following table, with the results of run record R18.
        revision's, so a fix there carries over. Its strap offsets are
        unchanged over the slices.
      - the second revision's top sign-off (ir, drc) and clip sign-off (ir)
-     - not run
+     - clip: pass, 0.36% on VDD and 0.32% on VSS; top: not run
    * - E6
      - Stitching the chains again after the new placement rewires SI pins,
        which a frozen logic check refuses, and the new outline keeps no
