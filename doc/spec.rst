@@ -1138,6 +1138,8 @@ overflow, router violations            0, 0                                     
 SLVT share, routed netlist             22.87%                                         18.21%
 unmoved pins, slice GDS                                                               pass: 6,958 pins, 0 moved, 0 on the
                                                                                       east edge, slice GDS identical
+static IR drop                         0.36% on VDD, 0.32% on VSS                     not run
+scan shift, idle power                                                                all 40 chains pass, 14.0% of full load
 =====================================  =============================================  ====================================
 
 The second revision inherits what the frozen slice and the first

@@ -159,6 +159,8 @@ flat hold at SS / FF (ps)                      +8.7 / +1.8         -15.2 / -1.6
 insertion delay at SS (ps)                     650.7               655.4
 skew at SS (ps)                                65.5                76.6
 skew between partition clock pins (ps)         16.2                29.8
+scan shift                                     40 chains pass      40 chains pass
+idle standard-cell power, share of full load   14.6%               14.0% (50.66 mW)
 =============================================  ==================  ==================
 
 The latest register is now in slice 2, whose clock pin the top reaches at
@@ -196,7 +198,10 @@ then passed all 8 checks, with +20.1 ps of setup and +6.6 ps of hold over
 
     figures: period_ns=0.64 setup_slack_ns=0.020078 hold_slack_ns=0.006628 timed_endpoints=66824 exceptions=1 excepted_endpoints=0
 
-``--only crossings,power,ir`` passed all 3, with 45.4 mW on the workload at
+``--only size,design,rtl,drc,lvs`` passed all 5. The routed netlist was
+proved equal to the RTL (15,962 registers and 345 outputs), and the DRC
+deck ran on 53 of the die's 264 windows. ``--only crossings,power,ir``
+passed all 3, with 45.4 mW on the workload at
 TT and a static drop within the clip's 1.0% share on both rails::
 
     ir drop/VDD pass 0.36043 % (at most 1), 2.52 mV at clkbuf_leaf_1__016666_ (36.828, 219.51)
