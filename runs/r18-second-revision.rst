@@ -198,7 +198,9 @@ then passed all 8 checks, with +20.1 ps of setup and +6.6 ps of hold over
 
     figures: period_ns=0.64 setup_slack_ns=0.020078 hold_slack_ns=0.006628 timed_endpoints=66824 exceptions=1 excepted_endpoints=0
 
-``--only size,design,rtl,drc,lvs`` passed all 5. The routed netlist was
+``--only bench,gatesim`` passed both, the 15 testbench runs and the 24
+gate-level runs on the first revision's synthesized netlist and the second
+revision's routed one. ``--only size,design,rtl,drc,lvs`` passed all 5. The routed netlist was
 proved equal to the RTL (15,962 registers and 345 outputs), and the DRC
 deck ran on 53 of the die's 264 windows. ``--only crossings,power,ir``
 passed all 3, with 45.4 mW on the workload at
@@ -212,5 +214,5 @@ TT and a static drop within the clip's 1.0% share on both rails::
 
 The top's sign-off was not run beyond the groups above, so its static drop
 at the clip's east end, where the VDD strap on M9 at 868.8 um no longer
-exists, was not read. The clip's bench, gate-level simulation, coverage and
-mutants were not run on the second revision.
+exists, was not read. The clip's coverage and mutants, which read only the
+RTL that the first revision shares, were not run in these groups.
