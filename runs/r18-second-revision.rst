@@ -104,6 +104,16 @@ for setup and hold at once (``signoff/pending``). In the first revision the
 same paths missed by 38.5 ps with one buffer. The top's tree and repair are
 the first revision's, which its own closure is changing.
 
+The second revision takes its grid, tree and repair settings from the
+first revision's top. As a trial, this branch was merged with the top's
+later clock and grid changes (commit 2de6a18: the clock pin on the south
+edge, the top's registers aimed 20 ps earlier at SS, 10 ps of hold kept in
+the ECO, V6 cuts 78 nm apart) and run again on the same first-revision
+databases, whose clock pin is still on the west edge. The clip repeated its
+figures exactly, and the top routed without overflow at -22.5 ps
+(``desc_port[0]`` inputs) with ``flit0_ready`` at -19.1 ps and -5.9 ps of
+hold at FF. The merge was not kept.
+
 3. Checks
 =========
 
