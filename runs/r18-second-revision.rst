@@ -208,6 +208,9 @@ then passed all 8 checks, with +20.1 ps of setup and +6.6 ps of hold over
 
     figures: period_ns=0.64 setup_slack_ns=0.020078 hold_slack_ns=0.006628 timed_endpoints=66824 exceptions=1 excepted_endpoints=0
 
+``--only coverage,mutants`` passed both, with 100% of lines and branches,
+29 of 30 mutants caught (3 more proved equivalent) and 16 of 20 in control
+logic, the figures of the first revision's clip on the same RTL.
 ``--only bench,gatesim`` passed both, the 15 testbench runs and the 24
 gate-level runs on the first revision's synthesized netlist and the second
 revision's routed one. ``--only size,design,rtl,drc,lvs`` passed all 5. The routed netlist was
@@ -224,5 +227,8 @@ TT and a static drop within the clip's 1.0% share on both rails::
 
 The top's sign-off was not run beyond the groups above, so its static drop
 at the clip's east end, where the VDD strap on M9 at 868.8 um no longer
-exists, was not read. The clip's coverage and mutants, which read only the
-RTL that the first revision shares, were not run in these groups.
+exists, was not read. Every check of the clip passed in the partial runs
+above, or had nothing to judge (antenna, rebuilt, levels, faults), but
+for ``record``: ``runs/signoff.csv`` has no row of ``tce_clip_rev2`` or
+``tce_top_rev2`` yet, so their first whole runs need ``--record``. No whole
+run of either level was made, so neither is signed off.
