@@ -181,6 +181,10 @@ start at the descriptor inputs (``desc_port[1]`` into
 4. Sign-off
 ===========
 
+``make rev2-tce_clip-early rev2-tce_top-early`` (``signoff run --early``
+on each placed DEF) passed its 5 checks at both levels.
+
+
 ``signoff run signoff/revision2/tce_clip.toml -D first=FOLDER --only
 lock,frozen,placement,macros,grid,routing,antenna,goals,structure,equiv``
 gave SIGNOFF PARTIAL with 9 checks passed and antenna not applicable. The
