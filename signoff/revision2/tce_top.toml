@@ -12,13 +12,15 @@ name    = "tce_top_rev2"
 
 # The first revision's results are read from -D first=FOLDER (the top) and
 # -D slice=FOLDER, and this revision's from -D build=FOLDER and
-# -D clip=FOLDER. The logic is the first revision's, so its synthesized
-# netlist stands as this one's.
+# -D clip=FOLDER, with the clip's own sign-off run in -D clip_run=FOLDER.
+# The logic is the first revision's, so its synthesized netlist stands as
+# this one's.
 [vars]
-first = "build/tce_top"
-slice = "build/tce_slice"
-clip  = "build/revision2/tce_clip"
-build = "build/revision2/tce_top"
+first    = "build/tce_top"
+slice    = "build/tce_slice"
+clip     = "build/revision2/tce_clip"
+clip_run = "build/signoff/tce_clip_rev2"
+build    = "build/revision2/tce_top"
 
 [files]
 synth = "$first/synth.v"
@@ -71,7 +73,7 @@ name   = "tce_clip"
 lef    = "$clip/views/tce_clip.lef"
 gds    = "$clip/final.gds"
 lib    = { slow = "$clip/views/tce_clip_ss.lib", typical = "$clip/views/tce_clip_tt.lib", fast = "$clip/views/tce_clip_ff.lib" }
-report = "build/signoff/tce_clip_rev2/report.json"
+report = "$clip_run/report.json"
 
 # --------------------------------------------------------------------------
 # Timing modes
