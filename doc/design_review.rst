@@ -332,8 +332,9 @@ following table, with the results of run record R18.
        The inherited items are named in the specification, section 11.4,
        and in ``signoff/pending``.
      - the second revision's flow and flat timing, the clock tree script
-     - open: -87.2 ps on ``flit0_ready`` after hold repair, flat -74.0 ps
-       at SS; port registers 26.1 ps
+     - open: the ready inputs meet on the first revision's final top, the
+       slices' port registers stay 26.1 ps from their mean, and
+       ``port_gbps`` stays 755.6 Gb/s
    * - E5
      - The first revision's top misses its static drop share (5.70% on VDD)
        and has V6 spacing markers in its grid's via arrays, and the second
@@ -341,8 +342,9 @@ following table, with the results of run record R18.
        the VDD M9 strap at 868.8 um fall in the ceded strip.
      - serious
      - The second revision takes the top's grid settings from the first
-       revision's, so a fix there carries over. Its strap offsets are
-       unchanged over the slices.
+       revision's, so its fix (commit 16cf2b8, V6 cuts 78 nm apart and
+       strap stacks over the partitions' pins) carries over. Its strap
+       offsets are unchanged over the slices.
      - the second revision's top sign-off (ir, drc) and clip sign-off (ir)
      - clip: pass, 0.36% on VDD and 0.32% on VSS; top: not run
    * - E6
@@ -383,9 +385,11 @@ following table, with the results of run record R18.
        the first revision's insertion delay of 650.7 ps stays over 650 ps.
      - minor
      - The second revision uses the first revision's top tree and its
-       balance, so the fix of the first revision's top carries over.
+       balance, so the fix of the first revision's top carries over: its
+       clock pin on the south edge between slices 1 and 2, and its
+       registers aimed 20 ps earlier at SS.
      - the clock tree script on the second revision
-     - open: 655.4 ps at SS, at a register of slice 2
+     - pass: 538.6 ps at SS (655.4 ps on the top of run R15)
    * - E10
      - Section 9.1 put the clip's clock pin at the middle of its west edge,
        about 114 um from where the layout has it.

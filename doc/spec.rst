@@ -1125,28 +1125,25 @@ as in that file.
 ------------
 
 The results of the second revision are given in the following table
-(run record R18). The slice is the first revision's.
+(run record R18). The slice is the first revision's, and the top was built
+on the first revision's final top of commit 5b163ff.
 
 =====================================  =============================================  ====================================
 Item                                   Clip                                           Top
 =====================================  =============================================  ====================================
-setup at SS, routed, extracted         +9.0 ps                                        -87.2 ps (``flit0_ready`` into
-                                                                                      slice 0)
-hold at FF, routed, extracted          +6.9 ps                                        +0.7 ps
+setup at SS, routed, extracted         +9.0 ps                                        -12.1 ps (``desc_port[0]`` into
+                                                                                      ``u_regs`` and ``u_desc_link``)
+hold at FF, routed, extracted          +6.9 ps                                        +1.7 ps
 sign-off slack, all modes and corners  setup +20.1 ps, hold +6.6 ps                   not run
 overflow, router violations            0, 0                                           0, 0
-SLVT share, routed netlist             22.87%                                         18.21%
+SLVT share, routed netlist             22.87%                                         21.34%
+static IR drop                         0.36% on VDD, 0.32% on VSS                     not run
 unmoved pins, slice GDS                                                               pass: 6,958 pins, 0 moved, 0 on the
                                                                                       east edge, slice GDS identical
-static IR drop                         0.36% on VDD, 0.32% on VSS                     not run
-scan shift, idle power                                                                all 40 chains pass, 14.0% of full load
 =====================================  =============================================  ====================================
 
-The second revision inherits what the frozen slice and the first
-revision's top scripts leave open (section 9.1, and the pending list): the
-setup of the top's ``flit`` and ``axi`` ready inputs into the slices, the
-slices' port registers 26.1 ps from their mean, the port rate
-``port_gbps``, and the top's supply grid with its static drop and V6
-spacing markers. The top's tree, settings and repair are those of the
-first revision, so a fix of the first revision's top carries over when the
-second revision's targets are run again.
+The second revision inherits what the frozen slice leaves open (the
+pending list): the slices' port registers 26.1 ps from their mean at SS
+and the port rate ``port_gbps``. The top's tree, grid, settings and repair
+are those of the first revision, so a change of the first revision's top
+carries over when the second revision's targets are run again.

@@ -6,13 +6,17 @@
 R18 Second revision with the east strip ceded
 =====================================================
 
-The second revision was built from the first revision's final databases of
-the integrated build (run record R15, commits 1cfbee1 and 9ce3b87), copied
-into a build folder of its own and named by ``REVISION1_BUILD``. The clip
-and the top were taken from their start through the ECO stage with
-``make rev2-tce_clip-route rev2-tce_top-route`` (4 threads), then to their
-views, GDS and hand-off files. The slice is the first revision's, not
-rebuilt.
+The second revision was built from the first revision's final databases,
+copied into a build folder of their own and named by ``REVISION1_BUILD``:
+the slice and the clip of the integrated build (run record R15, commits
+1cfbee1 and 9ce3b87), and first the top of that build, then the first
+revision's final top of commit 5b163ff, with its clock pin on the south
+edge and its new grid. The first builds ran on this branch before its
+rebase on that commit (tag ``rev2-before-rebase``, on commit c672286), and
+the clip's layout came out the same after it. The clip and the top were taken from their start through the ECO
+stage with ``make rev2-tce_clip-route rev2-tce_top-route`` (4 threads),
+then to their views, GDS and hand-off files. The slice is the first
+revision's, not rebuilt.
 
 1. Start
 ========
@@ -51,68 +55,69 @@ without overflow.
 The run with the new start and the first revision's fence widths was not
 made, so the wider fences stay.
 
-The start of each level is given in the following table.
+The start of each level is given in the following table, the top's from
+the first revision's final top of commit 5b163ff.
 
 ==========================  ==========  ==========
 Item                        Clip        Top
 ==========================  ==========  ==========
-fill, taps and end caps     324,242     863,931
-clock tree buffers          375         193
-other buffers removed       4,492       17,200
+fill, taps and end caps     324,242     869,830
+clock tree buffers          375         204
+other buffers removed       4,492       15,142
 port buffers kept           627         6,927
-cells at the start          61,367      12,610
+cells at the start          61,367      12,606
 ==========================  ==========  ==========
 
 2. Layout
 =========
 
 The results of both levels are given in the following table, at SS with
-estimated parasitics after placement and extracted ones after routing.
+estimated parasitics after placement and extracted ones after routing. The
+top was built on the first revision's top of run R15 and then on that of
+commit 5b163ff.
 
-=====================================  ==================  ==================  ==================
-Item                                   Clip, first         Clip, second        Top, second
-                                       revision (R15)
-=====================================  ==================  ==================  ==================
-die (um)                               118.496 x 239.712   100.696 x 239.712   867.928 x 239.712
-placed WNS (ps)                        -3.3                +17.9               -100.7
-global route overflow                  0                   0                   0
-routed WNS (ps)                        +9.9                +9.0                -87.2
-routed TNS (ps)                        0.0                 0.0                 -1,384.1
-hold at SS / FF (ps)                   +13.9 / +5.8        +18.2 / +6.9        +4.7 / +0.7
-router violations, open nets           0, 0                0, 0                0, 0
-cells after routing                    66,230              67,924              29,965
-SLVT share of the routed netlist       20.50%              22.87%              18.21%
-=====================================  ==================  ==================  ==================
+=====================================  ==================  ==================  ==================  ==================
+Item                                   Clip, first         Clip, second        Top, second, on     Top, second, on
+                                       revision (R15)                          R15's top           5b163ff's top
+=====================================  ==================  ==================  ==================  ==================
+die (um)                               118.496 x 239.712   100.696 x 239.712   867.928 x 239.712   867.928 x 239.712
+placed WNS (ps)                        -3.3                +17.9               -100.7              +32.0
+global route overflow                  0                   0                   0                   0
+routed WNS (ps)                        +9.9                +9.0                -87.2               -12.1
+routed TNS (ps)                        0.0                 0.0                 -1,384.1            -24.5
+hold at SS / FF (ps)                   +13.9 / +5.8        +18.2 / +6.9        +4.7 / +0.7         +17.4 / +1.7
+router violations, open nets           0, 0                0, 0                0, 0                0, 0
+cells after routing                    66,230              67,924              29,965              28,298
+SLVT share of the routed netlist       20.50%              22.87%              18.21%              21.34%
+=====================================  ==================  ==================  ==================  ==================
 
 The clip's global route had no overflow, so the router wrote no
 congestion report to draw. The routed clip is drawn in
 ``img/r18-clip-routed.png`` (``make rev2-tce_clip-picture
 PICTURE_STAGE=final PICTURE_PIXELS=400``), with the descriptor column at
 its new east edge. Its mean register latency came to 304.0 ps against its
-300 ps target. The top's worst placed path (-100.7 ps) ran 302 um from
-``u_regs`` to ``u_reg_bridge.core_rdata_q[2]`` and was repaired to
--11.6 ps. The top's routed misses are its port inputs into the slices::
+300 ps target. The rebase changed the power grid and ECO scripts that the
+clip shares, and its layout came out the same.
+
+On the top of run R15 the second revision's routed misses were its port
+inputs into the slices::
 
     -87.2     920.2      0.0      95.3     0.5     3    13.4  flit0_ready -> u_slice0/flit_ready
     -84.6     919.8      0.0      94.8     1.4     3    13.3  flit3_ready -> u_slice3/flit_ready
     -78.5     876.9      0.0     100.0     0.9     3    13.0  axi0_arready -> u_slice0/axi_arready
 
-Each of them carries two hold buffers behind its port buffer
+Each of them carried two hold buffers behind its port buffer
 (``hold13812`` and ``hold12905`` on ``flit0_ready``), which hold repair at
 FF put in because the slices' port budgets leave these inputs no window
-for setup and hold at once (``signoff/pending``). In the first revision the
-same paths missed by 38.5 ps with one buffer. The top's tree and repair are
-the first revision's, which its own closure is changing.
+for setup and hold at once. In the first revision the same paths missed by
+38.5 ps with one buffer. The first revision's final top moves its clock pin
+to the south edge, holds its registers to 20 ps of skew and aims them 20 ps
+earlier at SS, and the second revision takes all of it. On that top the
+ready inputs meet, and the last misses are two descriptor inputs::
 
-The second revision takes its grid, tree and repair settings from the
-first revision's top. As a trial, this branch was merged with the top's
-later clock and grid changes (commit 2de6a18: the clock pin on the south
-edge, the top's registers aimed 20 ps earlier at SS, 10 ps of hold kept in
-the ECO, V6 cuts 78 nm apart) and run again on the same first-revision
-databases, whose clock pin is still on the west edge. The clip repeated its
-figures exactly, and the top routed without overflow at -22.5 ps
-(``desc_port[0]`` inputs) with ``flit0_ready`` at -19.1 ps and -5.9 ps of
-hold at FF. The merge was not kept.
+    -12.1     853.6     73.3     103.6     6.5     8    78.2  desc_port[0] -> u_regs.post_seen_q[1]$_SDFF_PP0_/D
+    -11.9     853.6     73.3     103.6     6.5     8    78.4  desc_port[0] -> u_desc_link.spent_q[1]$_SDFF_PP0_/D
+     -0.5     839.3      0.0     201.6     2.1     5    41.4  desc_data[103] -> u_desc_link.beat_data_q[103]$_DFF_P_/D
 
 3. Checks
 =========

@@ -37,7 +37,7 @@ The routed top level of commit 9ce3b87, drawn by `make tce_top-picture PICTURE_S
 | Starting utilization | slice 62%, clip 52% | slice 61.1% (north 62.3%, south 53.9%), clip 51.2% | R03 | 7645987 |
 | Channels between partitions | at most 12 um | 7.74 to 8.32 um | R03 | 7645987 |
 | Placed cells and macros | about 340,000 cells, 44 macros | 433,117 cells after routing (slice 83,758 each, clip 66,230, top 31,855), 44 macros | R15 | 9ce3b87 |
-| Second revision | unmoved north, south and west pins, identical slice GDS, clip utilization about 65% | built to GDS and hand-off: 6,958 kept-edge pins unmoved and none on the east edge, slice GDS identical, clip starting at 66.0% and routed at +9.0 ps, top routed at -87.2 ps on the slices' ready inputs; not signed off | R18 | 71403d5 |
+| Second revision | unmoved north, south and west pins, identical slice GDS, clip utilization about 65% | built to GDS and hand-off: 6,958 kept-edge pins unmoved and none on the east edge, slice GDS identical, clip starting at 66.0% and routed at +9.0 ps, top routed at -12.1 ps on two descriptor inputs; not signed off | R18 | f9aeb80 |
 
 ## Closed and open
 
@@ -54,7 +54,7 @@ Open, each with its figure in `signoff/pending`:
 - the top's DRC: 47,523 markers of the V6 spacing rule in the grid's via arrays between M6 and M7, which need a cut pitch of 0.078 um
 - the top's static IR drop: sign-off reads 5.70% on VDD and 4.89% on VSS at one node in the middle of each slice, where run R13 read under 0.01% with the same top grid and the same slice pin shapes; its cause was not found in this build
 - the project's clock script: insertion delay 0.7 ps over 650 ps at SS, and the slices' port registers 1.1 ps over 25 ps from their mean at SS
-- the second revision (867.928 um die, `make rev2`, run record R18): built and routed at both levels with its pins unmoved and the slice GDS identical, but not signed off. It inherits the top's misses above, and its flat timing reads -74.0 ps of setup and -15.2 ps of hold at SS, and 655.4 ps of insertion delay
+- the second revision (867.928 um die, `make rev2`, run record R18): built and routed at both levels with its pins unmoved and the slice GDS identical, but not signed off. Its top routes at -12.1 ps on two `desc_port[0]` inputs, and its flat timing reads -13.4 ps of setup at SS and -2.5 ps of hold at FF
 
 One limit is known and stays listed: a strided row that touches more 128-byte windows than it has 64-byte units cannot be carried at 800 Gb/s by one read channel. The testbench reports its rate as `strided_gbps` (496.0 Gb/s).
 
