@@ -13,9 +13,10 @@ the slice and the clip of the integrated build (run record R15, commits
 revision's final top of commit 5b163ff, with its clock pin on the south
 edge and its new grid. The first builds ran on this branch before its
 rebase on that commit (tag ``rev2-before-rebase``, on commit c672286), and
-the clip's layout came out the same after it. The clip and the top were taken from their start through the ECO
-stage with ``make rev2-tce_clip-route rev2-tce_top-route`` (4 threads),
-then to their views, GDS and hand-off files. The slice is the first
+the clip's layout came out the same after it. The clip and the top were
+taken from their start through the ECO stage with ``make
+rev2-tce_clip-route rev2-tce_top-route`` (4 threads), then to their views,
+GDS and hand-off files. The slice is the first
 revision's, not rebuilt.
 
 1. Start
@@ -45,15 +46,14 @@ The first was at the fence of the completion link's first stage for slice
 3, 20 registers in 2.6 um below slice 2, where their scan nets and a clock
 leaf met. The small link stages were given fences of at least 4 um, and the
 second overflow was one horizontal track inside the descriptor link's beat
-stage at x = 520 um. Besides its port buffers, the first revision's final
-top carries 17,200 buffers sized for its own wires, among them 3,621
+stage at x = 520 um. Besides its port buffers, the first revision's top of
+run R15 carries 17,200 buffers sized for its own wires, among them 3,621
 ``load_slew`` buffers of its route and ECO repair against 1,416 in its
 placed netlist. The start was therefore changed to keep only the buffers on
 ports, which the first revision's placement also starts from, and to take
 every other buffer out with the clock tree. With that start the top routed
-without overflow.
-The run with the new start and the first revision's fence widths was not
-made, so the wider fences stay.
+without overflow. The run with the new start and the first revision's
+fence widths was not made, so the wider fences stay.
 
 The start of each level is given in the following table, the top's from
 the first revision's final top of commit 5b163ff.
