@@ -1140,6 +1140,10 @@ SLVT share, routed netlist             22.87%                                   
 static IR drop                         0.36% on VDD, 0.32% on VSS                     not run
 unmoved pins, slice GDS                                                               pass: 6,958 pins, 0 moved, 0 on the
                                                                                       east edge, slice GDS identical
+flat timing across the levels                                                         setup -13.4 ps at SS, hold -2.5 ps
+                                                                                      at FF
+insertion delay, skew at SS                                                           538.6 ps, 74.2 ps
+scan shift, idle power                                                                all 40 chains pass, 13.5% of full load
 =====================================  =============================================  ====================================
 
 The second revision inherits what the frozen slice leaves open (the

@@ -164,24 +164,31 @@ the second inverter of a pair to the first::
 
 The project's cross-level checks on the second revision (``make
 rev2-checks``) gave the figures in the following table, beside those of the
-first revision (R15).
+first revision (R15), on each of the two first-revision tops.
 
-=============================================  ==================  ==================
-Item                                           First revision      Second revision
-=============================================  ==================  ==================
-flat setup at SS (ps)                          -39.6               -74.0 (346 ends)
-flat hold at SS / FF (ps)                      +8.7 / +1.8         -15.2 / -1.6
-insertion delay at SS (ps)                     650.7               655.4
-skew at SS (ps)                                65.5                76.6
-skew between partition clock pins (ps)         16.2                29.8
-scan shift                                     40 chains pass      40 chains pass
-idle standard-cell power, share of full load   14.6%               14.0% (50.66 mW)
-=============================================  ==================  ==================
+=============================================  ================  ==================  ==================
+Item                                           First revision    Second revision,    Second revision,
+                                               (R15)             on R15's top        on 5b163ff's top
+=============================================  ================  ==================  ==================
+flat setup at SS (ps)                          -39.6             -74.0 (346 ends)    -13.4 (16 ends)
+flat hold at SS / FF (ps)                      +8.7 / +1.8       -15.2 / -1.6        +11.1 / -2.5
+insertion delay at SS (ps)                     650.7             655.4               538.6
+skew at SS (ps)                                65.5              76.6                74.2
+skew between partition clock pins at SS (ps)   16.2              29.8                28.1
+scan shift                                     40 chains pass    40 chains pass      40 chains pass
+idle standard-cell power, share of full load   14.6%             14.0% (50.66 mW)    13.5% (48.94 mW)
+=============================================  ================  ==================  ==================
 
-The latest register is now in slice 2, whose clock pin the top reaches at
-353.4 ps against 323.6 to 339.9 ps for the others. The flat hold misses
-start at the descriptor inputs (``desc_port[1]`` into
-``u_desc_link.middle_q[1]``, -15.2 ps at SS).
+On the final top, the flat setup misses are the two ``desc_port[0]``
+inputs (-13.4 ps), three setup registers of the clip's port 0
+(``delta2_q[56]`` to ``delta4_q[56]``, -5.6 to -3.7 ps, which the clip's
+own sign-off times at +20.1 ps or more) and descriptor beat inputs under
+2 ps. The hold misses at FF start at ``desc_port[0]`` into
+``u_desc_link.ready_q[1]`` (-2.5 ps). The partition clock pins lie 28.1 ps
+apart at SS against their 25 ps share, with slice 2's the latest at
+236.8 ps, and the top's mean register arrival lies 21.1 ps from slice 2's
+against 20 ps. On R15's top the latest register was in slice 2, whose pin
+the top reached at 353.4 ps.
 
 4. Sign-off
 ===========
