@@ -334,7 +334,7 @@ following table, with the results of run record R18.
      - the second revision's flow and flat timing, the clock tree script
      - open: the ready inputs meet on the first revision's final top, the
        slices' port registers stay 26.1 ps from their mean, and
-       ``port_gbps`` stays 755.6 Gb/s
+       ``port_gbps`` is the first revision's
    * - E5
      - The first revision's top misses its static drop share (5.70% on VDD)
        and has V6 spacing markers in its grid's via arrays, and the second
