@@ -50,6 +50,6 @@ r18,2026-12-22,tce_clip_rev2,eco,9.0,0.0,6.9,0,0,11299,71403d5,r18-second-revisi
 r18,2026-12-22,tce_top_rev2,place,-100.7,-100.7,,,,,71403d5,r18-second-revision.rst
 r18,2026-12-22,tce_top_rev2,eco,-87.2,-1384.1,0.7,0,0,,71403d5,r18-second-revision.rst
 r18,2026-12-22,tce_top_rev2,checks,-74.0,-15293.4,-15.2,,,,71403d5,r18-second-revision.rst
-r18-b,2026-12-22,tce_top_rev2,place,32.0,0.0,,,,,f9aeb80,r18-second-revision.rst
-r18-b,2026-12-22,tce_top_rev2,eco,-12.1,-24.5,1.7,0,0,,f9aeb80,r18-second-revision.rst
-r18-b,2026-12-22,tce_top_rev2,checks,-13.4,-47.7,-2.5,,,,f9aeb80,r18-second-revision.rst
+r18-b,2026-12-22,tce_top_rev2,place,32.0,0.0,,,,,6410f91,r18-second-revision.rst
+r18-b,2026-12-22,tce_top_rev2,eco,-12.1,-24.5,1.7,0,0,,6410f91,r18-second-revision.rst
+r18-b,2026-12-22,tce_top_rev2,checks,-13.4,-47.7,-2.5,,,,6410f91,r18-second-revision.rst

@@ -37,7 +37,7 @@ The routed top level of commit 9ce3b87, drawn by `make tce_top-picture PICTURE_S
 | Starting utilization | slice 62%, clip 52% | slice 61.1% (north 62.3%, south 53.9%), clip 51.2% | R03 | 7645987 |
 | Channels between partitions | at most 12 um | 7.74 to 8.32 um | R03 | 7645987 |
 | Placed cells and macros | about 340,000 cells, 44 macros | 433,117 cells after routing (slice 83,758 each, clip 66,230, top 31,855), 44 macros | R15 | 9ce3b87 |
-| Second revision | unmoved north, south and west pins, identical slice GDS, clip utilization about 65% | built to GDS and hand-off: 6,958 kept-edge pins unmoved and none on the east edge, slice GDS identical, clip starting at 66.0% and routed at +9.0 ps, top routed at -12.1 ps on two descriptor inputs; not signed off | R18 | f9aeb80 |
+| Second revision | unmoved north, south and west pins, identical slice GDS, clip utilization about 65% | built to GDS and hand-off: 6,958 kept-edge pins unmoved and none on the east edge, slice GDS identical, clip starting at 66.0% and routed at +9.0 ps, top routed at -12.1 ps on two descriptor inputs; not signed off | R18 | 6410f91 |
 
 ## Closed and open
 
