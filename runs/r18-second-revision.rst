@@ -22,38 +22,30 @@ revision's, not rebuilt.
 1. Start
 ========
 
-The first attempt kept every cell of the first revision's final netlist
-but the clock tree, the hold buffers, the taps and the fill. The clip
-routed with +3.1 ps, but its global-route repair rebuilt 123 cones of
-logic::
-
-    [INFO RSZ-9903] Rebuilt 123 cones of logic; equivalence checks take longer for it
-
-A frozen logic check allows only sizes, buffers, inverter pairs, cloned
-gates and swaps of like pins, so the second revision now holds every repair
-to sizing and buffering from its floorplan on. The clip then routed with
-+7.7 ps and no cone rebuilt.
+The first attempt kept every cell of the first revision's final netlist but
+the clock tree, the hold buffers, the taps and the fill. The clip routed
+with +3.1 ps, but the repair on its global routes reported 123 cones of
+logic rebuilt. A frozen logic check allows only sizes, buffers, inverter
+pairs, cloned gates and swaps of like pins, so the second revision now
+holds every repair to sizing and buffering from its floorplan on. The clip
+then routed with +7.7 ps and no cone rebuilt.
 
 The top of that attempt overflowed by one track at global route, twice in
-different places::
-
-    violation type: Vertical congestion
-        srcs: net:_01452_ net:clknet_leaf_14_core_clk
-        comment: capacity:3 usage:4 congestion:1
-        bbox = (487.9200, 10.2600) - (488.4900, 10.8300) on Layer -
-
-The first was at the fence of the completion link's first stage for slice
-3, 20 registers in 2.6 um below slice 2, where their scan nets and a clock
-leaf met. The small link stages were given fences of at least 4 um, and the
-second overflow was one horizontal track inside the descriptor link's beat
-stage at x = 520 um. Besides its port buffers, the first revision's top of
-run R15 carries 17,200 buffers sized for its own wires, among them 3,621
+different places. The first was a vertical overflow in the global cell at x
+= 487.9 to 488.5 um, y = 10.26 to 10.83 um, where the router counted 4
+tracks used of 3 by the nets ``_01452_`` and ``clknet_leaf_14_core_clk``,
+at the fence of the completion link's first stage for slice 3, 20 registers
+in 2.6 um below slice 2, where their scan nets and a clock leaf met. The
+small link stages were given fences of at least 4 um, and the second
+overflow was one horizontal track inside the descriptor link's beat stage
+at x = 520 um. Besides its port buffers, the first revision's top of run
+R15 carries 17,200 buffers sized for its own wires, among them 3,621
 ``load_slew`` buffers of its route and ECO repair against 1,416 in its
 placed netlist. The start was therefore changed to keep only the buffers on
 ports, which the first revision's placement also starts from, and to take
 every other buffer out with the clock tree. With that start the top routed
-without overflow. The run with the new start and the first revision's
-fence widths was not made, so the wider fences stay.
+without overflow. The run with the new start and the first revision's fence
+widths was not made, so the wider fences stay.
 
 The start of each level is given in the following table, the top's from
 the first revision's final top of commit 5b163ff.
