@@ -44,14 +44,23 @@ synthesis at the slow corner, on the RTL of commit 345eccd, and of placement
 on the flow of commit 7645987 (run record R03). The top was synthesized with
 the partitions as black boxes.
 
-==================  ==============  ============  ========
-Level               Planned cells   Synthesized   Placed
-==================  ==============  ============  ========
-Top                 24,000          5,670         17,156
-Port slice, each    68,000          62,194        68,928
-Box clip partition  44,000          58,387        62,420
-Total, four slices  340,000         312,833       355,288
-==================  ==============  ============  ========
+==================  ==============  ============  ========  =========
+Level               Planned cells   Synthesized   Placed    Routed
+==================  ==============  ============  ========  =========
+Top                 24,000          5,670         17,156    29,173
+Port slice, each    68,000          62,194        68,928    85,172
+Box clip partition  44,000          58,387        62,420    66,230
+Total, four slices  340,000         312,833       355,288   436,091
+==================  ==============  ============  ========  =========
+
+The routed column counts the final netlists of the closing build (run
+records R16 and R19), fill and tap cells left out. From synthesis to the
+routed netlist a slice grows by 13,164 hold buffers, 5,135 repair buffers,
+1,737 port buffers, 1,209 cells of restructured logic and 489 clock
+buffers, and the top by 11,061 hold buffers and its port and repair
+buffers. The planned size of the design is therefore about 436,000 routed
+cells rather than 340,000. Record R16 times about a third of the top's
+hold buffers and 6% of a slice's as spare; they were not taken out.
 
 The clip is larger than planned because each port holds three descriptors
 at once (the one in walk setup, the next header and the one in the row
