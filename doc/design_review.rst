@@ -166,7 +166,10 @@ The findings of the plan review are listed in the following table.
      - met on the routed design: 648.2 ps of insertion delay and 57.8 ps of
        skew at SS across both levels, with the top's trunk at 322 to 340 ps
        against its 280 ps share (run record R13; 733.7 ps and 134.5 ps in
-       run record R11).
+       run record R11). With the top's clock pin moved from the west edge to
+       the south edge between slice 1 and slice 2, the trunk is 375 um and
+       the insertion delay 500.4 ps at SS, with the partition pins at 179 to
+       199 ps (run record R19).
    * - R12
      - Four staging pairs with 8 um pin channels measure 165.76 um, and two
        8.36 um trackers at the ends of the band made 182.48 um in a 176 um

@@ -54,3 +54,12 @@ r18,2026-12-22,tce_top_rev2,checks,-74.0,-15293.4,-15.2,,,,71403d5,r18-second-re
 r18-b,2026-12-22,tce_top_rev2,place,32.0,0.0,,,,,6410f91,r18-second-revision.rst
 r18-b,2026-12-22,tce_top_rev2,eco,-12.1,-24.5,1.7,0,0,,6410f91,r18-second-revision.rst
 r18-b,2026-12-22,tce_top_rev2,checks,-13.4,-47.7,-2.5,,,,6410f91,r18-second-revision.rst
+r19-a,2026-12-22,tce_top,eco,-26.8,-320.8,0.1,0,0,,16cf2b8,r19-top-closure.rst
+r19-c,2026-12-22,tce_top,eco,4.5,0.0,5.4,0,0,,de1748c,r19-top-closure.rst
+r19-g,2026-12-22,tce_top,eco,0.0,0.0,10.4,0,0,,2de6a18,r19-top-closure.rst
+r19-g,2026-12-22,tce_top,signoff,1.2,,0.6,0,0,,5b163ff,r19-top-closure.rst
+r19-g,2026-12-22,tce_top,checks,-10.9,-162.1,3.8,,,,5b163ff,r19-top-closure.rst
+r20,2026-12-22,tce_clip,signoff,11.9,,4.8,0,0,,d692e1a,r20-closing-runs.rst
+r20,2026-12-23,tce_slice,signoff,13.4,,3.0,0,0,15178,d692e1a,r20-closing-runs.rst
+r20,2026-12-23,tce_top,signoff,1.2,,0.6,0,0,2891,d692e1a,r20-closing-runs.rst
+r20,2026-12-23,tce_clip_rev2,signoff,20.1,,6.6,0,0,11299,4a0a279,r20-closing-runs.rst
