@@ -42,7 +42,8 @@ tce_slice              d692e1a      8      SIGNOFF PASS, 28 passed
 tce_top (second)       d692e1a      10     SIGNOFF FAIL, 27 passed; failed:
                                            levels (started before the slice's
                                            report stood); open: goals
-tce_top (third)        d692e1a      14     under way at the time of writing
+tce_top (third)        d692e1a      14     SIGNOFF OPEN, 28 passed; open:
+                                           goals
 tce_clip_rev2          4a0a279      4      SIGNOFF PASS, 29 passed
 =====================  ===========  =====  ===================================
 
@@ -57,7 +58,7 @@ Level      Setup, SS      Hold          IR drop       Power
 =========  =============  ============  ============  ===========
 slice      +13.4 ps       +3.0 ps       passes        177.7 mW
 clip       +11.9 ps       +4.8 ps       passes        44.7 mW
-top        +1.2 ps       +0.6 ps       passes        see text
+top        +1.2 ps       +0.6 ps       passes        769.3 mW
 =========  =============  ============  ============  ===========
 
 The goal ``bench_port_gbps`` reads 734 Gb/s against 800 at the top and
@@ -67,8 +68,16 @@ throughput goal. The top's levels check reads the partitions' reports when its r
 starts, so both earlier runs of the top failed it: the first because the
 slice's run had been stopped, the second because it started eight minutes
 before the slice's run ended. Its third run started after the slice's
-report stood. The top's power check counts each partition with the power of
-its own run, so the 58.5 mW of the second run leaves the slices out.
+report stood, and passed every judged check, levels included::
+
+   PASS  levels       2 of 2 items passed
+   OPEN  goals        1 of 2 items passed
+           fail bench_port_gbps: 734 (at least 800) [open: ...]
+   SIGNOFF OPEN tce_top (not signed off): 28 passed; open: goals
+
+The top's power check counts each partition with the power of its own
+run, so the 58.5 mW of the second run left the slices out and the
+769.3 mW of the third counts them.
 
 3. Second revision
 ==================

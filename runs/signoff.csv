@@ -76,7 +76,7 @@ tce_top,exceptions,10
 tce_top,hold_slack_ns,0.000619
 tce_top,max_delays_ns,0.64
 tce_top,period_ns,0.64
-tce_top,power_mw,58.506
+tce_top,power_mw,769.295
 tce_top,setup_slack_ns,0.00123
 tce_top,synth_cells,5665
 tce_top,timed_endpoints,23454

@@ -8,11 +8,11 @@ The routed top level of commit 5b163ff, drawn by `make tce_top-picture PICTURE_S
 
 ## Targets and results
 
-**The design is not signed off as a whole: the slice and the clip give SIGNOFF PASS, and the top passes every check that judges its layout but stays open on its throughput goal.** Figures come from the closing sign-off runs of record R20 (`signoff run` of each level on commit d692e1a, with the slice and clip layouts of R15 and the top of R19) and from the project's checks of record R19, unless the table names another run. Results are at the slow corner (SS, 0.63 V, 100 °C) with 5% derates unless the target names another. Figures that rest on the typical-only Liberty of the SRAM macros are estimates.
+**The design is not signed off as a whole: the slice and the clip give SIGNOFF PASS, and the top gives SIGNOFF OPEN, with all 28 of its judged checks passed and its throughput goal open.** Figures come from the closing sign-off runs of record R20 (`signoff run` of each level on commit d692e1a, with the slice and clip layouts of R15 and the top of R19) and from the project's checks of record R19, unless the table names another run. Results are at the slow corner (SS, 0.63 V, 100 °C) with 5% derates unless the target names another. Figures that rest on the typical-only Liberty of the SRAM macros are estimates.
 
 | Target | Requirement | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | slice PASS (28 passed), clip PASS (28 passed); top 27 passed, failed only `levels` (its run started before the slice's whole run had written its report; a third run is under way), open on the `bench_port_gbps` goal | R20 | d692e1a |
+| Sign-off | SIGNOFF PASS at every level | slice PASS (28 passed), clip PASS (28 passed); top OPEN (28 passed, no check failed; open on the `bench_port_gbps` goal) | R20 | d692e1a |
 | `core_clk` setup, sign-off | no negative slack | clip +11.9 ps, slice +13.4 ps, top +1.2 ps | R20 | d692e1a |
 | Hold, sign-off | no negative slack at SS, TT and FF | clip +4.8 ps, slice +3.0 ps, top +0.6 ps | R20 | d692e1a |
 | `cfg_clk` setup | 5 ns, no negative slack | met at the top (sign-off's slack check) | R20 | d692e1a |
