@@ -252,7 +252,11 @@ proc finish_level_tree {} {
   # trunk had made the clip's pin read 71 ps late, and every slice was
   # padded to it. The far pins end their branches and need none.
   set root [register_tree_root]
-  set box [[$root getInst] getBBox]
+  if {$::cts_root_delay_at_port} {
+    set box [[[ord::get_db_block] findBTerm $::clock_port] getBBox]
+  } else {
+    set box [[$root getInst] getBBox]
+  }
   set root_place [list [microns [$box xMin]] [microns [$box yMin]]]
   set root_pin [[$root getInst] getName]/[[$root getMTerm] getName]
   add_delay_cell $root_pin $root_place clock_delay [lindex $::cts_delay_cells 0]

@@ -181,6 +181,10 @@ set balance_corners       {ss ff}
 # FF, and their port paths took hold buffers that cost them their setup.
 set cts_max_skew          20
 
+# Delay cells ahead of the register tree stand beside its root, which the
+# tree builder placed beside the clock port.
+set cts_root_delay_at_port 0
+
 # Delay cells for the balance, the larger step first
 set cts_delay_cells       {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 

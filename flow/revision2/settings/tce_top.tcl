@@ -23,3 +23,12 @@ set die_width          [format %.3f [expr {$clip_x + $clip_width}]]
 # track at the first of them (x = 488 um), where their stacked registers,
 # scan nets and a clock leaf met. Small stages get a wider fence.
 set link_min_width     4.0
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# The tree builder put the register tree's root 68 um from the clock port,
+# and delay cells beside it hung 12 fF of wire on the port's net, which
+# made every partition pin 21 ps late at SS. They stand at the port.
+set cts_root_delay_at_port 1
