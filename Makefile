@@ -199,6 +199,26 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # partitions are routed.
 VIEW_STAGE   ?= final
 
+# Run records of the first revision's views, listed in each level's
+# hand-off folder
+HANDOFF_RECORDS := R15 R19 R20 R21
+
+# $(1) record numbers: their files, and the command that prints a record's
+# title, or its number while the record is not yet written
+record_files = $(wildcard $(foreach record,$(1),runs/$(subst R,r,$(record))-*.rst))
+record_title = $(if $(call record_files,$(1)),grep -h -m 1 '^$(1) ' $(call record_files,$(1)) \
+	|| { echo "handoff: no title line in record $(1)" >&2; false; },echo '$(1) (not yet written)')
+
+# $(1) hand-off folder, $(2) revision, $(3) record numbers. The list names
+# the commit that wrote the folder, with -dirty for a tree with changes.
+handoff_records = set -e; \
+	commit=$$(git rev-parse --short HEAD); \
+	test -z "$$(git status --porcelain)" || commit=$$commit-dirty; \
+	{ echo "$(notdir $(patsubst %/handoff,%,$(1))) hand-off, $(2) revision"; \
+	  echo "commit $$commit"; \
+	  echo; \
+	  $(foreach record,$(3),$(call record_title,$(record));) } > $(1)/records.txt
+
 # Each corner's Liberty view is written in a session of its own.
 define view_rules
 
@@ -220,7 +240,8 @@ $(1)-gds: $(BUILD)/$(1)/final.gds
 
 $(BUILD)/$(1)/handoff.inputs: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef \
 	  $(foreach c,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(c).lib) $(call level_sdcs,$(1)) FORCE
-	@$(STAMP) $$@ --files $$(filter-out FORCE,$$^) flow/handoff.tcl $(FLOW_COMMON) --values "$(MODES)"
+	@$(STAMP) $$@ --files $$(filter-out FORCE,$$^) flow/handoff.tcl $(FLOW_COMMON) \
+	    $(call record_files,$(HANDOFF_RECORDS)) --values "$(MODES)" "$(HANDOFF_RECORDS)"
 
 $(BUILD)/$(1)/handoff/manifest.txt: $(BUILD)/$(1)/handoff.inputs
 	@echo "handoff    $(1)"
@@ -235,6 +256,7 @@ $(BUILD)/$(1)/handoff/manifest.txt: $(BUILD)/$(1)/handoff.inputs
 	@for corner in $(CORNERS); do \
 	  cp $(BUILD)/$(1)/views/$(1)_$$$$corner.lib $(BUILD)/$(1)/views/$(1)_$$$$corner.spef $(BUILD)/$(1)/handoff/; \
 	done
+	@$$(call handoff_records,$(BUILD)/$(1)/handoff,first,$(HANDOFF_RECORDS))
 	@cd $(BUILD)/$(1)/handoff && sha256sum $$$$(ls | grep -v manifest.txt) > manifest.txt
 
 $(1)-handoff: $(BUILD)/$(1)/handoff/manifest.txt

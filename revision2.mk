@@ -50,6 +50,10 @@ REVISION2_VALUES    = $(LAYOUT_VALUES) $(TOP_WIDTH)
 # Stage rules
 # --------------------------------------------------------------------------
 
+# Run records of the second revision's views, listed in each level's
+# hand-off folder
+REVISION2_HANDOFF_RECORDS := R18 R21
+
 # $(1) level. Each stage follows the first revision's, but for the start,
 # the floorplan and placement, which keep the first revision's netlist,
 # scan chains and pins.
@@ -144,7 +148,8 @@ $(REVISION2_BUILD)/$(1)/final.gds: $(REVISION2_BUILD)/$(1)/gds.inputs
 
 $(REVISION2_BUILD)/$(1)/handoff.inputs: $(REVISION2_BUILD)/$(1)/final.gds $(REVISION2_BUILD)/$(1)/views/$(1).lef \
 	  $(foreach c,$(CORNERS),$(REVISION2_BUILD)/$(1)/views/$(1)_$(c).lib) $(call level_sdcs,$(1)) FORCE
-	@$(STAMP) $$@ --files $$(filter-out FORCE,$$^) flow/handoff.tcl $(FLOW_COMMON) --values "$(MODES)"
+	@$(STAMP) $$@ --files $$(filter-out FORCE,$$^) flow/handoff.tcl $(FLOW_COMMON) \
+	    $(call record_files,$(REVISION2_HANDOFF_RECORDS)) --values "$(MODES)" "$(REVISION2_HANDOFF_RECORDS)"
 
 $(REVISION2_BUILD)/$(1)/handoff/manifest.txt: $(REVISION2_BUILD)/$(1)/handoff.inputs
 	@echo "handoff    $(1) (second revision)"
@@ -161,6 +166,7 @@ $(REVISION2_BUILD)/$(1)/handoff/manifest.txt: $(REVISION2_BUILD)/$(1)/handoff.in
 	  cp $(REVISION2_BUILD)/$(1)/views/$(1)_$$$$corner.lib $(REVISION2_BUILD)/$(1)/views/$(1)_$$$$corner.spef \
 	    $(REVISION2_BUILD)/$(1)/handoff/; \
 	done
+	@$$(call handoff_records,$(REVISION2_BUILD)/$(1)/handoff,second,$(REVISION2_HANDOFF_RECORDS))
 	@cd $(REVISION2_BUILD)/$(1)/handoff && sha256sum $$$$(ls | grep -v manifest.txt) > manifest.txt
 
 rev2-$(1)-start: $(REVISION2_BUILD)/$(1)/start.v
