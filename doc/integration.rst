@@ -224,7 +224,9 @@ Bit 39 of ``scan_in`` and ``scan_out`` is timed against ``cfg_clk``. In the
 ``scan_en`` is 0 there and the wires to the partitions have no register
 (Pitohui-TCE timing budgets, section 2). The timing views are written at
 three corners: SS (0.63 V, 100 °C), TT (0.70 V, 25 °C) and FF (0.77 V,
-0 °C).
+0 °C). The port budgets of the partitions, which their own views assume,
+are given in the Pitohui-TCE timing budgets, section 3.5, and are the same
+in both revisions.
 
 6. Port behaviour
 =================
