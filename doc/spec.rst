@@ -11,7 +11,7 @@ scale-up NIC. It reads boxes of up to five dimensions out of memory over four
 AXI4 read ports, clips them against their arrays, fills the elements that lie
 outside, and sends the result as packets on four 512-bit flit outputs. It is
 built in ASAP7 at 1.5625 GHz (640 ps) as one top and five hardened
-partitions, about 355,000 placed cells (run record R03) and 44 SRAM
+partitions, 436,091 standard cells after routing (section 1.1) and 44 SRAM
 macros.
 
 What is seen at the ports and registers is fixed in the Pitohui-TCE
@@ -129,7 +129,7 @@ Top        ``tce_reg_bridge``     carries the register handshake between ``cfg_c
 Top        ``tce_regs``           holds the registers and drives the ``ctl_`` controls
 =========  =====================  ====================================================================
 
-The top also holds the reset synchronizers, the clock root and the pipeline
+The top also holds the reset synchronizers, the clock trunk and the pipeline
 registers of every long link. SRAMs, clock gates and synchronizers are used
 only through the wrappers ``tce_sram_*``, ``tce_clock_gate`` and
 ``tce_sync``. Every port of the top is registered in the partition or port
@@ -710,7 +710,7 @@ table.
 Region                  x (um)               y (um)           Size (um)         Contents
 ======================  ===================  ===============  ================  ==========================================================
 West region             0 to 29.952          0 to 239.712     29.952 x 239.712  west pins, register port, west ends of the descriptor and
-                                                                                completion links, clock root, reset synchronizers
+                                                                                completion links, reset synchronizers
 Slice N (``u_sliceN``)  29.952 + 183.744N    12.096 to        176 x 215.616     one ``tce_slice``, at x = 29.952, 213.696, 397.440 and
                                              227.712                            581.184
 Channel after slice N   205.952 + 183.744N   12.096 to        7.744 x 215.616   clock, scan and power feeds (10.048 um after slice 3)
@@ -755,12 +755,13 @@ Edge                          Pins    Span (um)  Tracks
 ============================  ======  =========  ================================
 North, above slice N          1,087   176        3,666 on M5, 2,750 on M7
 South, below slice N          537     176        3,666 on M5, 2,750 on M7
-West                          462     239.712    4,994 on M4, 3,745 on M6
+West                          461     239.712    4,994 on M4, 3,745 on M6
 ============================  ======  =========  ================================
 
 The north pins of slice N are its ``axiN_`` port and the south pins its
 ``flitN_`` port. The west pins are ``desc_`` (264), ``cpl_`` (34), ``reg_``
-(79) and the clocks, resets and scan (85). The most crowded edge uses under a
+(79) and ``cfg_clk``, the resets and scan (84). ``core_clk`` stands on the
+south edge between slice 1 and slice 2 (section 9.1). The most crowded edge uses under a
 third of one layer's tracks.
 
 8.3 Port slice
@@ -849,7 +850,8 @@ of vertical tracks at global route (run record R04).
 -----------------------
 
 Every east-west net of the top runs in a strip, since the partitions own M1
-to M6 over their area and M7, the highest layer of the top, is vertical. A
+to M6 over their area and M7, the highest signal layer of the top, is
+vertical. A
 strip is 12 um tall, which at the horizontal pitches of M4 (48 nm) and M6
 (64 nm) gives 250 + 187 = 437 tracks. M2 is left to the cells of the strip.
 The widest crossings are given in the following table.
@@ -865,7 +867,7 @@ South         descriptor link (264), completion bus and control            about
 The clock trunk also runs in the south strip (section 9.1). The AXI and flit
 nets cross the strips north to south on M5 and M7.
 
-Channels between partitions are 7.744 um, and 8.320 um before the clip,
+Channels between partitions are 7.744 um, and 10.048 um before the clip,
 within the 12 um allowed, and carry clock, scan and power feeds. The
 strips, 12 um between the partitions and the die edge, are at that limit.
 
@@ -891,7 +893,7 @@ to M7.
 
 The drop analysis feeds a partition's whole current into the middle of
 each of its M6 supply pins. Over that point the top stands a VSS and a VDD
-strap on M7, 72 nm apart, and a VDD and a VSS strap on M9, and its M8
+strap on M7, 96 nm apart, and a VDD and a VSS strap on M9, and its M8
 straps run in pairs along the slices' pin pairs, so that the current
 climbs by vias alone. The regular straps are 0.544 um on M7 at 10.8 um,
 and 1.6 um on M9 at 21.6 um, shifted clear of those stacks. Every via
