@@ -3,35 +3,51 @@
 # ==========================================================================
 
 SIGNOFF_OUT   := $(BUILD)/signoff
-SIGNOFF_CORES ?= 8
+
+# Cores of each run: the partitions' runs go side by side, the tops' alone
+SIGNOFF_CORES_tce_slice      ?= 6
+SIGNOFF_CORES_tce_clip       ?= 4
+SIGNOFF_CORES_tce_clip_rev2  ?= 4
+SIGNOFF_CORES_TOP            ?= 14
+
+# SIGNOFF_RELEASE=1 runs every level against the release bars, under which
+# nothing may be open.
+SIGNOFF_RELEASE ?=
+SIGNOFF_FLAGS   := --record $(if $(SIGNOFF_RELEASE),--release)
 
 .PHONY: signoff signoff-levels signoff-checks
 
 signoff: signoff-levels signoff-checks
 
-# One level at a time, the partitions first: a whole run of the top takes
-# most of the machine's memory. Every level runs, and the target fails if
-# any of them is not signed off. The figures go to runs/signoff.csv.
-# The second revision's clip and top follow, each on its own build folders
-# and the first revision's results, the clip first because the top's levels
-# check reads its run.
+# The second revision's clip and top run on their own build folders and
+# the first revision's results.
 REVISION2_SIGNOFF_VARS_tce_clip = -D first=$(REVISION1_BUILD)/tce_clip -D build=$(REVISION2_BUILD)/tce_clip
 REVISION2_SIGNOFF_VARS_tce_top  = -D first=$(REVISION1_BUILD)/tce_top -D slice=$(REVISION1_BUILD)/tce_slice \
                                   -D clip=$(REVISION2_BUILD)/tce_clip -D clip_run=$(SIGNOFF_OUT)/tce_clip_rev2 \
                                   -D build=$(REVISION2_BUILD)/tce_top
 
+# $(1) run name, $(2) configuration and its variables, $(3) cores. Prints
+# the verdict and leaves a file that marks a run that was not signed off.
+signoff_run = { signoff run $(2) $(SIGNOFF_FLAGS) -j $(3) --out $(SIGNOFF_OUT)/$(1) \
+	  > $(SIGNOFF_OUT)/$(1).log 2>&1 || touch $(SIGNOFF_OUT)/$(1).failed; \
+	  tail -n 1 $(SIGNOFF_OUT)/$(1).log; }
+
+# The partitions' runs first, side by side: each top's levels check reads
+# their reports when it starts. The two tops then run one at a time,
+# because a whole run of a top takes most of the machine's memory. Every
+# level runs, and the target fails if any of them fails (an open item
+# alone leaves a run at exit 0, as does a pass). The
+# figures go to runs/signoff.csv.
 signoff-levels: handoff rev2-handoff
 	@mkdir -p $(SIGNOFF_OUT)
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level \
-	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || failed=1; \
-	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
-	done; \
-	$(foreach level,$(REVISION2_LEVELS),signoff run signoff/revision2/$(level).toml \
-	  $(REVISION2_SIGNOFF_VARS_$(level)) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(level)_rev2 \
-	  > $(SIGNOFF_OUT)/$(level)_rev2.log 2>&1 || failed=1; tail -n 1 $(SIGNOFF_OUT)/$(level)_rev2.log;) \
-	exit $$failed
+	@rm -f $(SIGNOFF_OUT)/*.failed
+	@$(call signoff_run,tce_slice,signoff/tce_slice.toml,$(SIGNOFF_CORES_tce_slice)) & \
+	$(call signoff_run,tce_clip,signoff/tce_clip.toml,$(SIGNOFF_CORES_tce_clip)) & \
+	$(call signoff_run,tce_clip_rev2,signoff/revision2/tce_clip.toml $(REVISION2_SIGNOFF_VARS_tce_clip),$(SIGNOFF_CORES_tce_clip_rev2)) & \
+	wait
+	@$(call signoff_run,tce_top,signoff/tce_top.toml,$(SIGNOFF_CORES_TOP))
+	@$(call signoff_run,tce_top_rev2,signoff/revision2/tce_top.toml $(REVISION2_SIGNOFF_VARS_tce_top),$(SIGNOFF_CORES_TOP))
+	@! ls $(SIGNOFF_OUT)/*.failed > /dev/null 2>&1
 
 # The project's checks across the levels, on the routed netlists and the
 # hand-off parasitics
