@@ -35,9 +35,8 @@ signoff_run = { signoff run $(2) $(SIGNOFF_FLAGS) -j $(3) --out $(SIGNOFF_OUT)/$
 # The partitions' runs first, side by side: each top's levels check reads
 # their reports when it starts. The two tops then run one at a time,
 # because a whole run of a top takes most of the machine's memory. Every
-# level runs, and the target fails if any of them fails (an open item
-# alone leaves a run at exit 0, as does a pass). The
-# figures go to runs/signoff.csv.
+# level runs, and the target fails if any of them fails. A run whose only
+# misses are open items ends at exit 0. The figures go to runs/signoff.csv.
 signoff-levels: handoff rev2-handoff
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/*.failed
