@@ -5,25 +5,31 @@
 include tools/equiv.mk
 
 CI_OUT        := $(BUILD)/ci
-CI_CORES      := 4
+CI_CORES      := 3
 
-# Sign-off groups that need only the sources, one level at a time, each in
-# a folder of its own because a run empties its folder.
+# Sign-off groups that need only the sources, each level in a folder of its
+# own because a run empties its folder.
 CI_GROUPS     := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-equiv ci-early ci-checks
 
-ci: ci-function ci-flow ci-equiv ci-early ci-checks
+# The function groups need no layout, so they run beside the flow.
+ci:
+	@$(MAKE) --no-print-directory -k -j 2 ci-function ci-flow
+	@$(MAKE) --no-print-directory -k ci-equiv ci-early ci-checks
 
+# The three levels side by side
 ci-function:
 	@mkdir -p $(CI_OUT)
-	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_GROUPS) -j $(CI_CORES) \
-	    --out $(CI_OUT)/$$level.function > $(CI_OUT)/$$level.function.log 2>&1 || failed=1; \
-	  tail -n 1 $(CI_OUT)/$$level.function.log; \
+	@rm -f $(CI_OUT)/*.function.failed
+	@for level in $(LEVELS); do \
+	  { signoff run signoff/$$level.toml --only $(CI_GROUPS) -j $(CI_CORES) \
+	      --out $(CI_OUT)/$$level.function > $(CI_OUT)/$$level.function.log 2>&1 \
+	      || touch $(CI_OUT)/$$level.function.failed; \
+	    tail -n 1 $(CI_OUT)/$$level.function.log; } & \
 	done; \
-	exit $$failed
+	wait
+	@! ls $(CI_OUT)/*.function.failed > /dev/null 2>&1
 
 # The routed netlist of every level against the RTL, levels side by side
 # as in ci-flow
