@@ -18,7 +18,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # kept from repair as they were there. Its scan chains are stitched, so no
 # buffer is added and no chain is stitched again.
 set block [ord::get_db_block]
-set kept_ports 0
+set kept_ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -27,7 +27,7 @@ foreach bterm [$block getBTerms] {
   set iterms [$net getITerms]
   if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     $net setDoNotTouch 1
-    incr kept_ports
+    lappend kept_ports [list $bterm [[lindex $iterms 0] getInst]]
   }
 }
 set kept_scan 0
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     incr kept_scan
   }
 }
-puts "place: $kept_ports port nets and $kept_scan scan port buffers kept"
+puts "place: [llength $kept_ports] port nets and $kept_scan scan port buffers kept"
 
 # --------------------------------------------------------------------------
 # Global placement
@@ -45,6 +45,25 @@ puts "place: $kept_ports port nets and $kept_scan scan port buffers kept"
 
 global_placement -timing_driven -routability_driven -density $place_density \
   -random_seed $place_seed
+
+# Global placement pulls the kept port buffers toward their loads, and 91
+# of them stood over 50 um from their pins, scan_in[30]'s 474 um, on nets
+# that repair may not buffer (1.4 ns of slew). Each goes back to its pin,
+# where the first revision put its port buffers after global placement.
+set core [$block getCoreArea]
+set moved 0
+foreach pair $kept_ports {
+  lassign $pair bterm inst
+  set box [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "place: $moved kept port buffers moved to their pins"
 
 # --------------------------------------------------------------------------
 # Repair

@@ -21,3 +21,14 @@ set util_target        65.0
 # The density keeps the first revision's margin of 13 points over the
 # starting utilization, so that the placer can still spread the cells.
 set place_density      0.78
+
+# --------------------------------------------------------------------------
+# Routing and ECO
+# --------------------------------------------------------------------------
+
+# The clip's timing views read the setup registers' 57-bit sums 10 ps
+# worse than the routed report, and at +7.7 ps there the view's minimum
+# period of core_clk came to 641.0 ps, which the top's sign-off fails. The
+# repairs on the global and the extracted routes keep more in hand.
+set route_setup_margin 10
+set eco_setup_margin   16
