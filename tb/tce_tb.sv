@@ -1326,7 +1326,7 @@ module tce_tb;
                      name, holds ? "meets" : "does not meet", claimed ? "judges" : "only reports"));
     end
     if (claimed && !goal && gbps < 800.0) begin
-      fail($sformatf("%s: %0.1f Gb/s, under the 800 Gb/s claimed for its workload", name, gbps));
+      miss($sformatf("%s: %0.1f Gb/s, under the 800 Gb/s claimed for its workload", name, gbps));
     end
   endtask
 
@@ -2433,6 +2433,7 @@ module tce_tb;
     $display("FIGURE readout_cycles %0d", readout_max);
 `endif
     $display("FIGURE cycles %0d", cycle);
+    if (misses > 0) fail($sformatf("%0d judged rates under 800 Gb/s", misses));
     if (!failed) $display("BENCH PASS");
     $finish;
   end

@@ -43,6 +43,7 @@ package tce_tb_pkg;
 
   longint cycle         = 0;
   bit     failed        = 0;
+  int     misses        = 0;
   bit     verbose       = 0;
   bit     core_in_reset = 1;
 
@@ -56,6 +57,13 @@ package tce_tb_pkg;
     end
     failed = 1;
     $finish;
+  endfunction
+
+  // A rate under its claim fails the run at its end, not at once, so that
+  // the figures and checks after it still run and every miss is printed.
+  function automatic void miss(string message);
+    $display("BENCH FAIL: cycle %0d (%0.2f ns): %s", cycle, $realtime, message);
+    misses++;
   endfunction
 
   // ------------------------------------------------------------------------
