@@ -1146,6 +1146,10 @@ module tce_tb;
   localparam int FEED_JOINED64 = 8;
   localparam int FEED_ROWS160  = 9;
   localparam int FEED_ALIGNED  = 10;
+  localparam int FEED_PITCH96  = 11;
+  localparam int FEED_PITCH160 = 12;
+  localparam int FEED_PITCH128 = 13;
+  localparam int FEED_START96  = 14;
 
   int     feed_kind  [4] = '{0, 0, 0, 0};
   longint feed_count [4] = '{0, 0, 0, 0};
@@ -1159,6 +1163,12 @@ module tce_tb;
     bit [56:0] base = 57'h100_0000_0000 * 57'(kind) + 57'h10_0000_0000 * 57'(port)
                       + 57'((count % 2048) * 8192);
     tce_desc   desc;
+
+    // Element size and pitch of the sector-pairing feeds
+    int        size_code = int'(count % 3);
+    int        size      = 1 << size_code;
+    int        wider     = int'(count / 3 % 2);
+
     case (kind)
       FEED_UNALIGNED: desc = workload_desc(base, 1024, 4096);
       FEED_ALIGNED:  desc = aligned_desc(base, port);
@@ -1172,6 +1182,14 @@ module tce_tb;
         desc = rows_desc(base, 2, 32, 32, 32, 64);
         desc.start[0] = -2;
         desc.bound[0] = 28;
+      end
+      FEED_PITCH96:  desc = rows_desc(base + 57'(32 * wider), size_code, 96 / size, 16, 128 * (wider + 1) / size, 64);
+      FEED_PITCH160: desc = rows_desc(base, size_code, 160 / size, 8, 128 * (wider + 2) / size, 64);
+      FEED_PITCH128: desc = rows_desc(base + 57'd32, size_code, 128 / size, 8, 128 * (wider + 2) / size, 64);
+      FEED_START96: begin
+        int lengths [4] = '{64, 128, 256, 1024};
+        int row_bytes   = lengths[count % 4];
+        desc = rows_desc(base + 57'd96, size_code, row_bytes / size, 1024 / row_bytes, row_bytes / size, 16);
       end
       default:       desc = rows_desc(base + 57'd96, 2, 16 + 2 * int'(count % 8), 32, 50, 64);
     endcase
@@ -1647,6 +1665,25 @@ module tce_tb;
     throughput(4'hF, FEED_JOINED64, 300, 1000, figure);
     rate_figure("joined64_gbps", figure, 1, 4'hF);
     wait_idle(20000, "joined offset rows");
+
+    // Strided rows whose windows hold an odd number of their sectors: 96-byte
+    // rows in one window, 160-byte rows from a window boundary and 128-byte
+    // rows from sector 1, each touching no more windows than it has 64-byte
+    // units. Every row is sector aligned, so each rate is judged.
+    throughput(4'hF, FEED_PITCH96, 300, 500, figure);
+    rate_figure("pitch96_gbps", figure, 1, 4'hF);
+    wait_idle(20000, "96-byte strided rows");
+    throughput(4'hF, FEED_PITCH160, 300, 500, figure);
+    rate_figure("pitch160_gbps", figure, 1, 4'hF);
+    wait_idle(20000, "160-byte strided rows");
+    throughput(4'hF, FEED_PITCH128, 300, 500, figure);
+    rate_figure("pitch128_gbps", figure, 1, 4'hF);
+    wait_idle(20000, "128-byte strided rows from sector 1");
+
+    // 1 KB descriptors of contiguous rows whose first window holds one sector
+    throughput(4'hF, FEED_START96, 300, 500, figure);
+    rate_figure("start96_gbps", figure, 1, 4'hF);
+    wait_idle(20000, "descriptors from sector 3");
     check_counters();
   endtask
 
