@@ -1157,6 +1157,7 @@ module tce_tb;
   longint fed_bytes  [4] = '{0, 0, 0, 0};
   longint fed_cycles [4] = '{0, 0, 0, 0};
   longint fed_steps  [4] = '{0, 0, 0, 0};
+  bit     fed_joined [4] = '{0, 0, 0, 0};
   bit     fed_rows_ok [4] = '{1, 1, 1, 1};
 
   function automatic tce_desc feed_desc(int kind, int port, longint count);
@@ -1198,9 +1199,8 @@ module tce_tb;
 
   // Cycles that a port spends on a descriptor at best: a flit, a beat or a
   // sixteenth of the descriptor port's share a cycle, whichever needs the
-  // most. With steps, the merge steps that the sustained workload was seen
-  // to take count too.
-  function automatic longint desc_cycles(tce_desc desc, bit steps);
+  // most.
+  function automatic longint desc_cycles(tce_desc desc);
     flit_t     flits [$];
     bit [56:0] reads [$];
     bit        invalid;
@@ -1210,55 +1210,68 @@ module tce_tb;
     model_descriptor(desc.pack(), flits, reads, invalid, status, tag);
     if (longint'(flits.size()) > most) most = longint'(flits.size());
     if (longint'(reads.size()) > most) most = longint'(reads.size());
-    if (steps && merge_steps(desc) > most) most = merge_steps(desc);
     return most;
   endfunction
 
-  // Merge steps of a descriptor of dense, sector-aligned rows without fill
-  // (0 for any other), as runs of the sustained workload found them at two
-  // sectors a cycle. Rows that continue each other pair their sectors
-  // across windows, but a first window of one sector takes a step of its
-  // own. Strided rows pair only within a window, so a window with an odd
-  // number of the row's sectors costs half a step more.
-  function automatic longint merge_steps(tce_desc desc);
-    longint    size      = longint'(desc.size());
-    longint    extent    [5];
-    longint    index     [5];
-    longint    rows      = 1;
-    longint    row_bytes;
-    longint    total     = 0;
-    longint    apart     = 0;
-    longint    lone      = 0;
-    longint    sectors;
-    bit [63:0] offset;
-    bit [56:0] first;
-    bit [56:0] previous_end;
-    bit        continues = 1;
+  // Sectors of a run of continuing rows in each window that it touches, one
+  // tracker entry a window
+  function automatic void window_sectors(ref longint entries [$], input longint start,
+                                         input longint finish);
+    longint stop;
+    for (longint at = start; at < finish; at = stop) begin
+      stop = (at & ~longint'(127)) + 128;
+      if (stop > finish) stop = finish;
+      entries.push_back((stop - at) / 32);
+    end
+  endfunction
 
-    if (!meets_row_conditions(desc.pack())) return 0;
+  // Merge steps of a descriptor of dense, sector-aligned rows without fill
+  // (0 for any other) at two sectors a step. A row that continues the one
+  // before joins its entries, and any other row starts entries of its own.
+  // A step that places the last sector of an entry alone also takes the
+  // first sector of the next entry when that entry has two sectors or more.
+  // The next entry can be the first of the port's next descriptor, so
+  // joined carries a lone last step from one descriptor to the next.
+  function automatic longint merge_steps(tce_desc desc, inout bit joined);
+    longint    size    = longint'(desc.size());
+    longint    extent  [5];
+    longint    index   [5];
+    longint    rows    = 1;
+    longint    row_bytes;
+    longint    entries [$];
+    longint    steps   = 0;
+    longint    left;
+    longint    first;
+    longint    run_start;
+    longint    run_end;
+    bit [63:0] offset;
+    bit        taken;
+
+    if (!meets_row_conditions(desc.pack())) begin
+      joined = 0;
+      return 0;
+    end
     for (int d = 0; d < 5; d++) begin
       extent[d] = (d <= int'(desc.dims_code)) ? desc.extent[d] : 1;
       index[d]  = 0;
       if (d > 0) rows *= extent[d];
     end
     row_bytes = size * extent[0];
+
+    // Entries in stream order
     for (longint row = 0; row < rows; row++) begin
       offset = 0;
       for (int d = 0; d < 5; d++) begin
         if (d <= int'(desc.dims_code)) offset += 64'((desc.start[d] + index[d]) * desc.stride[d]);
       end
-      first = desc.base + 57'(64'(size) * offset);
-      if (row > 0 && first != previous_end) continues = 0;
-      if (row == 0 && 128 - longint'(first[6:0]) == 32) lone = 1;
-      previous_end = first + 57'(row_bytes);
-
-      // Sectors of the row in each window it touches
-      for (longint at = longint'(first[6:0]); at < longint'(first[6:0]) + row_bytes; at += sectors * 32) begin
-        sectors = (128 - at % 128) / 32;
-        if (sectors * 32 > longint'(first[6:0]) + row_bytes - at) sectors = (longint'(first[6:0]) + row_bytes - at) / 32;
-        apart += (sectors + 1) / 2;
+      first = longint'(desc.base + 57'(64'(size) * offset));
+      if (row == 0) begin
+        run_start = first;
+      end else if (first != run_end) begin
+        window_sectors(entries, run_start, run_end);
+        run_start = first;
       end
-      total += row_bytes / 32;
+      run_end = first + row_bytes;
 
       for (int d = 1; d < 5; d++) begin
         index[d]++;
@@ -1266,12 +1279,28 @@ module tce_tb;
         index[d] = 0;
       end
     end
-    return continues ? (total + 1) / 2 + lone : apart;
+    window_sectors(entries, run_start, run_end);
+
+    // Steps, pairing a lone last sector with the next entry's first
+    taken  = joined && entries[0] >= 2;
+    joined = 0;
+    foreach (entries[i]) begin
+      left  = entries[i] - longint'(taken);
+      steps += (left + 1) / 2;
+      taken = 0;
+      if (left % 2 == 1) begin
+        if (i + 1 < entries.size()) taken = entries[i + 1] >= 2;
+        else joined = 1;
+      end
+    end
+    return steps;
   endfunction
 
   // Keeps eight descriptors queued on every fed port.
   always @(negedge core_clk) begin
     tce_desc desc;
+    longint  spent;
+    longint  steps;
     for (int p = 0; p < 4; p++) begin
       if (feed_kind[p] != FEED_OFF && desc_pending[p].size() < 8) begin
         desc = feed_desc(feed_kind[p], p, feed_count[p]);
@@ -1279,8 +1308,10 @@ module tce_tb;
         feed_count[p]++;
         fed_count[p]++;
         fed_bytes[p] += desc.output_length();
-        fed_cycles[p] += desc_cycles(desc, 0);
-        fed_steps[p]  += desc_cycles(desc, 1);
+        spent = desc_cycles(desc);
+        steps = merge_steps(desc, fed_joined[p]);
+        fed_cycles[p] += spent;
+        fed_steps[p]  += (steps > spent) ? steps : spent;
         if (!meets_row_conditions(desc.pack())) fed_rows_ok[p] = 0;
       end
     end
@@ -1294,6 +1325,7 @@ module tce_tb;
         fed_bytes[p]   = 0;
         fed_cycles[p]  = 0;
         fed_steps[p]   = 0;
+        fed_joined[p]  = 0;
         fed_rows_ok[p] = 1;
       end
     end
@@ -1386,10 +1418,10 @@ module tce_tb;
     rate_figure("port_gbps", figure, 1, 4'hF, 1);
 
     // The line-rate formula must give line rate for what was fed, or the
-    // workload has left the conditions of its claim. The merge steps that
-    // the RTL was seen to take give the rate that it can reach.
+    // workload has left the conditions of its claim. The paired merge steps
+    // give the rate that two sectors a cycle can reach.
     for (int p = 0; p < 4; p++) begin
-      $display("  port %0d: %0.1f Gb/s by the line-rate formula, %0.1f Gb/s with the merge steps seen",
+      $display("  port %0d: %0.1f Gb/s by the line-rate formula, %0.1f Gb/s by the paired merge steps",
                p, formula_rate(4'(1 << p), 0), formula_rate(4'(1 << p), 1));
     end
     formula = formula_rate(4'hF, 0);
@@ -1411,7 +1443,7 @@ module tce_tb;
   endtask
 
   // Lowest rate of the fed ports that the line-rate formula allows for the
-  // descriptors fed so far, or with steps the merge steps seen.
+  // descriptors fed so far, or with steps the paired merge steps.
   function automatic real formula_rate(bit [3:0] ports, bit steps);
     real    lowest = 1.0e9;
     real    gbps;
