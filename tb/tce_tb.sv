@@ -1702,21 +1702,22 @@ module tce_tb;
     // rows in one window, 160-byte rows from a window boundary and 128-byte
     // rows from sector 1, each touching no more windows than it has 64-byte
     // units. Every row is sector aligned, so each rate is judged.
-    throughput(4'hF, FEED_PITCH96, 300, 500, figure);
-    rate_figure("pitch96_gbps", figure, 1, 4'hF);
-    wait_idle(20000, "96-byte strided rows");
-    throughput(4'hF, FEED_PITCH160, 300, 500, figure);
-    rate_figure("pitch160_gbps", figure, 1, 4'hF);
-    wait_idle(20000, "160-byte strided rows");
-    throughput(4'hF, FEED_PITCH128, 300, 500, figure);
-    rate_figure("pitch128_gbps", figure, 1, 4'hF);
-    wait_idle(20000, "128-byte strided rows from sector 1");
+    pairing_figure("pitch96_gbps", FEED_PITCH96);
+    pairing_figure("pitch160_gbps", FEED_PITCH160);
+    pairing_figure("pitch128_gbps", FEED_PITCH128);
 
     // 1 KB descriptors of contiguous rows whose first window holds one sector
-    throughput(4'hF, FEED_START96, 300, 500, figure);
-    rate_figure("start96_gbps", figure, 1, 4'hF);
-    wait_idle(20000, "descriptors from sector 3");
+    pairing_figure("start96_gbps", FEED_START96);
     check_counters();
+  endtask
+
+  // A short judged rate of sector-aligned rows on all four ports, with the
+  // rate that the paired merge steps allow for what was fed
+  task automatic pairing_figure(input string name, input int kind);
+    throughput(4'hF, kind, 300, 500, figure);
+    $display("  %0.1f Gb/s by the paired merge steps", formula_rate(4'hF, 1));
+    rate_figure(name, figure, 1, 4'hF);
+    wait_idle(20000, name);
   endtask
 
   // ------------------------------------------------------------------------
