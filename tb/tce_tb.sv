@@ -1231,7 +1231,9 @@ module tce_tb;
   // A step that places the last sector of an entry alone also takes the
   // first sector of the next entry when that entry has two sectors or more.
   // The next entry can be the first of the port's next descriptor, so
-  // joined carries a lone last step from one descriptor to the next.
+  // joined carries a lone last step from one descriptor to the next. The
+  // paired step also needs the next entry's beat to have arrived, which
+  // this count takes for granted, so the RTL can take more steps.
   function automatic longint merge_steps(tce_desc desc, inout bit joined);
     longint    size    = longint'(desc.size());
     longint    extent  [5];
