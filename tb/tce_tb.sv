@@ -1229,11 +1229,13 @@ module tce_tb;
   // (0 for any other) at two sectors a step. A row that continues the one
   // before joins its entries, and any other row starts entries of its own.
   // A step that places the last sector of an entry alone also takes the
-  // first sector of the next entry when that entry has two sectors or more.
-  // The next entry can be the first of the port's next descriptor, so
-  // joined carries a lone last step from one descriptor to the next. The
-  // paired step also needs the next entry's beat to have arrived, which
-  // this count takes for granted, so the RTL can take more steps.
+  // first sector of the next entry, which then ends in that step if it has
+  // no other. A next entry of one sector is not taken when it is the last of
+  // its descriptor. The next entry can also be the first of the port's next
+  // descriptor when it has two sectors or more, so joined carries a lone
+  // last step from one descriptor to the next. The paired step also needs
+  // the next entry's beat to have arrived, which this count takes for
+  // granted, so the RTL can take more steps.
   function automatic longint merge_steps(tce_desc desc, inout bit joined);
     longint    size    = longint'(desc.size());
     longint    extent  [5];
@@ -1291,7 +1293,8 @@ module tce_tb;
       steps += (left + 1) / 2;
       taken = 0;
       if (left % 2 == 1) begin
-        if (i + 1 < entries.size()) taken = entries[i + 1] >= 2;
+        if (i + 2 < entries.size()) taken = 1;
+        else if (i + 1 < entries.size()) taken = entries[i + 1] >= 2;
         else joined = 1;
       end
     end
