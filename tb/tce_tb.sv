@@ -1156,8 +1156,6 @@ module tce_tb;
   longint fed_count  [4] = '{0, 0, 0, 0};
   longint fed_bytes  [4] = '{0, 0, 0, 0};
   longint fed_cycles [4] = '{0, 0, 0, 0};
-  longint fed_steps  [4] = '{0, 0, 0, 0};
-  bit     fed_joined [4] = '{0, 0, 0, 0};
   bit     fed_rows_ok [4] = '{1, 1, 1, 1};
 
   function automatic tce_desc feed_desc(int kind, int port, longint count);
@@ -1213,99 +1211,9 @@ module tce_tb;
     return most;
   endfunction
 
-  // Sectors of a run of continuing rows in each window that it touches, one
-  // tracker entry a window
-  function automatic void window_sectors(ref longint entries [$], input longint start,
-                                         input longint finish);
-    longint stop;
-    for (longint at = start; at < finish; at = stop) begin
-      stop = (at & ~longint'(127)) + 128;
-      if (stop > finish) stop = finish;
-      entries.push_back((stop - at) / 32);
-    end
-  endfunction
-
-  // Merge steps of a descriptor of dense, sector-aligned rows without fill
-  // (0 for any other) at two sectors a step. A row that continues the one
-  // before joins its entries, and any other row starts entries of its own.
-  // A step that places the last sector of an entry alone also takes the
-  // first sector of the next entry, which then ends in that step if it has
-  // no other. A next entry of one sector is not taken when it is the last of
-  // its descriptor. The next entry can also be the first of the port's next
-  // descriptor when it has two sectors or more, so joined carries a lone
-  // last step from one descriptor to the next. The paired step also needs
-  // the next entry's beat to have arrived, which this count takes for
-  // granted, so the RTL can take more steps.
-  function automatic longint merge_steps(tce_desc desc, inout bit joined);
-    longint    size    = longint'(desc.size());
-    longint    extent  [5];
-    longint    index   [5];
-    longint    rows    = 1;
-    longint    row_bytes;
-    longint    entries [$];
-    longint    steps   = 0;
-    longint    left;
-    longint    first;
-    longint    run_start;
-    longint    run_end;
-    bit [63:0] offset;
-    bit        taken;
-
-    if (!meets_row_conditions(desc.pack())) begin
-      joined = 0;
-      return 0;
-    end
-    for (int d = 0; d < 5; d++) begin
-      extent[d] = (d <= int'(desc.dims_code)) ? desc.extent[d] : 1;
-      index[d]  = 0;
-      if (d > 0) rows *= extent[d];
-    end
-    row_bytes = size * extent[0];
-
-    // Entries in stream order
-    for (longint row = 0; row < rows; row++) begin
-      offset = 0;
-      for (int d = 0; d < 5; d++) begin
-        if (d <= int'(desc.dims_code)) offset += 64'((desc.start[d] + index[d]) * desc.stride[d]);
-      end
-      first = longint'(desc.base + 57'(64'(size) * offset));
-      if (row == 0) begin
-        run_start = first;
-      end else if (first != run_end) begin
-        window_sectors(entries, run_start, run_end);
-        run_start = first;
-      end
-      run_end = first + row_bytes;
-
-      for (int d = 1; d < 5; d++) begin
-        index[d]++;
-        if (index[d] < extent[d]) break;
-        index[d] = 0;
-      end
-    end
-    window_sectors(entries, run_start, run_end);
-
-    // Steps, pairing a lone last sector with the next entry's first
-    taken  = joined && entries[0] >= 2;
-    joined = 0;
-    foreach (entries[i]) begin
-      left  = entries[i] - longint'(taken);
-      steps += (left + 1) / 2;
-      taken = 0;
-      if (left % 2 == 1) begin
-        if (i + 2 < entries.size()) taken = 1;
-        else if (i + 1 < entries.size()) taken = entries[i + 1] >= 2;
-        else joined = 1;
-      end
-    end
-    return steps;
-  endfunction
-
   // Keeps eight descriptors queued on every fed port.
   always @(negedge core_clk) begin
     tce_desc desc;
-    longint  spent;
-    longint  steps;
     for (int p = 0; p < 4; p++) begin
       if (feed_kind[p] != FEED_OFF && desc_pending[p].size() < 8) begin
         desc = feed_desc(feed_kind[p], p, feed_count[p]);
@@ -1313,10 +1221,7 @@ module tce_tb;
         feed_count[p]++;
         fed_count[p]++;
         fed_bytes[p] += desc.output_length();
-        spent = desc_cycles(desc);
-        steps = merge_steps(desc, fed_joined[p]);
-        fed_cycles[p] += spent;
-        fed_steps[p]  += (steps > spent) ? steps : spent;
+        fed_cycles[p] += desc_cycles(desc);
         if (!meets_row_conditions(desc.pack())) fed_rows_ok[p] = 0;
       end
     end
@@ -1329,8 +1234,6 @@ module tce_tb;
         fed_count[p]   = 0;
         fed_bytes[p]   = 0;
         fed_cycles[p]  = 0;
-        fed_steps[p]   = 0;
-        fed_joined[p]  = 0;
         fed_rows_ok[p] = 1;
       end
     end
@@ -1423,13 +1326,14 @@ module tce_tb;
     rate_figure("port_gbps", figure, 1, 4'hF, 1);
 
     // The line-rate formula must give line rate for what was fed, or the
-    // workload has left the conditions of its claim. The paired merge steps
-    // give the rate that two sectors a cycle can reach.
+    // workload has left the conditions of its claim. The paired merge step
+    // leaves no step of these rows with a single sector once the next entry
+    // and its beat have arrived, so the formula bounds the merge as well and
+    // no rate of merge steps is printed beside it.
     for (int p = 0; p < 4; p++) begin
-      $display("  port %0d: %0.1f Gb/s by the line-rate formula, %0.1f Gb/s by the paired merge steps",
-               p, formula_rate(4'(1 << p), 0), formula_rate(4'(1 << p), 1));
+      $display("  port %0d: %0.1f Gb/s by the line-rate formula", p, formula_rate(4'(1 << p)));
     end
-    formula = formula_rate(4'hF, 0);
+    formula = formula_rate(4'hF);
     if (formula < 800.0) begin
       fail($sformatf("port_gbps: the line-rate formula gives %0.1f Gb/s for the fed descriptors", formula));
     end
@@ -1448,15 +1352,13 @@ module tce_tb;
   endtask
 
   // Lowest rate of the fed ports that the line-rate formula allows for the
-  // descriptors fed so far, or with steps the paired merge steps.
-  function automatic real formula_rate(bit [3:0] ports, bit steps);
+  // descriptors fed so far
+  function automatic real formula_rate(bit [3:0] ports);
     real    lowest = 1.0e9;
     real    gbps;
-    longint spent;
     for (int p = 0; p < 4; p++) begin
       if (ports[p]) begin
-        spent = steps ? fed_steps[p] : fed_cycles[p];
-        gbps  = (spent == 0) ? 0.0 : 800.0 * real'(fed_bytes[p]) / (64.0 * real'(spent));
+        gbps = (fed_cycles[p] == 0) ? 0.0 : 800.0 * real'(fed_bytes[p]) / (64.0 * real'(fed_cycles[p]));
         if (gbps < lowest) lowest = gbps;
       end
     end
@@ -1716,11 +1618,9 @@ module tce_tb;
     check_counters();
   endtask
 
-  // A short judged rate of sector-aligned rows on all four ports, with the
-  // rate that the paired merge steps allow for what was fed
+  // A short judged rate of sector-aligned rows on all four ports
   task automatic pairing_figure(input string name, input int kind);
     throughput(4'hF, kind, 300, 500, figure);
-    $display("  %0.1f Gb/s by the paired merge steps", formula_rate(4'hF, 1));
     rate_figure(name, figure, 1, 4'hF);
     wait_idle(20000, name);
   endtask
