@@ -1150,6 +1150,7 @@ module tce_tb;
   localparam int FEED_PITCH160 = 12;
   localparam int FEED_PITCH128 = 13;
   localparam int FEED_START96  = 14;
+  localparam int FEED_READS1K  = 15;
 
   int     feed_kind  [4] = '{0, 0, 0, 0};
   longint feed_count [4] = '{0, 0, 0, 0};
@@ -1184,7 +1185,8 @@ module tce_tb;
       end
       FEED_PITCH96:  desc = rows_desc(base + 57'(32 * wider), size_code, 96 / size, 16, 128 * (wider + 1) / size, 64);
       FEED_PITCH160: desc = rows_desc(base, size_code, 160 / size, 8, 128 * (wider + 2) / size, 64);
-      FEED_PITCH128: desc = rows_desc(base + 57'd32, size_code, 128 / size, 8, 128 * (wider + 2) / size, 64);
+      FEED_PITCH128: desc = rows_desc(base + 57'd32, size_code, 128 / size, 16, 128 * (wider + 2) / size, 64);
+      FEED_READS1K:  desc = rows_desc(base + 57'd64, size_code, 128 / size, 8, 128 * (wider + 2) / size, 64);
       FEED_START96: begin
         int lengths [4] = '{64, 128, 256, 1024};
         int row_bytes   = lengths[count % 4];
@@ -1608,13 +1610,19 @@ module tce_tb;
     // Strided rows whose windows hold an odd number of their sectors: 96-byte
     // rows in one window, 160-byte rows from a window boundary and 128-byte
     // rows from sector 1, each touching no more windows than it has 64-byte
-    // units. Every row is sector aligned, so each rate is judged.
+    // units. Every row is sector aligned, so each rate is judged. The
+    // 128-byte rows come in 2 KB descriptors, so that their figure does not
+    // repeat the miss of reads1k_gbps below.
     pairing_figure("pitch96_gbps", FEED_PITCH96);
     pairing_figure("pitch160_gbps", FEED_PITCH160);
     pairing_figure("pitch128_gbps", FEED_PITCH128);
 
     // 1 KB descriptors of contiguous rows whose first window holds one sector
     pairing_figure("start96_gbps", FEED_START96);
+
+    // 1 KB descriptors that need a read every cycle: 128-byte rows over two
+    // windows from sector 2, so that no window holds an odd number of sectors
+    pairing_figure("reads1k_gbps", FEED_READS1K);
     check_counters();
   endtask
 
