@@ -1146,19 +1146,29 @@ module tce_tb;
   localparam int FEED_JOINED64 = 8;
   localparam int FEED_ROWS160  = 9;
   localparam int FEED_ALIGNED  = 10;
+  localparam int FEED_PITCH96  = 11;
+  localparam int FEED_PITCH160 = 12;
+  localparam int FEED_PITCH128 = 13;
+  localparam int FEED_START96  = 14;
+  localparam int FEED_READS1K  = 15;
 
   int     feed_kind  [4] = '{0, 0, 0, 0};
   longint feed_count [4] = '{0, 0, 0, 0};
   longint fed_count  [4] = '{0, 0, 0, 0};
   longint fed_bytes  [4] = '{0, 0, 0, 0};
   longint fed_cycles [4] = '{0, 0, 0, 0};
-  longint fed_steps  [4] = '{0, 0, 0, 0};
   bit     fed_rows_ok [4] = '{1, 1, 1, 1};
 
   function automatic tce_desc feed_desc(int kind, int port, longint count);
     bit [56:0] base = 57'h100_0000_0000 * 57'(kind) + 57'h10_0000_0000 * 57'(port)
                       + 57'((count % 2048) * 8192);
     tce_desc   desc;
+
+    // Element size and pitch of the sector-pairing feeds
+    int        size_code = int'(count % 3);
+    int        size      = 1 << size_code;
+    int        wider     = int'(count / 3 % 2);
+
     case (kind)
       FEED_UNALIGNED: desc = workload_desc(base, 1024, 4096);
       FEED_ALIGNED:  desc = aligned_desc(base, port);
@@ -1173,6 +1183,15 @@ module tce_tb;
         desc.start[0] = -2;
         desc.bound[0] = 28;
       end
+      FEED_PITCH96:  desc = rows_desc(base + 57'(32 * wider), size_code, 96 / size, 16, 128 * (wider + 1) / size, 64);
+      FEED_PITCH160: desc = rows_desc(base, size_code, 160 / size, 8, 128 * (wider + 2) / size, 64);
+      FEED_PITCH128: desc = rows_desc(base + 57'd32, size_code, 128 / size, 16, 128 * (wider + 2) / size, 64);
+      FEED_READS1K:  desc = rows_desc(base + 57'd64, size_code, 128 / size, 8, 128 * (wider + 2) / size, 64);
+      FEED_START96: begin
+        int lengths [4] = '{64, 128, 256, 1024};
+        int row_bytes   = lengths[count % 4];
+        desc = rows_desc(base + 57'd96, size_code, row_bytes / size, 1024 / row_bytes, row_bytes / size, 16);
+      end
       default:       desc = rows_desc(base + 57'd96, 2, 16 + 2 * int'(count % 8), 32, 50, 64);
     endcase
     return desc;
@@ -1180,9 +1199,8 @@ module tce_tb;
 
   // Cycles that a port spends on a descriptor at best: a flit, a beat or a
   // sixteenth of the descriptor port's share a cycle, whichever needs the
-  // most. With steps, the merge steps that the sustained workload was seen
-  // to take count too.
-  function automatic longint desc_cycles(tce_desc desc, bit steps);
+  // most.
+  function automatic longint desc_cycles(tce_desc desc);
     flit_t     flits [$];
     bit [56:0] reads [$];
     bit        invalid;
@@ -1192,63 +1210,7 @@ module tce_tb;
     model_descriptor(desc.pack(), flits, reads, invalid, status, tag);
     if (longint'(flits.size()) > most) most = longint'(flits.size());
     if (longint'(reads.size()) > most) most = longint'(reads.size());
-    if (steps && merge_steps(desc) > most) most = merge_steps(desc);
     return most;
-  endfunction
-
-  // Merge steps of a descriptor of dense, sector-aligned rows without fill
-  // (0 for any other), as runs of the sustained workload found them at two
-  // sectors a cycle. Rows that continue each other pair their sectors
-  // across windows, but a first window of one sector takes a step of its
-  // own. Strided rows pair only within a window, so a window with an odd
-  // number of the row's sectors costs half a step more.
-  function automatic longint merge_steps(tce_desc desc);
-    longint    size      = longint'(desc.size());
-    longint    extent    [5];
-    longint    index     [5];
-    longint    rows      = 1;
-    longint    row_bytes;
-    longint    total     = 0;
-    longint    apart     = 0;
-    longint    lone      = 0;
-    longint    sectors;
-    bit [63:0] offset;
-    bit [56:0] first;
-    bit [56:0] previous_end;
-    bit        continues = 1;
-
-    if (!meets_row_conditions(desc.pack())) return 0;
-    for (int d = 0; d < 5; d++) begin
-      extent[d] = (d <= int'(desc.dims_code)) ? desc.extent[d] : 1;
-      index[d]  = 0;
-      if (d > 0) rows *= extent[d];
-    end
-    row_bytes = size * extent[0];
-    for (longint row = 0; row < rows; row++) begin
-      offset = 0;
-      for (int d = 0; d < 5; d++) begin
-        if (d <= int'(desc.dims_code)) offset += 64'((desc.start[d] + index[d]) * desc.stride[d]);
-      end
-      first = desc.base + 57'(64'(size) * offset);
-      if (row > 0 && first != previous_end) continues = 0;
-      if (row == 0 && 128 - longint'(first[6:0]) == 32) lone = 1;
-      previous_end = first + 57'(row_bytes);
-
-      // Sectors of the row in each window it touches
-      for (longint at = longint'(first[6:0]); at < longint'(first[6:0]) + row_bytes; at += sectors * 32) begin
-        sectors = (128 - at % 128) / 32;
-        if (sectors * 32 > longint'(first[6:0]) + row_bytes - at) sectors = (longint'(first[6:0]) + row_bytes - at) / 32;
-        apart += (sectors + 1) / 2;
-      end
-      total += row_bytes / 32;
-
-      for (int d = 1; d < 5; d++) begin
-        index[d]++;
-        if (index[d] < extent[d]) break;
-        index[d] = 0;
-      end
-    end
-    return continues ? (total + 1) / 2 + lone : apart;
   endfunction
 
   // Keeps eight descriptors queued on every fed port.
@@ -1261,8 +1223,7 @@ module tce_tb;
         feed_count[p]++;
         fed_count[p]++;
         fed_bytes[p] += desc.output_length();
-        fed_cycles[p] += desc_cycles(desc, 0);
-        fed_steps[p]  += desc_cycles(desc, 1);
+        fed_cycles[p] += desc_cycles(desc);
         if (!meets_row_conditions(desc.pack())) fed_rows_ok[p] = 0;
       end
     end
@@ -1275,7 +1236,6 @@ module tce_tb;
         fed_count[p]   = 0;
         fed_bytes[p]   = 0;
         fed_cycles[p]  = 0;
-        fed_steps[p]   = 0;
         fed_rows_ok[p] = 1;
       end
     end
@@ -1326,7 +1286,7 @@ module tce_tb;
                      name, holds ? "meets" : "does not meet", claimed ? "judges" : "only reports"));
     end
     if (claimed && !goal && gbps < 800.0) begin
-      fail($sformatf("%s: %0.1f Gb/s, under the 800 Gb/s claimed for its workload", name, gbps));
+      miss($sformatf("%s: %0.1f Gb/s, under the 800 Gb/s claimed for its workload", name, gbps));
     end
   endtask
 
@@ -1368,13 +1328,14 @@ module tce_tb;
     rate_figure("port_gbps", figure, 1, 4'hF, 1);
 
     // The line-rate formula must give line rate for what was fed, or the
-    // workload has left the conditions of its claim. The merge steps that
-    // the RTL was seen to take give the rate that it can reach.
+    // workload has left the conditions of its claim. The paired merge step
+    // leaves no step of these rows with a single sector once the next entry
+    // and its beat have arrived, so the formula bounds the merge as well and
+    // no rate of merge steps is printed beside it.
     for (int p = 0; p < 4; p++) begin
-      $display("  port %0d: %0.1f Gb/s by the line-rate formula, %0.1f Gb/s with the merge steps seen",
-               p, formula_rate(4'(1 << p), 0), formula_rate(4'(1 << p), 1));
+      $display("  port %0d: %0.1f Gb/s by the line-rate formula", p, formula_rate(4'(1 << p)));
     end
-    formula = formula_rate(4'hF, 0);
+    formula = formula_rate(4'hF);
     if (formula < 800.0) begin
       fail($sformatf("port_gbps: the line-rate formula gives %0.1f Gb/s for the fed descriptors", formula));
     end
@@ -1393,15 +1354,13 @@ module tce_tb;
   endtask
 
   // Lowest rate of the fed ports that the line-rate formula allows for the
-  // descriptors fed so far, or with steps the merge steps seen.
-  function automatic real formula_rate(bit [3:0] ports, bit steps);
+  // descriptors fed so far
+  function automatic real formula_rate(bit [3:0] ports);
     real    lowest = 1.0e9;
     real    gbps;
-    longint spent;
     for (int p = 0; p < 4; p++) begin
       if (ports[p]) begin
-        spent = steps ? fed_steps[p] : fed_cycles[p];
-        gbps  = (spent == 0) ? 0.0 : 800.0 * real'(fed_bytes[p]) / (64.0 * real'(spent));
+        gbps = (fed_cycles[p] == 0) ? 0.0 : 800.0 * real'(fed_bytes[p]) / (64.0 * real'(fed_cycles[p]));
         if (gbps < lowest) lowest = gbps;
       end
     end
@@ -1647,7 +1606,31 @@ module tce_tb;
     throughput(4'hF, FEED_JOINED64, 300, 1000, figure);
     rate_figure("joined64_gbps", figure, 1, 4'hF);
     wait_idle(20000, "joined offset rows");
+
+    // Strided rows whose windows hold an odd number of their sectors: 96-byte
+    // rows in one window, 160-byte rows from a window boundary and 128-byte
+    // rows from sector 1, each touching no more windows than it has 64-byte
+    // units. Every row is sector aligned, so each rate is judged. The
+    // 128-byte rows come in 2 KB descriptors, so that their figure does not
+    // repeat the miss of reads1k_gbps below.
+    pairing_figure("pitch96_gbps", FEED_PITCH96);
+    pairing_figure("pitch160_gbps", FEED_PITCH160);
+    pairing_figure("pitch128_gbps", FEED_PITCH128);
+
+    // 1 KB descriptors of contiguous rows whose first window holds one sector
+    pairing_figure("start96_gbps", FEED_START96);
+
+    // 1 KB descriptors that need a read every cycle: 128-byte rows over two
+    // windows from sector 2, so that no window holds an odd number of sectors
+    pairing_figure("reads1k_gbps", FEED_READS1K);
     check_counters();
+  endtask
+
+  // A short judged rate of sector-aligned rows on all four ports
+  task automatic pairing_figure(input string name, input int kind);
+    throughput(4'hF, kind, 300, 500, figure);
+    rate_figure(name, figure, 1, 4'hF);
+    wait_idle(20000, name);
   endtask
 
   // ------------------------------------------------------------------------
@@ -2433,6 +2416,7 @@ module tce_tb;
     $display("FIGURE readout_cycles %0d", readout_max);
 `endif
     $display("FIGURE cycles %0d", cycle);
+    if (misses > 0) fail($sformatf("%0d judged rates under 800 Gb/s", misses));
     if (!failed) $display("BENCH PASS");
     $finish;
   end
