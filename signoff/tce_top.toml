@@ -213,3 +213,34 @@ plusargs = ["+test=regs", "+test=workload"]
 
 [power]
 workload = "test=workload"
+
+# --------------------------------------------------------------------------
+# Rates of sector-aligned rows
+# --------------------------------------------------------------------------
+
+# The boundary test claims line rate for these workloads, whose rows meet
+# every line-rate condition of the interface specification, and prints
+# their rates for sign-off to judge.
+[[goal]]
+figure = "bench_pitch96_gbps"
+min    = 800.0
+
+[[goal]]
+figure = "bench_pitch160_gbps"
+min    = 800.0
+
+[[goal]]
+figure = "bench_pitch128_gbps"
+min    = 800.0
+
+[[goal]]
+figure = "bench_start96_gbps"
+min    = 800.0
+
+[[goal]]
+figure = "bench_reads1k_gbps"
+min    = 800.0
+
+[[goal]]
+figure = "bench_planes_gbps"
+min    = 800.0

@@ -52,14 +52,17 @@ module tce_flit_sink
   // read-out's.
   function automatic void readout_latency();
     longint line  = flits_seen[PORT];
-    longint read  = staging_read[PORT][1'(line % 2)][8'((line / 2) % 256)];
-    int     count = int'(cycle - read);
+    longint read   = staging_read[PORT][1'(line % 2)][8'((line / 2) % 256)];
+    int     waited = int'(cycle - read);
+    int     count  = (read >= 0 && taken_cycle > read) ? int'(cycle - taken_cycle) : waited;
+
+    // The search bound applies after the link's wait, which a held output
+    // can stretch past it.
     if (read < 0 || count < 1 || count > 200) begin
       fail($sformatf("port %0d: no staging read of line %0d found for the packet's first flit (last read at cycle %0d)",
                      PORT, line, read));
     end
-    if (count > readout_waits_max) readout_waits_max = count;
-    if (taken_cycle > read) count = int'(cycle - taken_cycle);
+    if (waited > readout_waits_max) readout_waits_max = waited;
     if (count > readout_max) readout_max = count;
     if (count > 6) begin
       fail($sformatf("port %0d: first flit of a packet %0d cycles after the staging read of its line, over 6",

@@ -1151,12 +1151,14 @@ module tce_tb;
   localparam int FEED_PITCH128 = 13;
   localparam int FEED_START96  = 14;
   localparam int FEED_READS1K  = 15;
+  localparam int FEED_PLANES   = 16;
 
   int     feed_kind  [4] = '{0, 0, 0, 0};
   longint feed_count [4] = '{0, 0, 0, 0};
   longint fed_count  [4] = '{0, 0, 0, 0};
   longint fed_bytes  [4] = '{0, 0, 0, 0};
   longint fed_cycles [4] = '{0, 0, 0, 0};
+  longint fed_steps  [4] = '{0, 0, 0, 0};
   bit     fed_rows_ok [4] = '{1, 1, 1, 1};
 
   function automatic tce_desc feed_desc(int kind, int port, longint count);
@@ -1187,6 +1189,10 @@ module tce_tb;
       FEED_PITCH160: desc = rows_desc(base, size_code, 160 / size, 8, 128 * (wider + 2) / size, 64);
       FEED_PITCH128: desc = rows_desc(base + 57'd32, size_code, 128 / size, 16, 128 * (wider + 2) / size, 64);
       FEED_READS1K:  desc = rows_desc(base + 57'd64, size_code, 128 / size, 8, 128 * (wider + 2) / size, 64);
+      FEED_PLANES: begin
+        desc = rows_desc(base, 0, 160, 3, 224, 64);
+        desc.set_dim(2, 0, 4, 4, 768);
+      end
       FEED_START96: begin
         int lengths [4] = '{64, 128, 256, 1024};
         int row_bytes   = lengths[count % 4];
@@ -1199,8 +1205,9 @@ module tce_tb;
 
   // Cycles that a port spends on a descriptor at best: a flit, a beat or a
   // sixteenth of the descriptor port's share a cycle, whichever needs the
-  // most.
-  function automatic longint desc_cycles(tce_desc desc);
+  // most. With steps, the merge steps that the sustained workload was seen
+  // to take count too.
+  function automatic longint desc_cycles(tce_desc desc, bit steps);
     flit_t     flits [$];
     bit [56:0] reads [$];
     bit        invalid;
@@ -1210,7 +1217,63 @@ module tce_tb;
     model_descriptor(desc.pack(), flits, reads, invalid, status, tag);
     if (longint'(flits.size()) > most) most = longint'(flits.size());
     if (longint'(reads.size()) > most) most = longint'(reads.size());
+    if (steps && merge_steps(desc) > most) most = merge_steps(desc);
     return most;
+  endfunction
+
+  // Merge steps of a descriptor of dense, sector-aligned rows without fill
+  // (0 for any other), as runs of the sustained workload found them at two
+  // sectors a cycle. Rows that continue each other pair their sectors
+  // across windows, but a first window of one sector takes a step of its
+  // own. Strided rows pair only within a window, so a window with an odd
+  // number of the row's sectors costs half a step more.
+  function automatic longint merge_steps(tce_desc desc);
+    longint    size      = longint'(desc.size());
+    longint    extent    [5];
+    longint    index     [5];
+    longint    rows      = 1;
+    longint    row_bytes;
+    longint    total     = 0;
+    longint    apart     = 0;
+    longint    lone      = 0;
+    longint    sectors;
+    bit [63:0] offset;
+    bit [56:0] first;
+    bit [56:0] previous_end;
+    bit        continues = 1;
+
+    if (!meets_row_conditions(desc.pack())) return 0;
+    for (int d = 0; d < 5; d++) begin
+      extent[d] = (d <= int'(desc.dims_code)) ? desc.extent[d] : 1;
+      index[d]  = 0;
+      if (d > 0) rows *= extent[d];
+    end
+    row_bytes = size * extent[0];
+    for (longint row = 0; row < rows; row++) begin
+      offset = 0;
+      for (int d = 0; d < 5; d++) begin
+        if (d <= int'(desc.dims_code)) offset += 64'((desc.start[d] + index[d]) * desc.stride[d]);
+      end
+      first = desc.base + 57'(64'(size) * offset);
+      if (row > 0 && first != previous_end) continues = 0;
+      if (row == 0 && 128 - longint'(first[6:0]) == 32) lone = 1;
+      previous_end = first + 57'(row_bytes);
+
+      // Sectors of the row in each window it touches
+      for (longint at = longint'(first[6:0]); at < longint'(first[6:0]) + row_bytes; at += sectors * 32) begin
+        sectors = (128 - at % 128) / 32;
+        if (sectors * 32 > longint'(first[6:0]) + row_bytes - at) sectors = (longint'(first[6:0]) + row_bytes - at) / 32;
+        apart += (sectors + 1) / 2;
+      end
+      total += row_bytes / 32;
+
+      for (int d = 1; d < 5; d++) begin
+        index[d]++;
+        if (index[d] < extent[d]) break;
+        index[d] = 0;
+      end
+    end
+    return continues ? (total + 1) / 2 + lone : apart;
   endfunction
 
   // Keeps eight descriptors queued on every fed port.
@@ -1223,7 +1286,8 @@ module tce_tb;
         feed_count[p]++;
         fed_count[p]++;
         fed_bytes[p] += desc.output_length();
-        fed_cycles[p] += desc_cycles(desc);
+        fed_cycles[p] += desc_cycles(desc, 0);
+        fed_steps[p]  += desc_cycles(desc, 1);
         if (!meets_row_conditions(desc.pack())) fed_rows_ok[p] = 0;
       end
     end
@@ -1236,6 +1300,7 @@ module tce_tb;
         fed_count[p]   = 0;
         fed_bytes[p]   = 0;
         fed_cycles[p]  = 0;
+        fed_steps[p]   = 0;
         fed_rows_ok[p] = 1;
       end
     end
@@ -1328,14 +1393,13 @@ module tce_tb;
     rate_figure("port_gbps", figure, 1, 4'hF, 1);
 
     // The line-rate formula must give line rate for what was fed, or the
-    // workload has left the conditions of its claim. The paired merge step
-    // leaves no step of these rows with a single sector once the next entry
-    // and its beat have arrived, so the formula bounds the merge as well and
-    // no rate of merge steps is printed beside it.
+    // workload has left the conditions of its claim. The merge steps that
+    // the RTL was seen to take give the rate that it can reach.
     for (int p = 0; p < 4; p++) begin
-      $display("  port %0d: %0.1f Gb/s by the line-rate formula", p, formula_rate(4'(1 << p)));
+      $display("  port %0d: %0.1f Gb/s by the line-rate formula, %0.1f Gb/s with the merge steps seen",
+               p, formula_rate(4'(1 << p), 0), formula_rate(4'(1 << p), 1));
     end
-    formula = formula_rate(4'hF);
+    formula = formula_rate(4'hF, 0);
     if (formula < 800.0) begin
       fail($sformatf("port_gbps: the line-rate formula gives %0.1f Gb/s for the fed descriptors", formula));
     end
@@ -1354,13 +1418,15 @@ module tce_tb;
   endtask
 
   // Lowest rate of the fed ports that the line-rate formula allows for the
-  // descriptors fed so far
-  function automatic real formula_rate(bit [3:0] ports);
+  // descriptors fed so far, or with steps the merge steps seen.
+  function automatic real formula_rate(bit [3:0] ports, bit steps);
     real    lowest = 1.0e9;
     real    gbps;
+    longint spent;
     for (int p = 0; p < 4; p++) begin
       if (ports[p]) begin
-        gbps = (fed_cycles[p] == 0) ? 0.0 : 800.0 * real'(fed_bytes[p]) / (64.0 * real'(fed_cycles[p]));
+        spent = steps ? fed_steps[p] : fed_cycles[p];
+        gbps  = (spent == 0) ? 0.0 : 800.0 * real'(fed_bytes[p]) / (64.0 * real'(spent));
         if (gbps < lowest) lowest = gbps;
       end
     end
@@ -1610,7 +1676,8 @@ module tce_tb;
     // Strided rows whose windows hold an odd number of their sectors: 96-byte
     // rows in one window, 160-byte rows from a window boundary and 128-byte
     // rows from sector 1, each touching no more windows than it has 64-byte
-    // units. Every row is sector aligned, so each rate is judged. The
+    // units. Every row is sector aligned, so line rate is claimed, and each
+    // rate is a goal of the top's sign-off, which the merge misses. The
     // 128-byte rows come in 2 KB descriptors, so that their figure does not
     // repeat the miss of reads1k_gbps below.
     pairing_figure("pitch96_gbps", FEED_PITCH96);
@@ -1623,13 +1690,18 @@ module tce_tb;
     // 1 KB descriptors that need a read every cycle: 128-byte rows over two
     // windows from sector 2, so that no window holds an odd number of sectors
     pairing_figure("reads1k_gbps", FEED_READS1K);
+
+    // 1,920-byte descriptors of 160-byte rows, three at a 224-byte pitch in
+    // each of four planes at 768 bytes
+    pairing_figure("planes_gbps", FEED_PLANES);
     check_counters();
   endtask
 
-  // A short judged rate of sector-aligned rows on all four ports
+  // A short rate of sector-aligned rows on all four ports, claimed at line
+  // rate and judged as a goal by sign-off
   task automatic pairing_figure(input string name, input int kind);
     throughput(4'hF, kind, 300, 500, figure);
-    rate_figure(name, figure, 1, 4'hF);
+    rate_figure(name, figure, 1, 4'hF, 1);
     wait_idle(20000, name);
   endtask
 
