@@ -361,9 +361,9 @@ Revision  Record  Title                                                        P
 first     R15     Integrated build and whole sign-off runs                     slice and clip layouts
 first     R19     Top closure: supply drop, V6 spacing, clock pin and ports    top layout
 first     R20     Closing whole sign-off runs                                  closing sign-off runs
-first     R21     not yet written                                              release run
+first     R22     not yet written                                              release run
 second    R18     Second revision with the east strip ceded                    clip and top layouts
-second    R21     not yet written                                              release run
+second    R22     not yet written                                              release run
 ========  ======  ===========================================================  ===========================
 
 The second revision's slice is the first revision's folder, with that
