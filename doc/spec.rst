@@ -253,11 +253,16 @@ no action, because packets are whole 64-byte units and therefore start on a
 line. At the end of a descriptor the position rises to the next line, and
 the gap is written as zeros.
 
-At ``SECTORS`` = 2, a descriptor's last cycle that carries one sector and
-no fill can also carry the first sector of the next descriptor, placed at
-the start of the line after the padded last line. The next descriptor then
-still starts on a line, and the order and bytes of the stream are those
-above. The conditions are given in the port slice document, section 4.
+At ``SECTORS`` = 2, a cycle that carries the last sector of a tracker entry
+alone and no fill can also carry the first sector of the next entry, when
+that entry reads a window, has no leading fill and has needed bytes in at
+least two sectors. Within a descriptor the sector takes its own stream
+position, right after the entry's last byte, so no line is closed early.
+When the entry is the last of its descriptor, the cycle must also start by
+offset 32 of its line, and the sector is placed at the start of the line
+after the padded last line, so the next descriptor still starts on a line.
+In both cases the order and bytes of the stream are those above. The
+conditions are given in full in the port slice document, section 4.
 
 Each descriptor starts on a line and every element is s bytes, so a fill
 byte at stream position P is byte P mod s of the fill value. The merge
@@ -327,25 +332,22 @@ be partly used. Contiguous rows that are not sector aligned therefore come
 within a few percent of line rate, but do not reach it. This is the limit
 of two sectors a cycle, reported as ``unaligned_gbps`` (section 3.5).
 
-The RTL does not meet the table for every sector-aligned row. The
-sustained workload of run record R17 found two cases in which the merge
-takes more steps than its lines, so the port sends fewer flits than
-cycles:
+At two sectors a cycle the merge must keep both slots busy across the
+tracker entries of a descriptor, because a strided row takes one entry for
+each window it touches and a window can hold an odd number of its sectors.
+A cycle that carries the last sector of an entry alone therefore also
+carries the first sector of the next entry, under the conditions of section
+2.7. Rows that fill whole sector pairs, rows whose windows hold an odd
+number of sectors, and descriptors whose first window holds one sector then
+take one cycle for every two sectors.
 
-* Strided rows pair sectors only within one window. A window that holds an
-  odd number of a row's sectors costs half a step more, so a 96-byte row
-  runs at 600 Gb/s, a 160-byte row from a window boundary at 667 Gb/s and a
-  128-byte row that starts 32 bytes into a window at 533 Gb/s.
-* A descriptor whose first window holds one sector, because its first row
-  starts 96 bytes into the window, takes one step more, so 1 KB
-  descriptors of contiguous rows run at 16/17 of line rate (753 Gb/s).
-
-Strided rows that fill whole sector pairs in every window, such as 64-byte
-rows at a 128-byte pitch or 128-byte rows from a window boundary, and
-contiguous rows that start at sector 0, 1 or 2 of a window, hold line
-rate. Both cases are misses of the RTL against this section, listed with
-``port_gbps`` in section 3.5. The RTL is frozen, and a fix needs a change
-to the merge's dispatch.
+A cycle still carries a single sector when the next entry has needed bytes
+in one sector only, which happens where a row touches only sector 3 or only
+sector 0 of a window. The lone sector of that entry pairs with the entry
+after it, so each such case costs half a cycle. The cases are not among
+the conditions of the table, so a port can fall short of line rate on
+sector-aligned strided rows that start at sector 3 or end at sector 0 of a
+window. The rate of the sustained workload is given in section 3.5.
 
 3.2 Read latency covered
 ------------------------
