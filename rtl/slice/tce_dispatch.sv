@@ -137,7 +137,11 @@ module tce_dispatch #(
   logic                     entry_done;
   logic                     fire;
   logic                     join_step;
+  logic                     pair_step;
+  logic                     take_first;
   logic                     joined;
+  logic                     took_first;
+  logic [7:0]               pair_bytes;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -169,10 +173,10 @@ module tce_dispatch #(
     data_step  = ~current_whole_q & ~current_flush_q & (current_lead_q == 8'd0) & (current_sectors_q != 4'd0);
     trail_step = ~current_whole_q & ~current_flush_q & (current_lead_q == 8'd0) & (current_sectors_q == 4'd0);
 
-    slot_take    = ((whole_step | data_step) ? slot_candidate : '0) | (join_step ? SECTORS'(2) : '0);
+    slot_take    = ((whole_step | data_step) ? slot_candidate : '0) | (take_first ? SECTORS'(2) : '0);
     sectors_left = current_sectors_q & ~((whole_step | data_step) ? sectors_candidate : 4'd0);
     lead_take    = (whole_step | lead_step) ? current_lead_q : 8'd0;
-    data_take    = (whole_step | data_step) ? current_group_sum_q : 8'd0;
+    data_take    = pair_step ? pair_bytes : ((whole_step | data_step) ? current_group_sum_q : 8'd0);
     trail_take   = (whole_step | trail_step) ? current_trail_q : 8'd0;
 
     if (whole_step) begin
@@ -189,7 +193,7 @@ module tce_dispatch #(
 
     bytes_done  = whole_step | trail_step | current_flush_q
                 | ((lead_step | data_step) & (sectors_left == 4'd0) & (current_trail_q == 8'd0));
-    end_raw     = {2'b00, offset_q} + step_bytes;
+    end_raw     = pair_step ? ({2'b00, offset_q} + pair_bytes) : ({2'b00, offset_q} + step_bytes);
     flush_later = ~current_flush_q & bytes_done & current_desc_last_q & (step_bytes > room_q);
     flush       = current_flush_q | (bytes_done & current_desc_last_q & ~flush_later);
     entry_done  = bytes_done & ~flush_later;
@@ -222,6 +226,24 @@ module tce_dispatch #(
                    & beat_next_valid;
 
   assign joined = fire & join_step;
+
+  // --------------------------------------------------------------------------
+  // Paired step
+  // --------------------------------------------------------------------------
+
+  // Within a descriptor, an entry's lone last sector pairs with the next
+  // entry's first sector, which follows it in the stream. The next sector
+  // lies in the head beat when the two entries share it. The step ends
+  // below offset 128, so it needs no check against the line.
+  assign pair_step = JOIN & current_valid_q & ~current_desc_last_q & ~current_flush_q
+                   & current_has_read_q & current_single
+                   & (current_lead_q == 8'd0) & (current_trail_q == 8'd0)
+                   & entry_valid & entry_has_read & (entry_lead == 8'd0) & entry_several
+                   & (~current_pop_beat_q | beat_next_valid);
+
+  assign pair_bytes = current_group_sum_q + {2'b00, entry_first_count};
+  assign take_first = join_step | pair_step;
+  assign took_first = fire & take_first;
 
   // --------------------------------------------------------------------------
   // Entry and position update
@@ -259,20 +281,20 @@ module tce_dispatch #(
       current_has_read_q     <= entry_has_read;
       current_pop_beat_q     <= entry_pop_beat;
       current_desc_last_q    <= entry_desc_last;
-      current_whole_q        <= entry_whole & ~joined;
+      current_whole_q        <= entry_whole & ~took_first;
       current_flush_q        <= 1'b0;
       current_lead_q         <= entry_lead;
       current_trail_q        <= entry_trail;
       current_total_q        <= entry_total;
-      current_group_sum_q    <= joined ? entry_later_group : entry_group_sum;
-      current_rest_sum_q     <= joined ? entry_later_rest : entry_rest_sum;
+      current_group_sum_q    <= took_first ? entry_later_group : entry_group_sum;
+      current_rest_sum_q     <= took_first ? entry_later_rest : entry_rest_sum;
       current_needed_q       <= entry_needed;
       current_count_q        <= entry_count;
       current_gap_q          <= entry_gap;
       current_fill_word_q    <= entry_fill_word;
       current_tag_q          <= entry_tag;
       current_limit_q        <= entry_limit;
-      current_sectors_q      <= joined ? (entry_nonzero & ~entry_first) : entry_nonzero;
+      current_sectors_q      <= took_first ? (entry_nonzero & ~entry_first) : entry_nonzero;
     end else if (fire) begin
       current_whole_q   <= 1'b0;
       current_flush_q   <= flush_later;
@@ -350,38 +372,38 @@ module tce_dispatch #(
   end
 
   // Slot 1 takes the next entry's first sector whenever the current entry
-  // leaves it empty, and is loaded only on a joined step, so the join
-  // decision selects no data.
-  logic [255:0] join_data;
-
+  // leaves it empty, from the head beat when the two entries share it and
+  // from the beat after the head otherwise. It is loaded only on a joined
+  // or paired step, so the step decision selects no data.
   always_comb begin
-    join_data = '0;
-    for (int k = 0; k < 4; k++) begin
-      join_data = join_data | ({256{entry_first[k]}} & beat_next_data[256*k +: 256]);
-    end
-  end
-
-  always_comb begin
+    logic [3:0] head_select;
+    logic [3:0] next_select;
     for (int m = 0; m < SECTORS; m++) begin
       if (DIRECT) begin
         slot_data[m] = beat_data[256*m +: 256];
         slot_mask[m] = current_needed_q[32*m +: 32];
         slot_base[m] = sector_base[m];
       end else begin
-        slot_data[m] = '0;
+        head_select = slot_select[m];
+        next_select = '0;
         slot_mask[m] = '0;
         slot_base[m] = '0;
         for (int k = 0; k < 4; k++) begin
-          slot_data[m] = slot_data[m] | ({256{slot_select[m][k]}} & beat_data[256*k +: 256]);
           slot_mask[m] = slot_mask[m] | ({32{slot_select[m][k]}} & current_needed_q[32*k +: 32]);
           slot_base[m] = slot_base[m] | ({15{slot_select[m][k]}} & sector_base[k]);
         end
+        if (JOIN && m == 1 && !slot_candidate[1]) begin
+          head_select  = entry_first & {4{~current_pop_beat_q}};
+          next_select  = entry_first & {4{current_pop_beat_q}};
+          slot_mask[m] = entry_first_mask;
+          slot_base[m] = entry_first_base;
+        end
+        slot_data[m] = '0;
+        for (int k = 0; k < 4; k++) begin
+          slot_data[m] = slot_data[m] | ({256{head_select[k]}} & beat_data[256*k +: 256])
+                       | ({256{next_select[k]}} & beat_next_data[256*k +: 256]);
+        end
       end
-    end
-    if (JOIN && !slot_candidate[1]) begin
-      slot_data[1] = join_data;
-      slot_mask[1] = entry_first_mask;
-      slot_base[1] = entry_first_base;
     end
   end
 
