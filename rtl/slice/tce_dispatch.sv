@@ -37,13 +37,36 @@ module tce_dispatch #(
   input  logic [15:0]               entry_tag,
   input  logic [5:0]                entry_limit,
 
+  // entry after the prepared one
+  input  logic                      after_valid,
+  output logic                      after_take,
+  input  logic                      after_has_read,
+  input  logic                      after_pop_beat,
+  input  logic                      after_desc_last,
+  input  logic [7:0]                after_lead,
+  input  logic [7:0]                after_trail,
+  input  logic [127:0]              after_needed,
+  input  logic [3:0][5:0]           after_count,
+  input  logic [3:0]                after_nonzero,
+  input  logic [7:0]                after_needed_bytes,
+  input  logic [7:0]                after_span,
+  input  logic [9:0]                after_room,
+  input  logic                      after_fits,
+  input  logic [7:0]                after_group_sum,
+  input  logic [7:0]                after_rest_sum,
+  input  logic [31:0]               after_fill_word,
+  input  logic [15:0]               after_tag,
+  input  logic [5:0]                after_limit,
+
   // response beat
   input  logic                      beat_valid,
   input  logic [1023:0]             beat_data,
   input  logic [1:0]                beat_resp,
   output logic                      beat_pop,
+  output logic                      beat_pop_second,
   input  logic                      beat_next_valid,
   input  logic [1023:0]             beat_next_data,
+  input  logic [1:0]                beat_next_resp,
 
   // step to compaction and placement
   output logic                      step_valid,
@@ -141,6 +164,8 @@ module tce_dispatch #(
   logic                     take_first;
   logic                     joined;
   logic                     took_first;
+  logic                     lone_step;
+  logic                     skipped;
   logic [7:0]               pair_bytes;
 
   always_comb begin
@@ -199,8 +224,7 @@ module tce_dispatch #(
     entry_done  = bytes_done & ~flush_later;
   end
 
-  assign fire     = advance & current_valid_q & (~current_has_read_q | beat_valid);
-  assign beat_pop = fire & entry_done & current_has_read_q & current_pop_beat_q;
+  assign fire = advance & current_valid_q & (~current_has_read_q | beat_valid);
 
   // --------------------------------------------------------------------------
   // Joined descriptor step
@@ -238,12 +262,26 @@ module tce_dispatch #(
   assign pair_step = JOIN & current_valid_q & ~current_desc_last_q & ~current_flush_q
                    & current_has_read_q & current_single
                    & (current_lead_q == 8'd0) & (current_trail_q == 8'd0)
-                   & entry_valid & entry_has_read & (entry_lead == 8'd0) & entry_several
+                   & entry_valid & entry_has_read & (entry_lead == 8'd0)
+                   & (entry_several | ((entry_trail == 8'd0) & ~entry_desc_last))
                    & (~current_pop_beat_q | beat_next_valid);
+
+  // A next entry of one sector ends in the paired step. The entry after it
+  // then goes straight from the intake's last stage to the current
+  // register, so the dispatch loses no cycle, and both beats can be popped.
+  assign lone_step  = pair_step & ~entry_several;
+  assign skipped    = fire & lone_step;
+  assign after_take = skipped;
 
   assign pair_bytes = current_group_sum_q + {2'b00, entry_first_count};
   assign take_first = join_step | pair_step;
-  assign took_first = fire & take_first;
+  assign took_first = fire & take_first & ~lone_step;
+
+  logic current_pop;
+
+  assign current_pop     = entry_done & current_has_read_q & current_pop_beat_q;
+  assign beat_pop        = fire & (current_pop | (lone_step & entry_pop_beat));
+  assign beat_pop_second = fire & current_pop & lone_step & entry_pop_beat;
 
   // --------------------------------------------------------------------------
   // Entry and position update
@@ -254,30 +292,60 @@ module tce_dispatch #(
   logic       entry_whole;
   logic [7:0] entry_total;
   logic [6:0] entry_gap;
+  logic       after_whole;
+  logic [7:0] after_total;
+  logic [6:0] after_gap;
 
   assign entry_whole = entry_fits && ($signed(entry_room) >= $signed({2'b00, entry_needed_bytes}));
   assign entry_total = entry_lead + entry_trail + entry_needed_bytes;
   assign entry_gap   = 7'(entry_span - entry_needed_bytes);
+  assign after_whole = after_fits && ($signed(after_room) >= $signed({2'b00, after_needed_bytes}));
+  assign after_total = after_lead + after_trail + after_needed_bytes;
+  assign after_gap   = 7'(after_span - after_needed_bytes);
 
   logic [1:0] beat_status;
+  logic [1:0] lone_resp;
+  logic [1:0] lone_status;
   logic [1:0] step_status_next;
 
   assign entry_ready = ~current_valid_q | (fire & entry_done);
 
-  // OKAY and EXOKAY count as 0, and DECERR (3) outranks SLVERR (2)
-  assign beat_status      = (current_has_read_q && beat_resp[1]) ? beat_resp : 2'd0;
-  assign step_status_next = (beat_status > status_q) ? beat_status : status_q;
+  // OKAY and EXOKAY count as 0, and DECERR (3) outranks SLVERR (2). A
+  // paired entry that ends in the step adds its own beat's status.
+  assign beat_status = (current_has_read_q && beat_resp[1]) ? beat_resp : 2'd0;
+  assign lone_resp   = current_pop_beat_q ? beat_next_resp : beat_resp;
+  assign lone_status = (lone_step && lone_resp[1] && (lone_resp > beat_status)) ? lone_resp : beat_status;
+
+  assign step_status_next = (lone_status > status_q) ? lone_status : status_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid_q <= 1'b0;
     end else if (entry_ready) begin
-      current_valid_q <= entry_valid;
+      current_valid_q <= skipped ? after_valid : entry_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (entry_ready && entry_valid) begin
+    if (entry_ready && skipped) begin
+      current_has_read_q     <= after_has_read;
+      current_pop_beat_q     <= after_pop_beat;
+      current_desc_last_q    <= after_desc_last;
+      current_whole_q        <= after_whole;
+      current_flush_q        <= 1'b0;
+      current_lead_q         <= after_lead;
+      current_trail_q        <= after_trail;
+      current_total_q        <= after_total;
+      current_group_sum_q    <= after_group_sum;
+      current_rest_sum_q     <= after_rest_sum;
+      current_needed_q       <= after_needed;
+      current_count_q        <= after_count;
+      current_gap_q          <= after_gap;
+      current_fill_word_q    <= after_fill_word;
+      current_tag_q          <= after_tag;
+      current_limit_q        <= after_limit;
+      current_sectors_q      <= after_nonzero;
+    end else if (entry_ready && entry_valid) begin
       current_has_read_q     <= entry_has_read;
       current_pop_beat_q     <= entry_pop_beat;
       current_desc_last_q    <= entry_desc_last;
@@ -442,7 +510,7 @@ module tce_dispatch #(
   // line's padding reservation less the padding used, one cycle after its
   // last step. Each line read out returns 64 bytes.
   logic       unused_valid_q;
-  logic [6:0] unused_gap_q;
+  logic [7:0] unused_gap_q;
   logic [6:0] unused_pad_q;
   logic [9:0] release_next;
 
@@ -456,7 +524,7 @@ module tce_dispatch #(
 
   always_ff @(posedge clk) begin
     if (fire && entry_done) begin
-      unused_gap_q <= current_gap_q;
+      unused_gap_q <= 8'(current_gap_q) + (lone_step ? 8'(entry_gap) : 8'd0);
       if (!current_desc_last_q) begin
         unused_pad_q <= 7'd0;
       end else if (end_raw[5:0] == 6'd0) begin

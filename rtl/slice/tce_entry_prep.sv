@@ -46,6 +46,27 @@ module tce_entry_prep #(
   output logic [15:0]      out_tag,
   output logic [5:0]       out_limit,
 
+  // entry after the prepared one, taken when a step ends both
+  output logic             after_valid,
+  input  logic             after_take,
+  output logic             after_has_read,
+  output logic             after_pop_beat,
+  output logic             after_desc_last,
+  output logic [7:0]       after_lead,
+  output logic [7:0]       after_trail,
+  output logic [127:0]     after_needed,
+  output logic [3:0][5:0]  after_count,
+  output logic [3:0]       after_nonzero,
+  output logic [7:0]       after_needed_bytes,
+  output logic [7:0]       after_span,
+  output logic [9:0]       after_room,
+  output logic             after_fits,
+  output logic [7:0]       after_group_sum,
+  output logic [7:0]       after_rest_sum,
+  output logic [31:0]      after_fill_word,
+  output logic [15:0]      after_tag,
+  output logic [5:0]       after_limit,
+
   output logic             busy
 );
 
@@ -259,14 +280,17 @@ module tce_entry_prep #(
   logic [15:0]  count_tag_q;
   logic [5:0]   count_limit_q;
 
-  assign count_load = mask_valid_q & (~count_valid_q | sum_load);
+  logic         skip;
+
+  assign skip       = after_take & count_valid_q;
+  assign count_load = mask_valid_q & (~count_valid_q | sum_load | skip);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_valid_q <= 1'b0;
     end else if (count_load) begin
       count_valid_q <= 1'b1;
-    end else if (sum_load) begin
+    end else if (sum_load | skip) begin
       count_valid_q <= 1'b0;
     end
   end
@@ -365,7 +389,9 @@ module tce_entry_prep #(
 
   logic out_valid_q;
 
-  assign sum_load = count_valid_q & (~out_valid_q | out_ready);
+  // An entry that the dispatch takes from this stage skips the output
+  // register.
+  assign sum_load = count_valid_q & ~skip & (~out_valid_q | out_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -409,5 +435,25 @@ module tce_entry_prep #(
   assign out_valid = out_valid_q;
   assign ctx_pop   = ctx_pop_q;
   assign busy      = (raw_valid_q != 2'b00) | mask_valid_q | count_valid_q | out_valid_q | ctx_pop_q;
+
+  // entry after the prepared one
+  assign after_valid        = count_valid_q;
+  assign after_has_read     = count_has_read_q;
+  assign after_pop_beat     = count_pop_beat_q;
+  assign after_desc_last    = count_desc_last_q;
+  assign after_lead         = count_lead_q;
+  assign after_trail        = count_trail_q;
+  assign after_needed       = count_needed_q;
+  assign after_count        = count_q;
+  assign after_nonzero      = count_nonzero_q;
+  assign after_needed_bytes = needed_total;
+  assign after_span         = count_span_q;
+  assign after_room         = count_room_q;
+  assign after_fits         = sectors <= 3'(SECTORS);
+  assign after_group_sum    = group_sum;
+  assign after_rest_sum     = rest_sum;
+  assign after_fill_word    = count_fill_word_q;
+  assign after_tag          = count_tag_q;
+  assign after_limit        = count_limit_q;
 
 endmodule

@@ -17,10 +17,12 @@ module tce_resp_buffer #(
   output logic [1023:0] head_data,
   output logic [1:0]    head_resp,
   input  logic          pop,
+  input  logic          pop_second,
 
   // beat after the oldest
   output logic          next_valid,
   output logic [1023:0] next_data,
+  output logic [1:0]    next_resp,
 
   // one beat taken from the port
   output logic          taken,
@@ -60,8 +62,12 @@ module tce_resp_buffer #(
   logic [COUNT_W-1:0] count_q;
   logic [COUNT_W-1:0] count_next;
   logic               take;
+  logic               take_second;
 
-  assign take = pop & (count_q != '0);
+  // A second pop takes the beat after the oldest in the same cycle, and
+  // comes only while that beat is valid.
+  assign take        = pop & (count_q != '0);
+  assign take_second = take & pop_second;
 
   always_ff @(posedge clk) begin
     if (rvalid_q) begin
@@ -78,14 +84,16 @@ module tce_resp_buffer #(
       if (rvalid_q) begin
         write_ptr_q <= (write_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : write_ptr_q + 1'b1;
       end
-      if (take) begin
+      if (take_second) begin
+        read_ptr_q <= PTR_W'((32'(read_ptr_q) + 2) % DEPTH);
+      end else if (take) begin
         read_ptr_q <= (read_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
       end
       count_q <= count_next;
     end
   end
 
-  assign count_next = count_q + COUNT_W'(rvalid_q) - COUNT_W'(take);
+  assign count_next = count_q + COUNT_W'(rvalid_q) - COUNT_W'(take) - COUNT_W'(take_second);
 
   // --------------------------------------------------------------------------
   // Ready
@@ -114,17 +122,24 @@ module tce_resp_buffer #(
     end
   end
 
+  // The beat after the oldest is taken from the port register while it is
+  // being written, so it is seen at the rate the port delivers beats.
   logic [PTR_W-1:0] next_ptr;
-  logic [1023:0]    after;
+  logic [1025:0]    after;
+  logic             after_arriving;
 
-  assign next_ptr = (read_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
+  assign next_ptr       = (read_ptr_q == PTR_W'(DEPTH - 1)) ? '0 : read_ptr_q + 1'b1;
+  assign after_arriving = count_q < COUNT_W'(2);
 
   always_comb begin
-    after = slot_q[0][1023:0];
+    after = slot_q[0];
     for (int i = 1; i < DEPTH; i++) begin
       if (next_ptr == PTR_W'(i)) begin
-        after = slot_q[i][1023:0];
+        after = slot_q[i];
       end
+    end
+    if (after_arriving) begin
+      after = {rresp_q, rdata_q};
     end
   end
 
@@ -133,8 +148,9 @@ module tce_resp_buffer #(
   assign head_valid = count_q != '0;
   assign head_data  = head[1023:0];
   assign head_resp  = head[1025:1024];
-  assign next_valid = count_q >= COUNT_W'(2);
-  assign next_data  = after;
+  assign next_valid = (count_q >= COUNT_W'(2)) | ((count_q == COUNT_W'(1)) & rvalid_q);
+  assign next_data  = after[1023:0];
+  assign next_resp  = after[1025:1024];
   assign busy       = rvalid_q | (count_q != '0);
 
 endmodule

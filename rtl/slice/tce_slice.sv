@@ -179,8 +179,10 @@ module tce_slice #(
   logic [1023:0]   beat_data;
   logic [1:0]      beat_resp;
   logic            beat_pop;
+  logic            beat_pop_second;
   logic            beat_next_valid;
   logic [1023:0]   beat_next_data;
+  logic [1:0]      beat_next_resp;
 
   tce_resp_buffer u_resp (
     .clk        (gated_clk),
@@ -193,8 +195,10 @@ module tce_slice #(
     .head_data  (beat_data),
     .head_resp  (beat_resp),
     .pop        (beat_pop),
+    .pop_second (beat_pop_second),
     .next_valid (beat_next_valid),
     .next_data  (beat_next_data),
+    .next_resp  (beat_next_resp),
     .taken      (read_taken),
     .busy       (resp_busy)
   );
@@ -225,6 +229,25 @@ module tce_slice #(
   logic [31:0]     entry_fill_word;
   logic [15:0]     entry_tag;
   logic [5:0]      entry_limit;
+  logic            after_valid;
+  logic            after_take;
+  logic            after_has_read;
+  logic            after_pop_beat;
+  logic            after_desc_last;
+  logic [7:0]      after_lead;
+  logic [7:0]      after_trail;
+  logic [127:0]    after_needed;
+  logic [3:0][5:0] after_count;
+  logic [3:0]      after_nonzero;
+  logic [7:0]      after_needed_bytes;
+  logic [7:0]      after_span;
+  logic [9:0]      after_room;
+  logic            after_fits;
+  logic [7:0]      after_group_sum;
+  logic [7:0]      after_rest_sum;
+  logic [31:0]     after_fill_word;
+  logic [15:0]     after_tag;
+  logic [5:0]      after_limit;
 
   tce_entry_prep #(
     .SECTORS (SECTORS)
@@ -263,6 +286,25 @@ module tce_slice #(
     .out_fill_word    (entry_fill_word),
     .out_tag          (entry_tag),
     .out_limit        (entry_limit),
+    .after_valid        (after_valid),
+    .after_take         (after_take),
+    .after_has_read     (after_has_read),
+    .after_pop_beat     (after_pop_beat),
+    .after_desc_last    (after_desc_last),
+    .after_lead         (after_lead),
+    .after_trail        (after_trail),
+    .after_needed       (after_needed),
+    .after_count        (after_count),
+    .after_nonzero      (after_nonzero),
+    .after_needed_bytes (after_needed_bytes),
+    .after_span         (after_span),
+    .after_room         (after_room),
+    .after_fits         (after_fits),
+    .after_group_sum    (after_group_sum),
+    .after_rest_sum     (after_rest_sum),
+    .after_fill_word    (after_fill_word),
+    .after_tag          (after_tag),
+    .after_limit        (after_limit),
     .busy             (prep_busy)
   );
 
@@ -322,12 +364,33 @@ module tce_slice #(
     .entry_fill_word (entry_fill_word),
     .entry_tag       (entry_tag),
     .entry_limit     (entry_limit),
+    .after_valid        (after_valid),
+    .after_take         (after_take),
+    .after_has_read     (after_has_read),
+    .after_pop_beat     (after_pop_beat),
+    .after_desc_last    (after_desc_last),
+    .after_lead         (after_lead),
+    .after_trail        (after_trail),
+    .after_needed       (after_needed),
+    .after_count        (after_count),
+    .after_nonzero      (after_nonzero),
+    .after_needed_bytes (after_needed_bytes),
+    .after_span         (after_span),
+    .after_room         (after_room),
+    .after_fits         (after_fits),
+    .after_group_sum    (after_group_sum),
+    .after_rest_sum     (after_rest_sum),
+    .after_fill_word    (after_fill_word),
+    .after_tag          (after_tag),
+    .after_limit        (after_limit),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_resp       (beat_resp),
     .beat_pop        (beat_pop),
+    .beat_pop_second (beat_pop_second),
     .beat_next_valid (beat_next_valid),
     .beat_next_data  (beat_next_data),
+    .beat_next_resp  (beat_next_resp),
     .step_valid      (step_valid),
     .step_slot_valid (step_slot_valid),
     .step_slot_data  (step_slot_data),
