@@ -121,8 +121,10 @@ entry alone would leave its second slot empty. The step then also takes the
 first sector of the next entry, on the following conditions:
 
 * the step holds no fill, and the entry has no fill left after it
-* the next entry reads a window, has no leading fill and has needed bytes
-  in at least two sectors
+* the next entry reads a window and has no leading fill
+* the next entry has needed bytes in at least two sectors, or in one
+  sector when it has no trailing fill and is not the last of its
+  descriptor
 * the next entry's beat has arrived (the head of the response buffer when
   the next entry shares the beat of the step's entry, and otherwise the
   beat after the head)
@@ -131,27 +133,36 @@ Within a descriptor (a paired step), the taken sector continues the stream
 right after the entry's last byte, as a sector of the same entry would. No
 line is closed early and nothing is padded, so the step writes only the
 lines that its bytes complete. When the step's entry is the last of its
-descriptor (a joined step), the step must also start by offset 32 of its
-line, so the descriptor ends by offset 64. The taken sector is then placed at
+descriptor (a joined step), the next entry must have needed bytes in at
+least two sectors, and the step must also start by offset 32 of its line,
+so the descriptor ends by offset 64. The taken sector is then placed at
 offset 0 of the line after the descriptor's padded last line, which is the
-only line that the step writes. In both cases the rest of the next entry
-follows in steps of its own, from its second sector with needed bytes.
+only line that the step writes.
+
+The rest of the next entry follows in steps of its own, from its second
+sector with needed bytes. A next entry of one sector ends in the paired
+step. Both entries then return their unused staging space together, the
+status of both beats goes with the step, and both beats are popped in the
+same cycle when neither is shared with a later entry. The entry after the
+one that ended is loaded into the dispatch straight from the intake's last
+stage, so the dispatch loses no cycle.
 
 The entry intake registers each entry's first sector with its needed-byte
 mask and count, and the sums of the groups that the remaining sectors form,
 so the dispatch only selects registered values. The taken sector comes from
 the head beat or from the beat after it, chosen by the step's own entry, so
-slot 1 selects among eight registered sectors whatever the kind of step.
+slot 1 selects among eight sectors whatever the kind of step. While the
+beat after the head is still in the port register, it is taken from there.
 
 A step still carries a single sector in the following cases:
 
-* the next entry has needed bytes in one sector only, as at a window that
-  holds only sector 3 or only sector 0 of a row
+* the next entry has needed bytes in one sector only and is the last of
+  its descriptor, or the step's entry is the last of its descriptor and
+  the next descriptor's first window holds one sector
 * the step or the next entry carries fill
 * the next entry, or the beat that it needs, has not yet arrived
 
-The lone sector of a single-sector entry can still pair with the entry after
-it, so such a case costs half a step. At a descriptor of 16 lines whose
-first window holds one sector, the paired steps keep it at 16 steps, and
-strided 96-byte rows that fill sectors 0 to 2 of a window take three steps
-for every two rows.
+Each such case costs half a step. At a descriptor of 16 lines whose first
+window holds one sector, the paired steps keep it at 16 steps, and strided
+96-byte rows that fill sectors 0 to 2 of a window take three steps for
+every two rows.

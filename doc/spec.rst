@@ -255,14 +255,15 @@ the gap is written as zeros.
 
 At ``SECTORS`` = 2, a cycle that carries the last sector of a tracker entry
 alone and no fill can also carry the first sector of the next entry, when
-that entry reads a window, has no leading fill and has needed bytes in at
-least two sectors. Within a descriptor the sector takes its own stream
-position, right after the entry's last byte, so no line is closed early.
-When the entry is the last of its descriptor, the cycle must also start by
-offset 32 of its line, and the sector is placed at the start of the line
-after the padded last line, so the next descriptor still starts on a line.
-In both cases the order and bytes of the stream are those above. The
-conditions are given in full in the port slice document, section 4.
+that entry reads a window and has no leading fill. Within a descriptor the
+sector takes its own stream position, right after the entry's last byte, so
+no line is closed early, and a next entry of one sector ends in that cycle.
+When the entry is the last of its descriptor, the next entry must have
+needed bytes in two sectors or more, the cycle must start by offset 32 of
+its line, and the sector is placed at the start of the line after the
+padded last line, so the next descriptor still starts on a line. In both
+cases the order and bytes of the stream are those above. The conditions are
+given in full in the port slice document, section 4.
 
 Each descriptor starts on a line and every element is s bytes, so a fill
 byte at stream position P is byte P mod s of the fill value. The merge
@@ -337,17 +338,18 @@ tracker entries of a descriptor, because a strided row takes one entry for
 each window it touches and a window can hold an odd number of its sectors.
 A cycle that carries the last sector of an entry alone therefore also
 carries the first sector of the next entry, under the conditions of section
-2.7. Rows that fill whole sector pairs, rows whose windows hold an odd
-number of sectors, and descriptors whose first window holds one sector then
-take one cycle for every two sectors.
+2.7. Strided rows whose windows hold an odd number of their sectors, and
+descriptors whose first window holds one sector, then take one cycle for
+every two sectors.
 
-A cycle still carries a single sector when the next entry has needed bytes
-in one sector only, which happens where a row touches only sector 3 or only
-sector 0 of a window. The lone sector of that entry pairs with the entry
-after it, so each such case costs half a cycle. The cases are not among
-the conditions of the table, so a port can fall short of line rate on
-sector-aligned strided rows that start at sector 3 or end at sector 0 of a
-window. The rate of the sustained workload is given in section 3.5.
+The RTL does not meet the table for every sector-aligned row. A cycle still
+carries a single sector when the descriptor's last entry holds one sector,
+when the next descriptor's first window holds one sector, or when the beat
+that the next entry needs has not yet arrived. After a cycle that ends two
+entries, the next entry can also be missing from the dispatch or its beat
+from the response buffer for one cycle. Each case costs half a cycle or
+one cycle. The sustained workload therefore runs at 780.4 to 788.8 Gb/s
+(section 3.5), and the miss is listed with ``port_gbps``.
 
 3.2 Read latency covered
 ------------------------
@@ -417,7 +419,7 @@ its run under 800 Gb/s. ``port_gbps`` is the specification's goal of
 ==================  ===================  ========  ========  ==========================================================
 Figure              Run                  Judged    Gb/s      Traffic
 ==================  ===================  ========  ========  ==========================================================
-``port_gbps``       ``+test=workload``   goal      734.0     sector-aligned contiguous and strided rows of 64 to 512
+``port_gbps``       ``+test=workload``   goal      784.8     sector-aligned contiguous and strided rows of 64 to 512
                                                              bytes, one to five dimensions, 1 to 4 KB descriptors
 ``unaligned_gbps``  ``+test=workload``   no        755.6     contiguous, sector-unaligned rows, 1 to 4 KB descriptors,
                                                              the limit of two sectors a cycle (section 3.1)
@@ -428,12 +430,14 @@ Figure              Run                  Judged    Gb/s      Traffic
 ``rows160_gbps``    ``+test=boundary``   yes       800.0     contiguous aligned 160-byte rows from a window boundary, 2.5 KB descriptors
 ``rows80_gbps``     ``+test=boundary``   no        780.8     contiguous 80-byte rows, not sector aligned
 ``clipped_gbps``    ``+test=fill``       no        392.8     rows with fill on both sides of a read
-``strided_gbps``    ``+test=strided``    no        496.0     strided rows that cross windows (section 3.4)
+``strided_gbps``    ``+test=strided``    no        584.0     strided rows that cross windows (section 3.4)
 ==================  ===================  ========  ========  ==========================================================
 
-The figures are those of the testbench runs on the RTL of commit 34ddb70
-(run record R17), where every judged figure passes. The judged figures and
-the reported ones other than ``port_gbps`` are those of run record R14.
+The figures are those of the testbench runs (``make bench``, simulator
+seed 1) on the RTL of commit 2c6f8e2, which adds the paired step of section
+2.7, and every judged figure passes there. Before that change, on the RTL
+of commit 34ddb70 (run record R17), ``port_gbps`` was 734.0 Gb/s and
+``strided_gbps`` 496.0 Gb/s, and the other figures were those of the table.
 ``joined64_gbps`` was 752.0 Gb/s before the joined cycle of section 2.7 and
 the read planner's earlier start of a descriptor.
 
@@ -442,14 +446,16 @@ sustained workload, which meets every condition of section 3.1. Each port
 keeps one payload limit (4, 2, 1 and 0.5 KB on ports 0 to 3), and every
 descriptor is a whole number of flits, so the formula of sections 3.3 and
 3.4 gives 800 Gb/s for every port. The run prints that formula's rate, and
-fails if it falls below line rate. It also prints the rate that the merge
-steps of section 3.1 allow, 744.5 Gb/s on the slowest port of seed 1,
-which the measured figure follows. Over seeds 1 to 6 ``port_gbps`` lay
-between 734.0 and 747.2 Gb/s. It misses the goal of 800 Gb/s because of
-the two cases of section 3.1, and the miss is listed in
-``signoff/pending``. ``unaligned_gbps`` is the earlier workload of the run,
-with its rows unchanged, and lay between 755.6 and 764.4 Gb/s over the same
-seeds.
+fails if it falls below line rate. It also prints a rate from a model of
+the merge steps that the RTL of commit 34ddb70 took, 745.9 Gb/s on the
+slowest port of seed 1. The paired step has left that model, and the
+measured figure now lies above it. Over workload seeds 1 to 6
+``port_gbps`` lay between 780.4 and 788.8 Gb/s, against 734.0 to
+747.2 Gb/s before. It misses the goal of 800 Gb/s because of the cases
+that section 3.1 lists, and the miss is listed in ``signoff/pending``.
+``unaligned_gbps`` is the earlier workload of the run, with its rows
+unchanged, and lay between 755.6 and 764.4 Gb/s over the same seeds, as
+before the change.
 
 4. Invalid descriptors
 ======================
