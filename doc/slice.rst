@@ -141,11 +141,12 @@ only line that the step writes.
 
 The rest of the next entry follows in steps of its own, from its second
 sector with needed bytes. A next entry of one sector ends in the paired
-step. Both entries then return their unused staging space together, the
-status of both beats goes with the step, and both beats are popped in the
-same cycle when neither is shared with a later entry. The entry after the
-one that ended is loaded into the dispatch straight from the intake's last
-stage, so the dispatch loses no cycle.
+step. Both entries then return their unused staging space together, and
+the status of both beats goes with the step. Each of the two beats that no
+later entry shares is popped, so the response buffer can give up two beats
+in one cycle. The entry after the one that ended is loaded into the
+dispatch straight from the intake's last stage, so the dispatch loses no
+cycle.
 
 The entry intake registers each entry's first sector with its needed-byte
 mask and count, and the sums of the groups that the remaining sectors form,
