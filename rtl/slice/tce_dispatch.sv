@@ -165,6 +165,7 @@ module tce_dispatch #(
   logic                     joined;
   logic                     took_first;
   logic                     lone_step;
+  logic                     lone_last;
   logic                     skipped;
   logic [7:0]               pair_bytes;
 
@@ -220,7 +221,7 @@ module tce_dispatch #(
                 | ((lead_step | data_step) & (sectors_left == 4'd0) & (current_trail_q == 8'd0));
     end_raw     = pair_step ? ({2'b00, offset_q} + pair_bytes) : ({2'b00, offset_q} + step_bytes);
     flush_later = ~current_flush_q & bytes_done & current_desc_last_q & (step_bytes > room_q);
-    flush       = current_flush_q | (bytes_done & current_desc_last_q & ~flush_later);
+    flush       = current_flush_q | (bytes_done & (current_desc_last_q | lone_last) & ~flush_later);
     entry_done  = bytes_done & ~flush_later;
   end
 
@@ -246,7 +247,8 @@ module tce_dispatch #(
   assign join_step = JOIN & current_valid_q & current_desc_last_q & ~current_flush_q
                    & current_has_read_q & current_pop_beat_q & current_single
                    & (current_lead_q == 8'd0) & (current_trail_q == 8'd0) & low_q
-                   & entry_valid & entry_has_read & (entry_lead == 8'd0) & entry_several
+                   & entry_valid & entry_has_read & (entry_lead == 8'd0)
+                   & (entry_several | ((entry_trail == 8'd0) & ~entry_desc_last))
                    & beat_next_valid;
 
   assign joined = fire & join_step;
@@ -263,15 +265,16 @@ module tce_dispatch #(
                    & current_has_read_q & current_single
                    & (current_lead_q == 8'd0) & (current_trail_q == 8'd0)
                    & entry_valid & entry_has_read & (entry_lead == 8'd0)
-                   & (entry_several | ((entry_trail == 8'd0) & ~entry_desc_last))
+                   & (entry_several | (entry_trail == 8'd0))
                    & (~current_pop_beat_q | beat_next_valid);
 
-  // A next entry of one sector ends in the paired step. The entry after it
-  // then goes straight from the intake's last stage to the current
-  // register, so the dispatch loses no cycle, and both beats can be popped.
-  assign lone_step  = pair_step & ~entry_several;
+  // A next entry of one sector ends in the paired or joined step, and may
+  // end its descriptor there. The entry after it then goes straight from
+  // the intake's last stage to the current register, so the dispatch loses
+  // no cycle, and both beats can be popped.
+  assign lone_step  = (pair_step | join_step) & ~entry_several;
+  assign lone_last  = pair_step & ~entry_several & entry_desc_last;
   assign skipped    = fire & lone_step;
-  assign after_take = skipped;
 
   assign pair_bytes = current_group_sum_q + {2'b00, entry_first_count};
   assign take_first = join_step | pair_step;
@@ -306,28 +309,39 @@ module tce_dispatch #(
   logic [1:0] beat_status;
   logic [1:0] lone_resp;
   logic [1:0] lone_status;
+  logic [1:0] pair_status;
   logic [1:0] step_status_next;
 
   assign entry_ready = ~current_valid_q | (fire & entry_done);
 
+  // The current register also takes the entry after the prepared one while
+  // the intake's output register is empty, as it is for a cycle after a
+  // step that ends two entries.
+  logic load_after;
+
+  assign load_after = skipped | ~entry_valid;
+  assign after_take = entry_ready & load_after;
+
   // OKAY and EXOKAY count as 0, and DECERR (3) outranks SLVERR (2). A
-  // paired entry that ends in the step adds its own beat's status.
+  // paired entry that ends in the step adds its own beat's status, and a
+  // joined one starts its descriptor's status.
   assign beat_status = (current_has_read_q && beat_resp[1]) ? beat_resp : 2'd0;
   assign lone_resp   = current_pop_beat_q ? beat_next_resp : beat_resp;
-  assign lone_status = (lone_step && lone_resp[1] && (lone_resp > beat_status)) ? lone_resp : beat_status;
+  assign lone_status = (lone_step && lone_resp[1]) ? lone_resp : 2'd0;
+  assign pair_status = (pair_step && (lone_status > beat_status)) ? lone_status : beat_status;
 
-  assign step_status_next = (lone_status > status_q) ? lone_status : status_q;
+  assign step_status_next = (pair_status > status_q) ? pair_status : status_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_valid_q <= 1'b0;
     end else if (entry_ready) begin
-      current_valid_q <= skipped ? after_valid : entry_valid;
+      current_valid_q <= load_after ? after_valid : entry_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (entry_ready && skipped) begin
+    if (entry_ready && load_after) begin
       current_has_read_q     <= after_has_read;
       current_pop_beat_q     <= after_pop_beat;
       current_desc_last_q    <= after_desc_last;
@@ -395,7 +409,7 @@ module tce_dispatch #(
         offset_q <= joined ? entry_first_count : '0;
         room_q   <= joined ? 8'd128 - {2'b00, entry_first_count} : 8'd128;
         low_q    <= 1'b1;
-        status_q <= '0;
+        status_q <= joined ? lone_status : '0;
       end else begin
         half_q   <= half_q ^ end_raw[6];
         offset_q <= end_raw[5:0];
@@ -525,7 +539,7 @@ module tce_dispatch #(
   always_ff @(posedge clk) begin
     if (fire && entry_done) begin
       unused_gap_q <= 8'(current_gap_q) + (lone_step ? 8'(entry_gap) : 8'd0);
-      if (!current_desc_last_q) begin
+      if (!current_desc_last_q && !lone_last) begin
         unused_pad_q <= 7'd0;
       end else if (end_raw[5:0] == 6'd0) begin
         unused_pad_q <= 7'd63;

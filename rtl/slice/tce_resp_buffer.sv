@@ -66,7 +66,7 @@ module tce_resp_buffer #(
 
   // A second pop takes the beat after the oldest in the same cycle, and
   // comes only while that beat is valid.
-  assign take        = pop & (count_q != '0);
+  assign take        = pop & ((count_q != '0) | rvalid_q);
   assign take_second = take & pop_second;
 
   always_ff @(posedge clk) begin
@@ -110,7 +110,8 @@ module tce_resp_buffer #(
     end
   end
 
-  // oldest beat
+  // The oldest beat is taken from the port register while the buffer is
+  // empty, so a cycle that pops two beats leaves no gap.
   logic [1025:0] head;
 
   always_comb begin
@@ -119,6 +120,9 @@ module tce_resp_buffer #(
       if (read_ptr_q == PTR_W'(i)) begin
         head = slot_q[i];
       end
+    end
+    if (count_q == '0) begin
+      head = {rresp_q, rdata_q};
     end
   end
 
@@ -145,7 +149,7 @@ module tce_resp_buffer #(
 
   assign axi_rready = rready_q;
   assign taken      = rvalid_q;
-  assign head_valid = count_q != '0;
+  assign head_valid = (count_q != '0) | rvalid_q;
   assign head_data  = head[1023:0];
   assign head_resp  = head[1025:1024];
   assign next_valid = (count_q >= COUNT_W'(2)) | ((count_q == COUNT_W'(1)) & rvalid_q);
