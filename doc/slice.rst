@@ -122,9 +122,8 @@ first sector of the next entry, on the following conditions:
 
 * the step holds no fill, and the entry has no fill left after it
 * the next entry reads a window and has no leading fill
-* the next entry has needed bytes in at least two sectors, or in one
-  sector when it has no trailing fill and is not the last of its
-  descriptor
+* the next entry has needed bytes in at least two sectors, or in one sector
+  and no trailing fill
 * the next entry's beat has arrived (the head of the response buffer when
   the next entry shares the beat of the step's entry, and otherwise the
   beat after the head)
@@ -132,38 +131,36 @@ first sector of the next entry, on the following conditions:
 Within a descriptor (a paired step), the taken sector continues the stream
 right after the entry's last byte, as a sector of the same entry would. No
 line is closed early and nothing is padded, so the step writes only the
-lines that its bytes complete. When the step's entry is the last of its
-descriptor (a joined step), the next entry must have needed bytes in at
-least two sectors, and the step must also start by offset 32 of its line,
-so the descriptor ends by offset 64. The taken sector is then placed at
-offset 0 of the line after the descriptor's padded last line, which is the
-only line that the step writes.
+lines that its bytes complete, unless the next entry ends its descriptor in
+the step. When the step's entry is the last of its descriptor (a joined
+step), the step must also start by offset 32 of its line, so the
+descriptor ends by offset 64, and a next entry of one sector must not be
+the last of its own descriptor. The taken sector is then placed at offset
+0 of the line after the descriptor's padded last line, which is the only
+line that the step writes.
 
 The rest of the next entry follows in steps of its own, from its second
-sector with needed bytes. A next entry of one sector ends in the paired
-step. Both entries then return their unused staging space together, and
-the status of both beats goes with the step. Each of the two beats that no
-later entry shares is popped, so the response buffer can give up two beats
-in one cycle. The entry after the one that ended is loaded into the
-dispatch straight from the intake's last stage, so the dispatch loses no
-cycle.
+sector with needed bytes. A next entry of one sector ends in the step.
+Both entries then return their unused staging space together. The status
+of its beat goes with the step in a paired step, and starts the next
+descriptor's status in a joined one. Each of the two beats that no later
+entry shares is popped, so the response buffer can give up two beats in
+one cycle.
 
 The entry intake registers each entry's first sector with its needed-byte
 mask and count, and the sums of the groups that the remaining sectors form,
 so the dispatch only selects registered values. The taken sector comes from
 the head beat or from the beat after it, chosen by the step's own entry, so
-slot 1 selects among eight sectors whatever the kind of step. While the
-beat after the head is still in the port register, it is taken from there.
+slot 1 selects among eight sectors whatever the kind of step. The response
+buffer shows a beat that is still in its port register as the head, while
+the buffer is empty, or as the beat after the head. The dispatch takes an
+entry straight from the intake's last stage while the intake's output
+register is empty, as it is for a cycle after a step that ends two
+entries.
 
-A step still carries a single sector in the following cases:
-
-* the next entry has needed bytes in one sector only and is the last of
-  its descriptor, or the step's entry is the last of its descriptor and
-  the next descriptor's first window holds one sector
-* the step or the next entry carries fill
-* the next entry, or the beat that it needs, has not yet arrived
-
-Each such case costs half a step. At a descriptor of 16 lines whose first
+A step still carries a single sector when the step or the next entry
+carries fill, or when the next entry or its beat has not yet arrived. Each
+such case costs half a step. At a descriptor of 16 lines whose first
 window holds one sector, the paired steps keep it at 16 steps, and strided
 96-byte rows that fill sectors 0 to 2 of a window take three steps for
 every two rows.

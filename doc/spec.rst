@@ -257,13 +257,13 @@ At ``SECTORS`` = 2, a cycle that carries the last sector of a tracker entry
 alone and no fill can also carry the first sector of the next entry, when
 that entry reads a window and has no leading fill. Within a descriptor the
 sector takes its own stream position, right after the entry's last byte, so
-no line is closed early, and a next entry of one sector ends in that cycle.
-When the entry is the last of its descriptor, the next entry must have
-needed bytes in two sectors or more, the cycle must start by offset 32 of
-its line, and the sector is placed at the start of the line after the
-padded last line, so the next descriptor still starts on a line. In both
-cases the order and bytes of the stream are those above. The conditions are
-given in full in the port slice document, section 4.
+no line is closed early. A next entry of one sector ends in that cycle, and
+may end its descriptor there. When the entry is the last of its
+descriptor, the cycle must start by offset 32 of its line, and the sector
+is placed at the start of the line after the padded last line, so the next
+descriptor still starts on a line. In both cases the order and bytes of
+the stream are those above. The conditions are given in full in the port
+slice document, section 4.
 
 Each descriptor starts on a line and every element is s bytes, so a fill
 byte at stream position P is byte P mod s of the fill value. The merge
@@ -342,14 +342,14 @@ carries the first sector of the next entry, under the conditions of section
 descriptors whose first window holds one sector, then take one cycle for
 every two sectors.
 
-The RTL does not meet the table for every sector-aligned row. A cycle still
-carries a single sector when the descriptor's last entry holds one sector,
-when the next descriptor's first window holds one sector, or when the beat
-that the next entry needs has not yet arrived. After a cycle that ends two
-entries, the next entry can also be missing from the dispatch or its beat
-from the response buffer for one cycle. Each case costs half a cycle or
-one cycle. The sustained workload therefore runs at 780.4 to 788.8 Gb/s
-(section 3.5), and the miss is listed with ``port_gbps``.
+A cycle still carries a single sector when the cycle or the next entry
+carries fill, which the table excludes, or when the next entry or its beat
+has not yet reached the dispatch. The next entry is missing for a cycle
+after a cycle that ends two entries, because the entry intake then holds
+no entry in its output register. On the sustained workload ``port_gbps``
+lies between 796.8 and 800.0 Gb/s over seeds 1 to 6 (section 3.5), so the
+RTL still misses the goal of 800 Gb/s on some seeds, and not all of that
+shortfall has been traced to these cases.
 
 3.2 Read latency covered
 ------------------------
@@ -419,9 +419,9 @@ its run under 800 Gb/s. ``port_gbps`` is the specification's goal of
 ==================  ===================  ========  ========  ==========================================================
 Figure              Run                  Judged    Gb/s      Traffic
 ==================  ===================  ========  ========  ==========================================================
-``port_gbps``       ``+test=workload``   goal      784.8     sector-aligned contiguous and strided rows of 64 to 512
+``port_gbps``       ``+test=workload``   goal      798.8     sector-aligned contiguous and strided rows of 64 to 512
                                                              bytes, one to five dimensions, 1 to 4 KB descriptors
-``unaligned_gbps``  ``+test=workload``   no        755.6     contiguous, sector-unaligned rows, 1 to 4 KB descriptors,
+``unaligned_gbps``  ``+test=workload``   no        758.0     contiguous, sector-unaligned rows, 1 to 4 KB descriptors,
                                                              the limit of two sectors a cycle (section 3.1)
 ``offset64_gbps``   ``+test=boundary``   yes       800.0     sector-aligned 64-byte rows at a 128-byte pitch
 ``stall_gbps``      ``+test=stall``      yes       800.0     ports 1 to 3 while the flit output of port 0 is held
@@ -430,16 +430,17 @@ Figure              Run                  Judged    Gb/s      Traffic
 ``rows160_gbps``    ``+test=boundary``   yes       800.0     contiguous aligned 160-byte rows from a window boundary, 2.5 KB descriptors
 ``rows80_gbps``     ``+test=boundary``   no        780.8     contiguous 80-byte rows, not sector aligned
 ``clipped_gbps``    ``+test=fill``       no        392.8     rows with fill on both sides of a read
-``strided_gbps``    ``+test=strided``    no        584.0     strided rows that cross windows (section 3.4)
+``strided_gbps``    ``+test=strided``    no        624.0     strided rows that cross windows (section 3.4)
 ==================  ===================  ========  ========  ==========================================================
 
 The figures are those of the testbench runs (``make bench``, simulator
-seed 1) on the RTL of commit 2c6f8e2, which adds the paired step of section
+seed 1) on the RTL of commit fb4faa2, which adds the paired step of section
 2.7, and every judged figure passes there. Before that change, on the RTL
-of commit 34ddb70 (run record R17), ``port_gbps`` was 734.0 Gb/s and
-``strided_gbps`` 496.0 Gb/s, and the other figures were those of the table.
-``joined64_gbps`` was 752.0 Gb/s before the joined cycle of section 2.7 and
-the read planner's earlier start of a descriptor.
+of commit 34ddb70 (run record R17), ``port_gbps`` was 734.0 Gb/s,
+``unaligned_gbps`` 755.6 Gb/s and ``strided_gbps`` 496.0 Gb/s, and the
+other figures were those of the table. ``joined64_gbps`` was 752.0 Gb/s
+before the joined cycle of section 2.7 and the read planner's earlier start
+of a descriptor.
 
 ``port_gbps`` is the slowest port over a window of 2,000 cycles of the
 sustained workload, which meets every condition of section 3.1. Each port
@@ -447,15 +448,14 @@ keeps one payload limit (4, 2, 1 and 0.5 KB on ports 0 to 3), and every
 descriptor is a whole number of flits, so the formula of sections 3.3 and
 3.4 gives 800 Gb/s for every port. The run prints that formula's rate, and
 fails if it falls below line rate. It also prints a rate from a model of
-the merge steps that the RTL of commit 34ddb70 took, 745.9 Gb/s on the
-slowest port of seed 1. The paired step has left that model, and the
+the merge steps that the RTL of commit 34ddb70 took (744.9 to 759.3 Gb/s
+on the four ports of seed 1). The paired step has left that model, so the
 measured figure now lies above it. Over workload seeds 1 to 6
-``port_gbps`` lay between 780.4 and 788.8 Gb/s, against 734.0 to
-747.2 Gb/s before. It misses the goal of 800 Gb/s because of the cases
-that section 3.1 lists, and the miss is listed in ``signoff/pending``.
-``unaligned_gbps`` is the earlier workload of the run, with its rows
-unchanged, and lay between 755.6 and 764.4 Gb/s over the same seeds, as
-before the change.
+``port_gbps`` lay between 796.8 and 800.0 Gb/s, against 734.0 to
+747.2 Gb/s before, and the miss of the goal is listed in
+``signoff/pending``. ``unaligned_gbps`` is the earlier workload of the run,
+with its rows unchanged, and lay between 756.0 and 765.2 Gb/s over the same
+seeds.
 
 4. Invalid descriptors
 ======================
