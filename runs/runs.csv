@@ -63,3 +63,4 @@ r20,2026-12-22,tce_clip,signoff,11.9,,4.8,0,0,,d692e1a,r20-closing-runs.rst
 r20,2026-12-23,tce_slice,signoff,13.4,,3.0,0,0,15178,d692e1a,r20-closing-runs.rst
 r20,2026-12-23,tce_top,signoff,1.2,,0.6,0,0,2891,d692e1a,r20-closing-runs.rst
 r20,2026-12-23,tce_clip_rev2,signoff,20.1,,6.6,0,0,11299,4a0a279,r20-closing-runs.rst
+r21,2026-12-23,tce_top,bench,,,,,,,fb4faa2,r21-port-rate-shortfall.rst
