@@ -348,8 +348,18 @@ has not yet reached the dispatch. The next entry is missing for a cycle
 after a cycle that ends two entries, because the entry intake then holds
 no entry in its output register. On the sustained workload ``port_gbps``
 lies between 796.8 and 800.0 Gb/s over seeds 1 to 6 (section 3.5), so the
-RTL still misses the goal of 800 Gb/s on some seeds, and not all of that
-shortfall has been traced to these cases.
+RTL still misses the goal of 800 Gb/s on some seeds.
+
+Run record R21 traces that shortfall to two causes. A packet is read out
+only once complete (section 2.9), and the merge writes at most one line a
+cycle, which is the rate of read-out. The backlog that covers a packet
+being assembled therefore builds up only in cycles in which read-out
+waits, about one packet of the payload limit in all (55 to 65 cycles on
+port 0, with its 4 KB limit). On port 0 some of these waits fall inside
+the measured window, 8 cycles of them on seed 6. The single-sector steps
+above lose half a line each, which read-out pays in the same way once a
+packet of the largest size is assembled. Every single-sector step of that
+record had a next entry that had not yet reached the dispatch.
 
 3.2 Read latency covered
 ------------------------
