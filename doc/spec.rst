@@ -351,7 +351,7 @@ lies between 796.8 and 800.0 Gb/s over seeds 1 to 6 (section 3.5), so the
 RTL still misses the goal of 800 Gb/s on some seeds.
 
 Run record R21 traces that shortfall to two causes. A packet is read out
-only once complete (section 2.9), and the merge writes at most one line a
+only once complete (section 2.9), and the merge assembles at most one line a
 cycle, which is the rate of read-out. The backlog that covers a packet
 being assembled therefore builds up only in cycles in which read-out
 waits, about one packet of the payload limit in all (55 to 65 cycles on

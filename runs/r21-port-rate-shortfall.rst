@@ -36,12 +36,12 @@ Seed  Port  Figure      Read-out idle before   Read-out idle in  W - R in     Si
 
 Two causes were found.
 
-The first is the read-out rule of the interface specification, section 3:
-a packet is sent only once all its lines are in staging. At two sectors a
-cycle the merge writes at most one line a cycle, exactly the read-out rate,
+The first is the read-out rule of the interface specification, section 3,
+by which a packet is sent only once all its lines are in staging. At two sectors a
+cycle the merge assembles at most one line a cycle, the read-out rate,
 so the backlog that covers a packet being assembled can only build up in
 cycles in which read-out waits. Over the aligned feed the read-out of each
-port waited in total about one packet of its payload limit: 55 to 65
+port waited in total about one packet of its payload limit, 55 to 65
 cycles on port 0 (64 lines at 4 KB), 31 to 33 on port 1 (32 lines), 15 to
 17 on port 2 and 7 to 10 on port 3. The ports with the smaller limits
 finish this before the window, but port 0 waits each time a packet longer
