@@ -79,7 +79,9 @@ cause.
 
 No change of the slice was made. Sending a packet before its last line is
 written would break the packet rule of the interface specification, and
-the merge can only gain rate over read-out with more sectors a cycle.
+holding a complete packet back until the backlog covers one of the largest
+limit would break its read-out limit of 6 cycles. The merge can only gain
+rate over read-out with more sectors a cycle.
 Removing the single-sector steps alone would not bring every seed to
 800 Gb/s, because the first packet of the largest size can still come
 inside the window, as on seed 6. Why each next entry was late at the
