@@ -86,6 +86,5 @@ Removing the single-sector steps alone would not bring every seed to
 800 Gb/s, because the first packet of the largest size can still come
 inside the window, as on seed 6. Why each next entry was late at the
 dispatch was not traced further, and whether seed 1 would reach 800 Gb/s
-without single-sector steps was not tried. The monitor and the two changed
-copies were not kept, so the counts of this record cannot be rebuilt from
-the repository.
+without single-sector steps was not tried. The monitor and the two changed copies are not part of the repository, so
+the counts of this record cannot be rebuilt from it.
