@@ -81,10 +81,10 @@ No change of the slice was made. Sending a packet before its last line is
 written would break the packet rule of the interface specification, and
 holding a complete packet back until the backlog covers one of the largest
 limit would break its read-out limit of 6 cycles. The merge can only gain
-rate over read-out with more sectors a cycle.
-Removing the single-sector steps alone would not bring every seed to
-800 Gb/s, because the first packet of the largest size can still come
-inside the window, as on seed 6. Why each next entry was late at the
-dispatch was not traced further, and whether seed 1 would reach 800 Gb/s
-without single-sector steps was not tried. The monitor and the two changed copies are not part of the repository, so
-the counts of this record cannot be rebuilt from it.
+rate over read-out with more sectors a cycle. Removing the single-sector
+steps alone would not bring every seed to 800 Gb/s, because the first packet
+of the largest size can still come inside the window, as on seed 6. Why each
+next entry was late at the dispatch was not traced further, and whether seed
+1 would reach 800 Gb/s without single-sector steps was not tried. The
+monitor and the two changed copies are not part of the repository, so the
+counts of this record cannot be rebuilt from it.
