@@ -408,3 +408,67 @@ following table, with the results of run record R18.
        floorplan check.
      - the floorplan check on the second revision
      - pass
+
+4. Paired merge step
+====================
+
+A change of the merge's dispatch, which pairs an entry's last sector with
+the next entry's first sector, was reviewed in the same way from the
+requirements and the documents (run record R21). The change was not taken
+into this release, so the fixes below are those of the documents, and the
+cases stand as goals of the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - 160-byte rows, three at a 224-byte pitch in four planes at 768
+       bytes, in 1,920-byte descriptors: a step that ends an entry and a
+       one-sector next entry leaves the dispatch without the entry after
+       them, so the next sector goes alone, 32 steps for 30 lines
+       (750 Gb/s).
+     - serious
+     - Proposed: an entry intake that holds one entry more. The change was
+       not taken, and the case is listed.
+     - ``planes_gbps`` in ``+test=boundary``, a goal of the top
+     - open: 665.6 Gb/s on this RTL, 748.8 on the change
+   * - P2
+     - The first descriptor after idle of 128-byte rows at a 160-byte pitch,
+       and a 1 KB descriptor from sector 3 after a 1,088-byte one, each take
+       17 steps for 16 lines under the change, against the 16 that its text
+       claimed.
+     - minor
+     - The claim went with the change, which was not taken.
+     - not run
+     - not taken
+   * - P3
+     - The specification, the port slice document and the interface
+       specification stated the change's rule differently in three places.
+     - minor
+     - The documents keep the rule of the RTL that was taken.
+     - reading of the documents
+     - closed
+   * - P4
+     - The change edited RTL that the documents call frozen, and had no
+       record of its layout, equivalence or mutants.
+     - serious
+     - Record R21 gives what was run on the change, and the RTL stays that
+       of commit 34ddb70.
+     - run record R21
+     - closed
+   * - P5
+     - 64-byte rows at a 128-byte pitch that start 96 bytes into a window
+       take one beat a row, not two, so the stated reason for their
+       400 Gb/s was wrong.
+     - minor
+     - Section 3.4 of the specification gives the tracker entries a row as
+       the cause.
+     - ``strided_gbps`` (reported)
+     - closed

@@ -344,8 +344,22 @@ Strided rows that fill whole sector pairs in every window, such as 64-byte
 rows at a 128-byte pitch or 128-byte rows from a window boundary, and
 contiguous rows that start at sector 0, 1 or 2 of a window, hold line
 rate. Both cases are misses of the RTL against this section, listed with
-``port_gbps`` in section 3.5. The RTL is frozen, and a fix needs a change
-to the merge's dispatch.
+``port_gbps`` in section 3.5, and the testbench measures each of them on
+all four ports (``pitch96_gbps`` to ``planes_gbps``).
+
+A third miss lies ahead of the merge. Descriptors of 1 KB whose rows each
+need a read every cycle, such as 128-byte rows over two windows, lose about
+two cycles a descriptor and run at 710 Gb/s (``reads1k_gbps``), while 2 KB
+descriptors of the same rows hold line rate. Its cause has not been traced.
+
+At two sectors a cycle the merge writes at most one line a cycle, which is
+the read-out rate, and read-out sends a packet only once all its lines are
+written. The merge therefore has no rate to spare, a half step lost is
+never made up, and a port with 4 KB packets holds line rate only if its
+merge never loses one. A change of the dispatch that paired sectors across
+entries (run record R21) brought ``port_gbps`` to 798.8 Gb/s and the four
+pairing rates to 800 Gb/s, but left ``planes_gbps`` at 748.8 Gb/s and was
+not taken into this release. The RTL is that of commit 34ddb70.
 
 3.2 Read latency covered
 ------------------------
@@ -400,8 +414,12 @@ channel cannot carry it at 800 Gb/s, whatever the merge width. The common
 case is a row of 64 to 127 bytes that crosses a window boundary. Its rate is
 about 12.5 Gb/s times the row length in bytes divided by the windows it
 touches, at most 800 Gb/s, so a 64-byte row over two windows runs at
-400 Gb/s and a 96-byte row over two at 600 Gb/s. This case is a limit against
-the 800 Gb/s requirement, and it is listed as such here and in the README.
+400 Gb/s and a 96-byte row over two at 600 Gb/s. Where consecutive rows
+share their boundary windows, as 64-byte rows at a 128-byte pitch that start
+96 bytes into a window do, each row takes one beat but two tracker entries,
+and the planner's one entry a cycle sets the same rate. This case is a limit
+against the 800 Gb/s requirement, and it is listed as such here and in the
+README.
 
 3.5 Measured figures
 --------------------
@@ -409,8 +427,10 @@ the 800 Gb/s requirement, and it is listed as such here and in the README.
 The testbench prints the rates in the following table, each that of the
 slowest port measured. A judged figure comes from traffic that meets the
 line-rate conditions of the interface specification, section 6, and fails
-its run under 800 Gb/s. ``port_gbps`` is the specification's goal of
-800 Gb/s, which sign-off judges, and the testbench only prints it.
+its run under 800 Gb/s. A goal comes from such traffic too, and the
+testbench only prints it, because the top's sign-off judges it at
+800 Gb/s. ``port_gbps`` is the specification's goal, and the rates of
+section 3.1's misses are goals as well.
 
 ==================  ===================  ========  ========  ==========================================================
 Figure              Run                  Judged    Gb/s      Traffic
@@ -427,10 +447,17 @@ Figure              Run                  Judged    Gb/s      Traffic
 ``rows80_gbps``     ``+test=boundary``   no        780.8     contiguous 80-byte rows, not sector aligned
 ``clipped_gbps``    ``+test=fill``       no        392.8     rows with fill on both sides of a read
 ``strided_gbps``    ``+test=strided``    no        496.0     strided rows that cross windows (section 3.4)
+``pitch96_gbps``    ``+test=boundary``   goal      616.0     96-byte rows, each in one window, 1 KB descriptors
+``pitch160_gbps``   ``+test=boundary``   goal      665.6     160-byte rows from a window boundary
+``pitch128_gbps``   ``+test=boundary``   goal      536.0     128-byte rows from sector 1, 2 KB descriptors
+``start96_gbps``    ``+test=boundary``   goal      752.0     1 KB descriptors of contiguous rows from sector 3
+``reads1k_gbps``    ``+test=boundary``   goal      710.4     1 KB descriptors of 128-byte rows over two windows
+``planes_gbps``     ``+test=boundary``   goal      665.6     160-byte rows, three at a 224-byte pitch in four planes
 ==================  ===================  ========  ========  ==========================================================
 
 The figures are those of the testbench runs on the RTL of commit 34ddb70
-(run record R17), where every judged figure passes. The judged figures and
+(run record R17, and run record R21 for the six goals of
+``+test=boundary``), where every judged figure passes. The judged figures and
 the reported ones other than ``port_gbps`` are those of run record R14.
 ``joined64_gbps`` was 752.0 Gb/s before the joined cycle of section 2.7 and
 the read planner's earlier start of a descriptor.
