@@ -10,10 +10,11 @@ SIGNOFF_CORES_tce_clip       ?= 4
 SIGNOFF_CORES_tce_clip_rev2  ?= 4
 SIGNOFF_CORES_TOP            ?= 14
 
-# SIGNOFF_RELEASE=1 runs every level against the release bars, under which
-# nothing may be open.
-SIGNOFF_RELEASE ?=
-SIGNOFF_FLAGS   := --record $(if $(SIGNOFF_RELEASE),--release)
+# Runs named in SIGNOFF_RELEASE_LEVELS are judged against the release bars,
+# under which nothing may be open and the figures must match those of
+# runs/signoff.csv. A release run can't record, so the others renew it.
+SIGNOFF_RELEASE_LEVELS ?=
+signoff_flags = $(if $(filter $(1),$(SIGNOFF_RELEASE_LEVELS)),--release,--record)
 
 .PHONY: signoff signoff-levels signoff-checks
 
@@ -28,7 +29,7 @@ REVISION2_SIGNOFF_VARS_tce_top  = -D first=$(REVISION1_BUILD)/tce_top -D slice=$
 
 # $(1) run name, $(2) configuration and its variables, $(3) cores. Prints
 # the verdict and leaves a file that marks a run that was not signed off.
-signoff_run = { signoff run $(2) $(SIGNOFF_FLAGS) -j $(3) --out $(SIGNOFF_OUT)/$(1) \
+signoff_run = { signoff run $(2) $(call signoff_flags,$(1)) -j $(3) --out $(SIGNOFF_OUT)/$(1) \
 	  > $(SIGNOFF_OUT)/$(1).log 2>&1 || touch $(SIGNOFF_OUT)/$(1).failed; \
 	  tail -n 1 $(SIGNOFF_OUT)/$(1).log; }
 
