@@ -11,7 +11,8 @@ slices and its box clip partition placed inside it. It runs on a
 1.5625 GHz engine clock (``core_clk``) and a 200 MHz register port clock
 (``cfg_clk``), and holds 44 SRAM macros. The first revision has 436,091
 standard cells after routing (Pitohui-TCE specification, section 1.1), and
-the second 436,910, with its own clip and top (run record R18). Its pins
+the second its own clip (68,219 cells) and top (27,727), counted from
+their final layouts (run record R22). Its pins
 lie on the north, south and west edges, and its east edge abuts the NIC's
 transport block.
 
@@ -137,11 +138,12 @@ and M2 rails and of its M8 straps, at x = 0. The grid's own pins are the
 M9 straps, and the chip's grid must take the positions from the abstract of
 the revision that it places.
 
-The static drop of the top is 0.93% on ``VDD`` and 1.04% on ``VSS`` in the
-first revision, within the top's 1.5% share of the 2.5% limit (run record
-R19), and each partition keeps within its 1.0% share (run record R20). In
+The static drop of the top is 0.89% on ``VDD`` and 1.06% on ``VSS`` in the
+first revision's sign-off run, within the top's 1.5% share of the 2.5%
+limit (run record R22), and each partition keeps within its 1.0% share (run record R20). In
 the second revision the clip's drop is 0.36% on ``VDD`` and 0.32% on
-``VSS`` (run record R18), and the top's drop was not read. These drops rest
+``VSS`` (run record R18), and the top's is 1.23% on ``VDD`` and 1.03% on
+``VSS`` in its sign-off run (run record R22). These drops rest
 on the power of the partitions, which includes that of the macros, and are
 estimates (section 9).
 
@@ -169,10 +171,10 @@ the registers and the skew across both levels are given in the following
 table. The limits are 650 ps and 120 ps.
 
 ==================  ===========================  ===========================
-Corner              First revision (R19)         Second revision (R18)
+Corner              First revision (R19)         Second revision (R22)
 ==================  ===========================  ===========================
-SS                  500.4 ps, skew 78.4 ps       538.6 ps, skew 74.2 ps
-FF                  334.8 ps, skew 57.7 ps       not recorded
+SS                  500.4 ps, skew 78.4 ps       510.3 ps, skew 84.3 ps
+FF                  334.8 ps, skew 57.7 ps       336.2 ps, skew 60.2 ps
 ==================  ===========================  ===========================
 
 The top's timing views count their port arcs from the clock pin, with this
@@ -361,9 +363,9 @@ Revision  Record  Title                                                        P
 first     R15     Integrated build and whole sign-off runs                     slice and clip layouts
 first     R19     Top closure: supply drop, V6 spacing, clock pin and ports    top layout
 first     R20     Closing whole sign-off runs                                  closing sign-off runs
-first     R22     not yet written                                              release run
+first     R22     Second revision closure and release runs                     release runs
 second    R18     Second revision with the east strip ceded                    clip and top layouts
-second    R22     not yet written                                              release run
+second    R22     Second revision closure and release runs                     layouts, release runs
 ========  ======  ===========================================================  ===========================
 
 The second revision's slice is the first revision's folder, with that
@@ -382,7 +384,7 @@ those views are estimates. They are the following:
   a path
 * the power of each level with its macros, such as the top's 769.3 mW at
   sign-off, which counts its partitions (run record R20), and the second
-  revision clip's 45.4 mW on the workload at TT (run record R18)
+  revision clip's 44.8 mW at sign-off (run record R22)
 * the static drops of section 3.2, which feed the power of the partitions
   into the grid
 

@@ -66,3 +66,8 @@ r20,2026-12-23,tce_clip_rev2,signoff,20.1,,6.6,0,0,11299,4a0a279,r20-closing-run
 r21-pair,2026-12-23,tce_slice,eco,11.0,0.0,3.2,0,0,27347,fb4faa2,r21-port-rate.rst
 r21-pair,2026-12-23,tce_top,eco,5.6,0.0,9.5,,,,fb4faa2,r21-port-rate.rst
 r21-pair,2026-12-23,tce_top_rev2,eco,-37.6,-53186.1,1.9,,,,fb4faa2,r21-port-rate.rst
+r22,2026-12-23,tce_slice,signoff,13.4,,3.0,0,0,15178,4462946,r22-release.rst
+r22,2026-12-23,tce_clip,signoff,11.9,,4.8,0,0,11168,4462946,r22-release.rst
+r22,2026-12-23,tce_top,signoff,1.2,,0.6,0,0,2891,4462946,r22-release.rst
+r22,2026-12-23,tce_clip_rev2,signoff,19.4,,2.5,0,0,11319,4462946,r22-release.rst
+r22,2026-12-23,tce_top_rev2,signoff,-0.6,-0.6,4.1,0,0,2852,4462946,r22-release.rst

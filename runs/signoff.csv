@@ -6,10 +6,16 @@ tce_clip,bench_idle_end_ns,6843.8
 tce_clip,bench_idle_start_ns,5563.8
 tce_clip,bench_joined64_gbps,800
 tce_clip,bench_offset64_gbps,800
+tce_clip,bench_pitch128_gbps,536
+tce_clip,bench_pitch160_gbps,665.6
+tce_clip,bench_pitch96_gbps,616
+tce_clip,bench_planes_gbps,665.6
 tce_clip,bench_port_gbps,734
+tce_clip,bench_reads1k_gbps,710.4
 tce_clip,bench_rows160_gbps,800
 tce_clip,bench_rows80_gbps,780.8
 tce_clip,bench_stall_gbps,800
+tce_clip,bench_start96_gbps,752
 tce_clip,bench_strided_gbps,496
 tce_clip,bench_unaligned_gbps,755.6
 tce_clip,bench_window_end_ns,4316.2
@@ -26,6 +32,39 @@ tce_clip,setup_slack_ns,0.011875
 tce_clip,synth_cells,58383
 tce_clip,timed_endpoints,66824
 tce_clip,wire_length_um,554902
+tce_clip_rev2,bench_clipped_gbps,392.8
+tce_clip_rev2,bench_cycles,10713
+tce_clip_rev2,bench_desc1k_gbps,800
+tce_clip_rev2,bench_idle_end_ns,6843.8
+tce_clip_rev2,bench_idle_start_ns,5563.8
+tce_clip_rev2,bench_joined64_gbps,800
+tce_clip_rev2,bench_offset64_gbps,800
+tce_clip_rev2,bench_pitch128_gbps,536
+tce_clip_rev2,bench_pitch160_gbps,665.6
+tce_clip_rev2,bench_pitch96_gbps,616
+tce_clip_rev2,bench_planes_gbps,665.6
+tce_clip_rev2,bench_port_gbps,734
+tce_clip_rev2,bench_reads1k_gbps,710.4
+tce_clip_rev2,bench_rows160_gbps,800
+tce_clip_rev2,bench_rows80_gbps,780.8
+tce_clip_rev2,bench_stall_gbps,800
+tce_clip_rev2,bench_start96_gbps,752
+tce_clip_rev2,bench_strided_gbps,496
+tce_clip_rev2,bench_unaligned_gbps,755.6
+tce_clip_rev2,bench_window_end_ns,4316.2
+tce_clip_rev2,bench_window_start_ns,3035.8
+tce_clip_rev2,cell_area_um2,11318.7
+tce_clip_rev2,core_area_um2,23376.1
+tce_clip_rev2,die_area_um2,24138
+tce_clip_rev2,excepted_endpoints,0
+tce_clip_rev2,exceptions,1
+tce_clip_rev2,hold_slack_ns,0.002515
+tce_clip_rev2,period_ns,0.64
+tce_clip_rev2,power_mw,44.8357
+tce_clip_rev2,setup_slack_ns,0.019353
+tce_clip_rev2,synth_cells,58383
+tce_clip_rev2,timed_endpoints,66824
+tce_clip_rev2,wire_length_um,520829
 tce_slice,bench_clipped_gbps,392.8
 tce_slice,bench_cycles,10713
 tce_slice,bench_desc1k_gbps,800
@@ -33,10 +72,16 @@ tce_slice,bench_idle_end_ns,6843.8
 tce_slice,bench_idle_start_ns,5563.8
 tce_slice,bench_joined64_gbps,800
 tce_slice,bench_offset64_gbps,800
+tce_slice,bench_pitch128_gbps,536
+tce_slice,bench_pitch160_gbps,665.6
+tce_slice,bench_pitch96_gbps,616
+tce_slice,bench_planes_gbps,665.6
 tce_slice,bench_port_gbps,734
+tce_slice,bench_reads1k_gbps,710.4
 tce_slice,bench_rows160_gbps,800
 tce_slice,bench_rows80_gbps,780.8
 tce_slice,bench_stall_gbps,800
+tce_slice,bench_start96_gbps,752
 tce_slice,bench_strided_gbps,496
 tce_slice,bench_unaligned_gbps,755.6
 tce_slice,bench_window_end_ns,4316.2
@@ -60,10 +105,16 @@ tce_top,bench_idle_end_ns,6843.8
 tce_top,bench_idle_start_ns,5563.8
 tce_top,bench_joined64_gbps,800
 tce_top,bench_offset64_gbps,800
+tce_top,bench_pitch128_gbps,536
+tce_top,bench_pitch160_gbps,665.6
+tce_top,bench_pitch96_gbps,616
+tce_top,bench_planes_gbps,665.6
 tce_top,bench_port_gbps,734
+tce_top,bench_reads1k_gbps,710.4
 tce_top,bench_rows160_gbps,800
 tce_top,bench_rows80_gbps,780.8
 tce_top,bench_stall_gbps,800
+tce_top,bench_start96_gbps,752
 tce_top,bench_strided_gbps,496
 tce_top,bench_unaligned_gbps,755.6
 tce_top,bench_window_end_ns,4316.2
@@ -81,30 +132,37 @@ tce_top,setup_slack_ns,0.00123
 tce_top,synth_cells,5665
 tce_top,timed_endpoints,23454
 tce_top,wire_length_um,598449
-tce_clip_rev2,bench_clipped_gbps,392.8
-tce_clip_rev2,bench_cycles,10713
-tce_clip_rev2,bench_desc1k_gbps,800
-tce_clip_rev2,bench_idle_end_ns,6843.8
-tce_clip_rev2,bench_idle_start_ns,5563.8
-tce_clip_rev2,bench_joined64_gbps,800
-tce_clip_rev2,bench_offset64_gbps,800
-tce_clip_rev2,bench_port_gbps,734
-tce_clip_rev2,bench_rows160_gbps,800
-tce_clip_rev2,bench_rows80_gbps,780.8
-tce_clip_rev2,bench_stall_gbps,800
-tce_clip_rev2,bench_strided_gbps,496
-tce_clip_rev2,bench_unaligned_gbps,755.6
-tce_clip_rev2,bench_window_end_ns,4316.2
-tce_clip_rev2,bench_window_start_ns,3035.8
-tce_clip_rev2,cell_area_um2,11299.3
-tce_clip_rev2,core_area_um2,23376.1
-tce_clip_rev2,die_area_um2,24138
-tce_clip_rev2,excepted_endpoints,0
-tce_clip_rev2,exceptions,1
-tce_clip_rev2,hold_slack_ns,0.006628
-tce_clip_rev2,period_ns,0.64
-tce_clip_rev2,power_mw,45.2351
-tce_clip_rev2,setup_slack_ns,0.020078
-tce_clip_rev2,synth_cells,58383
-tce_clip_rev2,timed_endpoints,66824
-tce_clip_rev2,wire_length_um,523599
+tce_top_rev2,bench_clipped_gbps,392.8
+tce_top_rev2,bench_cycles,10713
+tce_top_rev2,bench_desc1k_gbps,800
+tce_top_rev2,bench_idle_end_ns,6843.8
+tce_top_rev2,bench_idle_start_ns,5563.8
+tce_top_rev2,bench_joined64_gbps,800
+tce_top_rev2,bench_offset64_gbps,800
+tce_top_rev2,bench_pitch128_gbps,536
+tce_top_rev2,bench_pitch160_gbps,665.6
+tce_top_rev2,bench_pitch96_gbps,616
+tce_top_rev2,bench_planes_gbps,665.6
+tce_top_rev2,bench_port_gbps,734
+tce_top_rev2,bench_reads1k_gbps,710.4
+tce_top_rev2,bench_rows160_gbps,800
+tce_top_rev2,bench_rows80_gbps,780.8
+tce_top_rev2,bench_stall_gbps,800
+tce_top_rev2,bench_start96_gbps,752
+tce_top_rev2,bench_strided_gbps,496
+tce_top_rev2,bench_unaligned_gbps,755.6
+tce_top_rev2,bench_window_end_ns,4316.2
+tce_top_rev2,bench_window_start_ns,3035.8
+tce_top_rev2,cell_area_um2,2851.73
+tce_top_rev2,core_area_um2,183292
+tce_top_rev2,die_area_um2,208053
+tce_top_rev2,excepted_endpoints,396
+tce_top_rev2,exceptions,10
+tce_top_rev2,hold_slack_ns,0.004068
+tce_top_rev2,max_delays_ns,0.64
+tce_top_rev2,period_ns,0.64
+tce_top_rev2,power_mw,768.768
+tce_top_rev2,setup_slack_ns,-0.000609
+tce_top_rev2,synth_cells,5665
+tce_top_rev2,timed_endpoints,23454
+tce_top_rev2,wire_length_um,613663
