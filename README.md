@@ -8,7 +8,7 @@ The routed top level of the first revision (885.728 x 239.712 um), drawn by `mak
 
 ## Release 1.0
 
-Release 1.0 is commit 4462946. Its figures come from the whole sign-off runs of record R22, made by `make signoff` at that commit in a fresh clone with an empty build folder, and later commits change only records, documents and pending rows. **The design is not signed off as a whole.** The slice, the first revision's clip and the second revision's clip give SIGNOFF PASS. Both tops give SIGNOFF OPEN with 28 checks passed and none failed: they are open on the throughput goals that the RTL misses, and the second revision's top also on one setup path 0.6 ps short (below). Of the release runs that `signoff run --release` makes, 4462946RUNS.
+Release 1.0 is commit 4462946. Its figures come from the whole sign-off runs of record R22, made by `make signoff` at that commit in a fresh clone with an empty build folder, and later commits change only records, documents and pending rows. **The design is not signed off as a whole.** The slice, the first revision's clip and the second revision's clip give SIGNOFF PASS. Both tops give SIGNOFF OPEN with 28 checks passed and none failed: they are open on the throughput goals that the RTL misses, and the second revision's top also on one setup path 0.6 ps short (below). Under the release bars (`signoff run --release`), the first and second revisions' clips give SIGNOFF PASS; the slice's release run was not made, and a top's fails by the command's rule while its goals are open.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ Results are at the slow corner (SS, 0.63 V, 100 °C) with 5% derates unless the 
 
 The RTL is that of commit 34ddb70. A change of the merge's dispatch that paired sectors across tracker entries raised `port_gbps` to 798.8 Gb/s in the testbench, but was not taken into this release (record R21): the second revision's top missed setup by 37.6 ps on its slice views, and its review found a steady-state case at 750 Gb/s. Its commits are kept in the history.
 
-Closed: every level of both revisions routes without overflow or router violation and builds its GDS and hand-off views with `make handoff` and `make rev2-handoff`; the slice and both revisions' clips sign off (SIGNOFF PASS); the first revision's top passes every judged check other than its goals; the second revision's kept-edge pins are unmoved and its slice GDS is identical; every testbench run passes at every level, coverage is 100% of lines and branches, the routed netlists are proved equal to the RTL, the scan shift passes on all 40 chains, and the SLVT share, the four-state reset, the clock insertion delay and the clock skew pass.
+Closed: every level of both revisions routes without overflow or router violation and builds its GDS and hand-off views with `make handoff` and `make rev2-handoff`; the slice and both revisions' clips sign off (SIGNOFF PASS); the first revision's top passes every judged check other than its goals; the second revision's kept-edge pins are unmoved and its slice GDS is identical; every testbench run passes at every level, coverage is 100% of lines and branches, the routed netlists are proved equal to the RTL, the scan shift passes on all 40 chains (the second revision's on its layout of record R18), and the SLVT share, the four-state reset, the clock insertion delay and the clock skew pass.
 
 Open, each with its figure in `signoff/pending`:
 
