@@ -78,11 +78,10 @@ byte-identical to those of record R20 (final DEFs fd256e1d... and
 d137f658...), as is the first revision's top (59004749...). The second
 revision's clip and top end in cfbfcd06... and 43aad454....
 
-With the record written, the two clips were run once more with
-``--release``. The slice and the tops were not: the slice's release run
-did not fit beside the tops' runs in memory or before CI in time, and a
-release run of a top, whose goals are open, fails under the release bars,
-by which nothing may be open.
+With the record written, the slice and both clips were run once more with
+``--release``, the slice beside CI. The tops were not: a release run of a
+top, whose goals are open, fails under the release bars, by which nothing
+may be open, and each takes over half an hour.
 
 ===================  =============  ===========================================  ===========
 Run                  Flags          Verdict                                      Started
@@ -95,6 +94,7 @@ tce_top              ``--record``   SIGNOFF OPEN, 28 passed, open: goals        
 tce_top_rev2         ``--record``   SIGNOFF OPEN, 28 passed, open: slack, goals  07:13
 tce_clip             ``--release``  SIGNOFF PASS, 29 passed                      06:25
 tce_clip_rev2        ``--release``  SIGNOFF PASS, 30 passed                      07:01
+tce_slice            ``--release``  SIGNOFF PASS, 29 passed                      07:54
 ===================  =============  ===========================================  ===========
 
 3. Results
@@ -144,19 +144,30 @@ and +1.9 ps at FF. Its clock meets the insertion delay (510.3 ps) and
 skew (84.3 ps), and misses the budgets between the partition clock pins
 (27.9 ps against 25) and between the top's mean and slice 2's (42.7 ps
 against 20). The scan shift and idle power scripts of ``make rev2-checks``
-were stopped before they ended, because their simulation builds took the
-machine near its memory limit beside two sign-off runs. The first
+were stopped once, because their simulation builds took the machine near
+its memory limit beside two sign-off runs, and were run again beside the
+slice's release run. Every one of the 40 chains shifts its length with no
+bad bit (``check_scan_shift PASS``). The idle power script had not ended when this record was written, so the
+second revision's idle power is that of record R18. The first
 revision's checks were not run again: its layouts are those of record R19,
 whose checks stand.
 
 5. CI and what was not run
 ==========================
 
-CI was run from an empty HOME in a fresh clone after these runs, as section 5 of the README describes.
+``.ci/run`` was run with an empty HOME in a fresh clone of commit 748e612,
+which holds this record's layouts and scripts, and passed in 20 minutes,
+against 52.6 minutes in record R20. The function groups of the three
+levels now run side by side and beside the flow, and ended within 19
+minutes, the top last. CI's memory stayed near 11 GB, so the slice's
+release run was made beside it::
 
-The release runs of the slice and of both tops, the second revision's scan
-shift and idle power on its final layout, and the first revision's project
-checks were not run in this record, for the reasons given above. The
+    SIGNOFF PARTIAL tce_top (not signed off): 5 passed; not run: gatesim, ...
+    check_floorplan PASS
+    commit 748e612 rc=0 minutes 20
+
+The release runs of both tops and the first revision's project checks
+were not run in this record, for the reasons given above. The
 kernel's stop of the second revision's clip beside the other two
 partitions means that ``make signoff`` as committed runs one partition
 more at a time than this machine's memory holds when their simulation

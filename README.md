@@ -8,7 +8,7 @@ The routed top level of the first revision (885.728 x 239.712 um), drawn by `mak
 
 ## Release 1.0
 
-Release 1.0 is commit 4462946. Its figures come from the whole sign-off runs of record R22, made by `make signoff` at that commit in a fresh clone with an empty build folder, and later commits change only records, documents and pending rows. **The design is not signed off as a whole.** The slice, the first revision's clip and the second revision's clip give SIGNOFF PASS. Both tops give SIGNOFF OPEN with 28 checks passed and none failed: they are open on the throughput goals that the RTL misses, and the second revision's top also on one setup path 0.6 ps short (below). Under the release bars (`signoff run --release`), the first and second revisions' clips give SIGNOFF PASS; the slice's release run was not made, and a top's fails by the command's rule while its goals are open.
+Release 1.0 is commit 4462946. Its figures come from the whole sign-off runs of record R22, made by `make signoff` at that commit in a fresh clone with an empty build folder, and later commits change only records, documents and pending rows. **The design is not signed off as a whole.** The slice, the first revision's clip and the second revision's clip give SIGNOFF PASS. Both tops give SIGNOFF OPEN with 28 checks passed and none failed: they are open on the throughput goals that the RTL misses, and the second revision's top also on one setup path 0.6 ps short (below). Under the release bars (`signoff run --release`), the slice and both revisions' clips give SIGNOFF PASS; the tops' release runs were not made, because a top's fails by the command's rule while its goals are open.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Results are at the slow corner (SS, 0.63 V, 100 °C) with 5% derates unless the 
 | Target | Requirement | First revision | Second revision | Run (commit) |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | slice PASS (28 passed), clip PASS (28 passed), top OPEN (28 passed, open on its goals) | clip PASS (29 passed), top OPEN (28 passed, open on its goals and one setup path) | R22 (4462946) |
-| Release bars (`--release`) | every level | clip PASS (29 passed); slice and top not run | clip PASS (30 passed); top not run | R22 (4462946) |
+| Release bars (`--release`) | every level | slice PASS (29 passed), clip PASS (29 passed); top not run | clip PASS (30 passed); top not run | R22 (4462946) |
 | `core_clk` setup, sign-off | no negative slack | slice +13.4 ps, clip +11.9 ps, top +1.2 ps | clip +19.4 ps, top -0.6 ps on one input (listed) | R22 (4462946) |
 | Hold, sign-off | no negative slack at SS, TT and FF | slice +3.0 ps, clip +4.8 ps, top +0.6 ps | clip +2.5 ps, top +4.1 ps | R22 (4462946) |
 | `cfg_clk` setup | 5 ns, no negative slack | met at the top | met at the top | R22 (4462946) |
@@ -29,7 +29,7 @@ Results are at the slow corner (SS, 0.63 V, 100 °C) with 5% derates unless the 
 | Static IR drop | at most 2.5% a rail (top 1.5%, each partition 1.0%) | top 0.89% on VDD and 1.06% on VSS; every level passes sign-off's ir check | top 1.23% on VDD and 1.03% on VSS; every level passes sign-off's ir check | R22 (4462946) |
 | SLVT share | at most 32% of cells at each level | slice 22.49%, clip 20.50%, top 27.2% of routed cells | clip 15.83%, top 4.82% of placed cells | R15 (9ce3b87), R19 (5b163ff), R22 (4462946) |
 | Idle standard-cell power | at most 15% of full load | 15.1% (53.03 of 350.39 mW), missed (listed) | 13.5% on the layout of R18, not measured again | R17 (0aa1be3), R18 (6410f91) |
-| Scan shift | 40 chains, each shifts its length | all 40 chains pass | passed on the layout of R18, not run again | R15 (9ce3b87), R18 (6410f91) |
+| Scan shift | 40 chains, each shifts its length | all 40 chains pass | all 40 chains pass | R15 (9ce3b87), R22 (4462946) |
 | Four-state reset | no control output unknown after reset | pass | as first (same RTL) | R15 (9ce3b87) |
 | Port payload rate (`port_gbps`) | at least 800 Gb/s | 734.0 Gb/s, missed (listed); 798.8 with the change of R21, not taken | as first | R22 (4462946), R21 (fb4faa2) |
 | Sector-aligned rates (`pitch96`, `pitch160`, `pitch128`, `start96`, `reads1k`, `planes`) | 800 Gb/s each | 616.0, 665.6, 536.0, 752.0, 710.4, 665.6 Gb/s, missed (listed) | as first | R22 (4462946) |
@@ -50,7 +50,7 @@ Results are at the slow corner (SS, 0.63 V, 100 °C) with 5% derates unless the 
 
 The RTL is that of commit 34ddb70. A change of the merge's dispatch that paired sectors across tracker entries raised `port_gbps` to 798.8 Gb/s in the testbench, but was not taken into this release (record R21): the second revision's top missed setup by 37.6 ps on its slice views, and its review found a steady-state case at 750 Gb/s. Its commits are kept in the history.
 
-Closed: every level of both revisions routes without overflow or router violation and builds its GDS and hand-off views with `make handoff` and `make rev2-handoff`; the slice and both revisions' clips sign off (SIGNOFF PASS); the first revision's top passes every judged check other than its goals; the second revision's kept-edge pins are unmoved and its slice GDS is identical; every testbench run passes at every level, coverage is 100% of lines and branches, the routed netlists are proved equal to the RTL, the scan shift passes on all 40 chains (the second revision's on its layout of record R18), and the SLVT share, the four-state reset, the clock insertion delay and the clock skew pass.
+Closed: every level of both revisions routes without overflow or router violation and builds its GDS and hand-off views with `make handoff` and `make rev2-handoff`; the slice and both revisions' clips sign off (SIGNOFF PASS); the first revision's top passes every judged check other than its goals; the second revision's kept-edge pins are unmoved and its slice GDS is identical; every testbench run passes at every level, coverage is 100% of lines and branches, the routed netlists are proved equal to the RTL, the scan shift passes on all 40 chains of both revisions, and the SLVT share, the four-state reset, the clock insertion delay and the clock skew pass.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -60,8 +60,8 @@ Open, each with its figure in `signoff/pending`:
 - flat timing at -10.9 ps (first revision) and -23.2 ps (second) on the top's descriptor inputs: the flat view takes its reference register from the mean of all registers, which the slices dominate, and the tops hold their registers up to 27.1 and 42.7 ps from a partition's mean, against the plan's 20 ps (runs R19 and R22)
 - the plan's clock budgets: the slices' port registers 26.1 ps from their mean against 25 ps, and the second revision's partition pins 27.9 ps apart against 25 ps (runs R19 and R22)
 - the first revision's top signs off its judged checks with 1.2 ps of setup and 0.6 ps of hold to spare, and layouts that differ only in the grid moved them by up to 23 ps (run R19)
-- the release bars were judged only on the two clips; the slice's release run did not fit in this release's runs, and a top's fails by the command's rule while its goals are open (run R22)
-- the second revision's scan shift and idle power were not measured again on its final layout (run R22)
+- the tops were not run against the release bars, under which a top fails while its goals are open (run R22)
+- the second revision's idle power was not measured again on its final layout (13.5% on the layout of run R18)
 - three surviving mutants of the slice (the dispatch's term in the root gate's wake, read-out's issue term in its busy flag and a condition of the read planner's push), whose reasons record R17 gives
 - the interface specification states no condition on the payload limit, though a run with a limit drawn for each descriptor measured 756.0 Gb/s (record R21)
 
@@ -79,4 +79,4 @@ The project needs the machine's `signoff` command, which is its sign-off, with V
 make ci
 ```
 
-`.ci/run` installs what CI needs and calls this. Its last run, from an empty HOME in a fresh clone, is given in run record R22. It runs the `lock`, `design`, `bench`, `mutants` and `coverage` groups of `signoff` on every level, side by side and beside the flow, then the flow at full size through detailed routing and the ECO stage on every level, judged against `signoff/pending` (router violations and negative slack that it does not list fail), then the equivalence proof of each level's routed netlist against the RTL, `signoff run --early` and the floorplan check on every placed level.
+`.ci/run` installs what CI needs and calls this. From an empty HOME in a fresh clone of commit 748e612 on this machine it passed in 20 minutes, within its aim of 30 (run record R22); later commits change only documents and records. It runs the `lock`, `design`, `bench`, `mutants` and `coverage` groups of `signoff` on every level, side by side and beside the flow, then the flow at full size through detailed routing and the ECO stage on every level, judged against `signoff/pending` (router violations and negative slack that it does not list fail), then the equivalence proof of each level's routed netlist against the RTL, `signoff run --early` and the floorplan check on every placed level.
