@@ -147,8 +147,9 @@ against 20). The scan shift and idle power scripts of ``make rev2-checks``
 were stopped once, because their simulation builds took the machine near
 its memory limit beside two sign-off runs, and were run again beside the
 slice's release run. Every one of the 40 chains shifts its length with no
-bad bit (``check_scan_shift PASS``). The idle power script had not ended when this record was written, so the
-second revision's idle power is that of record R18. The first
+bad bit (``check_scan_shift PASS``). Idle standard-cell power comes to 14.5% of full load (50.79 of 349.83 mW)
+on the sustained workload, within the 15% limit (``check_idle_power
+PASS``); its full-load window is the first 400 cycles of the bench's. The first
 revision's checks were not run again: its layouts are those of record R19,
 whose checks stand.
 

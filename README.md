@@ -28,7 +28,7 @@ Results are at the slow corner (SS, 0.63 V, 100 °C) with 5% derates unless the 
 | Port registers | within 25 ps of their partition's mean arrival | clip 15.2 ps, slices 26.1 ps at SS by the project's script (listed); sign-off's clock check passes | clip 10.6 ps, slices as first | R19 (5b163ff), R22 (4462946) |
 | Static IR drop | at most 2.5% a rail (top 1.5%, each partition 1.0%) | top 0.89% on VDD and 1.06% on VSS; every level passes sign-off's ir check | top 1.23% on VDD and 1.03% on VSS; every level passes sign-off's ir check | R22 (4462946) |
 | SLVT share | at most 32% of cells at each level | slice 22.49%, clip 20.50%, top 27.2% of routed cells | clip 15.83%, top 4.82% of placed cells | R15 (9ce3b87), R19 (5b163ff), R22 (4462946) |
-| Idle standard-cell power | at most 15% of full load | 15.1% (53.03 of 350.39 mW), missed (listed) | 13.5% on the layout of R18, not measured again | R17 (0aa1be3), R18 (6410f91) |
+| Idle standard-cell power | at most 15% of full load | 15.1% (53.03 of 350.39 mW), missed (listed) | 14.5% (50.79 of 349.83 mW) | R17 (0aa1be3), R22 (4462946) |
 | Scan shift | 40 chains, each shifts its length | all 40 chains pass | all 40 chains pass | R15 (9ce3b87), R22 (4462946) |
 | Four-state reset | no control output unknown after reset | pass | as first (same RTL) | R15 (9ce3b87) |
 | Port payload rate (`port_gbps`) | at least 800 Gb/s | 734.0 Gb/s, missed (listed); 798.8 with the change of R21, not taken | as first | R22 (4462946), R21 (fb4faa2) |
@@ -61,7 +61,6 @@ Open, each with its figure in `signoff/pending`:
 - the plan's clock budgets: the slices' port registers 26.1 ps from their mean against 25 ps, and the second revision's partition pins 27.9 ps apart against 25 ps (runs R19 and R22)
 - the first revision's top signs off its judged checks with 1.2 ps of setup and 0.6 ps of hold to spare, and layouts that differ only in the grid moved them by up to 23 ps (run R19)
 - the tops were not run against the release bars, under which a top fails while its goals are open (run R22)
-- the second revision's idle power was not measured again on its final layout (13.5% on the layout of run R18)
 - three surviving mutants of the slice (the dispatch's term in the root gate's wake, read-out's issue term in its busy flag and a condition of the read planner's push), whose reasons record R17 gives
 - the interface specification states no condition on the payload limit, though a run with a limit drawn for each descriptor measured 756.0 Gb/s (record R21)
 
