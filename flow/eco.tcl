@@ -39,9 +39,143 @@ report_line $report_dir/eco_summary.txt "before_limits    [expr {$limits_met ? "
 
 set routed_violations [lindex [regexp -inline {router_violations\s+(\d+)} \
   [read_file $report_dir/route_summary.txt]] 1]
+
+# --------------------------------------------------------------------------
+# Hold padding beyond the margins
+# --------------------------------------------------------------------------
+
+# Hold buffers put in at earlier stages stay, though the routed wires may
+# have given their paths the hold they were added for. On a port path whose
+# setup is short of eco_trim_setup_below, each such buffer is taken out
+# while the hold slack left after it stays at eco_trim_hold_keep or more.
+# Only chains of buffers from a port or a partition pin, or to one, are
+# judged, and none on a scan port, because this session times the
+# functional mode alone.
+proc single_input_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  if {![info exists ::buffer_masters($master)]} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    set ::buffer_masters($master) [expr {$cell ne "" && [get_property $cell is_buffer]}]
+  }
+  return $::buffer_masters($master)
+}
+
+proc signal_iterms {inst direction} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {($direction eq "output") == [$iterm isOutputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# The port or partition pin that a chain of buffers reaches from the buffer
+# (input: its driver, output: its load), INSTANCE/register for another load,
+# and "" where the chain branches or has another driver
+proc chain_end {inst direction} {
+  for {set step 0} {$step < 32} {incr step} {
+    set iterm [lindex [signal_iterms $inst [expr {$direction eq "input" ? "input" : "output"}]] 0]
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set others {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [$other getSigType] ni {POWER GROUND}
+          && [$other isOutputSignal] == ($direction eq "input")} {
+        lappend others $other
+      }
+    }
+    if {[llength $others] != 1} {
+      return ""
+    }
+    set next [[lindex $others 0] getInst]
+    if {[[$next getMaster] isBlock]} {
+      return "[$next getName]/[[[lindex $others 0] getMTerm] getName]"
+    }
+    if {![single_input_buffer $next]} {
+      return [expr {$direction eq "output" ? "[$next getName]/register" : ""}]
+    }
+    set inst $next
+  }
+  return ""
+}
+
+proc numeric_or {value fallback} {
+  return [expr {[string is double -strict $value] ? $value : $fallback}]
+}
+
+proc trim_hold_padding {{dry_run 0}} {
+  set trimmed {}
+  if {$::eco_trim_setup_below <= 0} {
+    return $trimmed
+  }
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || ![single_input_buffer $inst]} {
+      continue
+    }
+    set output [get_pins $name/[[[lindex [signal_iterms $inst output] 0] getMTerm] getName]]
+    set setup [numeric_or [get_property $output slack_max] 1e9]
+    if {$setup >= $::eco_trim_setup_below} {
+      continue
+    }
+    set source [chain_end $inst input]
+    set sink   [chain_end $inst output]
+    if {$source eq "" && ($sink eq "" || [string match */register $sink])} {
+      continue
+    }
+    if {[string match -nocase *scan* "$source $sink"]} {
+      continue
+    }
+    lappend candidates [list $setup $name]
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set inst [$block findInst $name]
+    set input  [get_pins $name/[[[lindex [signal_iterms $inst input] 0] getMTerm] getName]]
+    set output [get_pins $name/[[[lindex [signal_iterms $inst output] 0] getMTerm] getName]]
+    set setup [numeric_or [get_property $output slack_max] 1e9]
+    set hold  [numeric_or [get_property $output slack_min] -1e9]
+    set delay 0.0
+    foreach edge {rise fall} {
+      set late  [numeric_or [get_property $output arrival_min_$edge] 0.0]
+      set early [numeric_or [get_property $input arrival_min_$edge] 0.0]
+      set delay [expr {max($delay, $late - $early)}]
+    }
+    if {$setup >= $::eco_trim_setup_below || $hold - $delay < $::eco_trim_hold_keep} {
+      continue
+    }
+    if {$dry_run} {
+      lappend trimmed $name
+      continue
+    }
+    set nets [lmap iterm [concat [signal_iterms $inst input] [signal_iterms $inst output]] {
+      [$iterm getNet] getName
+    }]
+    remove_buffers [list $name]
+    if {[$block findInst $name] ne "NULL"} {
+      continue
+    }
+    incr ::trimmed_buffers
+    lappend trimmed {*}$nets
+  }
+  return [lsort -unique $trimmed]
+}
+
+set trimmed_buffers 0
+
+set trim_count [llength [trim_hold_padding 1]]
 # A database within the limits and the repair's margins is passed on
 # unchanged.
-set clean [expr {$limits_met && $setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin}]
+set clean [expr {$limits_met && $setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin
+                && $trim_count == 0}]
 if {$clean} {
   report_line $report_dir/eco_summary.txt "changed_cells    0"
   report_routed final $routed_violations
@@ -60,6 +194,8 @@ if {$clean} {
 
   remove_fillers
   global_route -start_incremental
+  set trimmed_nets [trim_hold_padding]
+  report_line $report_dir/eco_summary.txt "trimmed_buffers  $trimmed_buffers"
 
   # Detailed routes lengthen some nets beyond what repair on the global
   # routes saw: the slice's routed u_resp data nets broke the slew limit.
@@ -107,6 +243,12 @@ if {$clean} {
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] $net
       }
+    }
+  }
+  foreach name $trimmed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
     }
   }
   dict for {name net} $nets {

@@ -119,3 +119,8 @@ set fill_cells              {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASA
 # at an SRAM data pin 1.6 ps worse.
 set eco_setup_margin        8
 set eco_hold_margin         3
+
+# Hold buffers on port paths whose setup is short of the first figure (ps)
+# are taken out where the second is left of hold; 0 leaves them all.
+set eco_trim_setup_below    0
+set eco_trim_hold_keep      0

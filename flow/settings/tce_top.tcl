@@ -206,6 +206,16 @@ set cts_partition_latency {ss 264 ff 188}
 # A multi-corner session picks one reference register for the port delays,
 # the one nearest the mean at both corners, while sign-off picks the nearest
 # at each corner alone. At FF the two differed by up to 9 ps on the
-# descriptor ports, so the last repair keeps 10 ps of hold in hand.
+# descriptor ports, so the last repair keeps 10 ps of hold in hand. A
+# margin of 15 ps made hold repair put back 2,296 buffers at the first
+# revision's top and still end 5.5 ps short of it.
 set route_slew_margin    10
 set eco_hold_margin      10
+
+# The routed ports kept hold buffers that earlier stages had put in: at
+# FF slice 2's flit outputs had 59 ps of hold behind three of them, and
+# axi3_arready of the second revision 36 ps behind one that cost it 35 ps
+# of setup at SS. Sign-off read such port paths up to 5 ps from the flow's
+# extraction either way, hence the 15 ps at both ends.
+set eco_trim_setup_below 15
+set eco_trim_hold_keep   15
