@@ -7,7 +7,7 @@ SIGNOFF_OUT   := $(BUILD)/signoff
 # Cores of each run: the partitions' runs go side by side, the tops' alone
 SIGNOFF_CORES_tce_slice      ?= 6
 SIGNOFF_CORES_tce_clip       ?= 4
-SIGNOFF_CORES_tce_clip_rev2  ?= 4
+SIGNOFF_CORES_tce_clip_rev2  ?= 10
 SIGNOFF_CORES_TOP            ?= 14
 
 # Runs named in SIGNOFF_RELEASE_LEVELS are judged against the release bars,
@@ -33,8 +33,9 @@ signoff_run = { signoff run $(2) $(call signoff_flags,$(1)) -j $(3) --out $(SIGN
 	  > $(SIGNOFF_OUT)/$(1).log 2>&1 || touch $(SIGNOFF_OUT)/$(1).failed; \
 	  tail -n 1 $(SIGNOFF_OUT)/$(1).log; }
 
-# The partitions' runs first, side by side: each top's levels check reads
-# their reports when it starts. The two tops then run one at a time,
+# The partitions' runs first, two side by side, since three took the
+# machine past its memory: each top's levels check reads their reports when
+# it starts. The two tops then run one at a time,
 # because a whole run of a top takes most of the machine's memory. Every
 # level runs, and the target fails if any of them fails. A run whose only
 # misses are open items ends at exit 0. The figures go to runs/signoff.csv.
@@ -43,8 +44,8 @@ signoff-levels: handoff rev2-handoff
 	@rm -f $(SIGNOFF_OUT)/*.failed
 	@$(call signoff_run,tce_slice,signoff/tce_slice.toml,$(SIGNOFF_CORES_tce_slice)) & \
 	$(call signoff_run,tce_clip,signoff/tce_clip.toml,$(SIGNOFF_CORES_tce_clip)) & \
-	$(call signoff_run,tce_clip_rev2,signoff/revision2/tce_clip.toml $(REVISION2_SIGNOFF_VARS_tce_clip),$(SIGNOFF_CORES_tce_clip_rev2)) & \
 	wait
+	@$(call signoff_run,tce_clip_rev2,signoff/revision2/tce_clip.toml $(REVISION2_SIGNOFF_VARS_tce_clip),$(SIGNOFF_CORES_tce_clip_rev2))
 	@$(call signoff_run,tce_top,signoff/tce_top.toml,$(SIGNOFF_CORES_TOP))
 	@$(call signoff_run,tce_top_rev2,signoff/revision2/tce_top.toml $(REVISION2_SIGNOFF_VARS_tce_top),$(SIGNOFF_CORES_TOP))
 	@! ls $(SIGNOFF_OUT)/*.failed > /dev/null 2>&1
