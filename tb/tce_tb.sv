@@ -1766,6 +1766,51 @@ module tce_tb;
     end
     wait_idle(40000, "sparse rows after a full staging buffer");
     check_counters();
+
+    // Fill-only descriptors behind a read that the NoC holds, first at its
+    // address and then at its data. They need no read, so the port must
+    // take as many of them in either case. The number itself depends on
+    // the slice's buffers, so only the two counts are compared.
+    set_noc(1, 1, 100, 100);
+    for (int p = 0; p < 4; p++) begin
+      int behind_address;
+      int behind_data;
+      count_behind_read(p, 1, behind_address);
+      count_behind_read(p, 0, behind_data);
+      $display("  port %0d: %0d descriptors taken behind a held read address, %0d behind held data",
+               p, behind_address, behind_data);
+      if (behind_address != behind_data) begin
+        fail($sformatf("port %0d took %0d fill-only descriptors behind a held read address, %0d behind held data",
+                       p, behind_address, behind_data));
+      end
+    end
+    check_counters();
+  endtask
+
+  // The first descriptor reads exactly two windows, because the slice
+  // queues two read addresses ahead of the port and a third read would hold
+  // the planner in either case. Only the descriptors taken are counted,
+  // since the held read stops the output.
+  task automatic count_behind_read(input int port, input bit hold_address, output int taken);
+    longint    first = u_desc.posted[port];
+    bit [56:0] base  = 57'h38_0000_0000 * 57'(port + 1) + (hold_address ? 57'h0 : 57'h1_0000);
+    tce_desc   desc;
+
+    desc_gap_pct = 0;
+    axi_hold_ar[port] = hold_address;
+    axi_hold_r[port]  = !hold_address;
+    post(port, rows_desc(base, 0, 256, 1, 0, 64));
+    for (int k = 0; k < 64; k++) begin
+      desc = rows_desc(base + 57'h1000 + 57'(k * 256), 0, 64, 1, 0, 1);
+      desc.start[0] = 64;
+      post(port, desc);
+    end
+    cycles(1500);
+    taken = int'(u_desc.posted[port] - first);
+    axi_hold_ar[port] = 0;
+    axi_hold_r[port]  = 0;
+    drop_queued();
+    wait_idle(20000, "fill-only descriptors behind a held read");
   endtask
 
   // ------------------------------------------------------------------------
