@@ -93,6 +93,12 @@ endmodule
 // Binds
 // --------------------------------------------------------------------------
 
+// In a slice, the dispatch's busy term and read-out's issue_valid_q term
+// are never the only terms of the wake. An entry in the dispatch, a line
+// that read-out has just issued and a release on its way back all hold
+// staging space that the read planner counts until the release reaches it,
+// so the planner is busy in the same cycle. Sign-off's mutants that drop
+// either term change no edge of the gate and stay listed as survivors.
 bind tce_slice tce_gate_check #(
   .HELD     (8),
   .ARRIVING (1),
