@@ -259,15 +259,29 @@ hold:
   more 128-byte windows than it has 64-byte units,
 * descriptors of all four ports average at least 1 KB, since the descriptor
   port carries one descriptor every four cycles,
+* no packet is longer than the eight packets before it on its port
+  together,
 * the flit output is always ready.
+
+A port meets the packet condition when all its descriptors have the same
+payload limit and each is at least 1 KB long, whatever the limit. Where
+the limit changes from one descriptor to the next, a packet longer than
+the eight before it together costs the port one cycle for every 64 bytes
+of the difference. With a limit drawn from 64 B to 4 KB for each
+descriptor of 1 to 4 KB, a port ran at 756.0 to 762.4 Gb/s (run record
+R23). The first packet on a port that is longer than any before it also
+waits once for the difference, so a 4 KB limit gave 798.8 Gb/s over a
+window of 2,000 cycles.
 
 Rows that continue each other in memory are joined into one stream of
 reads, so only a descriptor's first and last window can be partly used, and
 contiguous rows that are not sector aligned come within a few percent of
 line rate (the testbench reports ``unaligned_gbps`` for such a workload).
 The RTL falls short of line rate for strided rows whose windows hold an odd
-number of their sectors, and for descriptors whose first window holds one
-sector, as the Pitohui-TCE specification gives in section 3.1.
+number of their sectors, for descriptors whose first window holds one
+sector, and for descriptors of fewer than 11 rows of 128 bytes that each
+cross a window boundary, as the Pitohui-TCE specification gives in
+section 3.1.
 Clipped rows, whose fill is merged in steps of its own, run below line rate.
 
 A strided row that touches more 128-byte windows than it has 64-byte units

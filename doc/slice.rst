@@ -40,9 +40,12 @@ turn. A slot is set up again once the last row of the descriptor that used
 it has left the planner's pipeline. Setup takes 10 cycles, and the first row
 of the new descriptor may enter the pipeline in the last of them.
 Descriptors of 16 rows or more therefore follow each other with no gap in
-the rows. A shorter descriptor can leave a gap, but with rows of 64 bytes or
-more the gap costs output only when a descriptor is below 1 KB, since its
-output then takes fewer than 16 cycles.
+the rows. A shorter descriptor can leave a gap, because the row pipeline's
+stages advance together and a first row that waits for its slot leaves
+empty stages ahead of it. The gap costs output only where the generator is
+busy in every cycle, which happens when each row takes a read for every
+64 bytes. 128-byte rows that each cross a window boundary lose two cycles
+a descriptor of 8 rows and none from 11 rows (run record R23).
 
 Fill is carried as follows. A read entry carries up to 128 bytes of its
 row's leading fill (on the row's first entry) and up to 128 bytes of

@@ -318,6 +318,9 @@ rows sector aligned, of 64 bytes or more and without fill   the merge takes two 
 rows contiguous, or touching no more 128-byte windows       each beat must bring 64 needed bytes on average, since
 than they have 64-byte units                                a port has one 1,024-bit read channel
 descriptors of all four ports at least 1 KB on average      a port receives one descriptor every 16 cycles (section 3.3)
+no packet longer than the eight packets before it on        read-out sends only complete packets and holds eight
+its port together                                           packet records, so the lines written ahead of it cover
+                                                            at most eight packets
 flit output always ready                                    a stalled output fills staging and stops the reads
 ==========================================================  ==========================================================
 
@@ -347,10 +350,16 @@ rate. Both cases are misses of the RTL against this section, listed with
 ``port_gbps`` in section 3.5, and the testbench measures each of them on
 all four ports (``pitch96_gbps`` to ``planes_gbps``).
 
-A third miss lies ahead of the merge. Descriptors of 1 KB whose rows each
-need a read every cycle, such as 128-byte rows over two windows, lose about
-two cycles a descriptor and run at 710 Gb/s (``reads1k_gbps``), while 2 KB
-descriptors of the same rows hold line rate. Its cause has not been traced.
+A third miss lies ahead of the merge, in the read planner. It has two
+descriptor slots, frees a slot only when its descriptor's last row leaves
+the entry generator, and then takes 10 cycles to set the slot up for the
+descriptor after next. The planner's eight row stages advance together,
+so a first row that reaches them before its slot is ready waits at the
+first stage and leaves empty stages ahead of it. Where every row takes a
+read for each 64 bytes, the generator has no idle cycle to hide them. A
+descriptor of 128-byte rows that each cross a window boundary then loses
+two cycles with 8 rows (1 KB, 710.4 Gb/s, ``reads1k_gbps``), one with 9 and
+half a cycle with 10, and holds line rate from 11 rows (run record R23).
 
 At two sectors a cycle the merge writes at most one line a cycle, which is
 the read-out rate, and read-out sends a packet only once all its lines are
@@ -360,6 +369,17 @@ merge never loses one. A change of the dispatch that paired sectors across
 entries (run record R21) brought ``port_gbps`` to 798.8 Gb/s and the four
 pairing rates to 800 Gb/s, but left ``planes_gbps`` at 748.8 Gb/s and was
 not taken into this release. The RTL is that of commit 34ddb70.
+
+The same balance sets the condition on packets. The lines written ahead of
+read-out grow only while read-out waits, and the merge holds back a line
+that would complete a ninth packet while read-out holds eight. After a run
+of short packets, a packet longer than the eight before it together
+therefore waits for the difference, one cycle for each line. A port whose
+descriptors all have one payload limit and are each at least 1 KB long
+meets the condition. With a limit drawn for each descriptor a port ran at
+756.0 to 762.4 Gb/s, and with 2 KB descriptors whose limits alternate
+between 64 bytes and 1 KB, each 1 KB packet waited 8 cycles (run record
+R23).
 
 3.2 Read latency covered
 ------------------------
