@@ -187,4 +187,8 @@ bound of eight packets was measured on long rows from sector 0 only, and
 not on the mix of ``+test=workload``, whose lost merge steps also cut the
 lead. No sign-off group, mutant, gate-level or power run was made, because
 neither the RTL nor the testbench changed. The records' bound was read
-from the RTL and the runs above, and not proved.
+from the RTL and the runs above, and not proved. The testbench does not
+check the new packet condition before it judges a rate. Every workload
+that it judges keeps one limit a port with descriptors of at least 1 KB,
+which meets the condition, and a workload that broke it would not be
+caught.

@@ -54,7 +54,7 @@ Closed: every level of both revisions routes without overflow or router violatio
 
 Open, each with its figure in `signoff/pending`:
 
-- the port rate `port_gbps` of 734.0 Gb/s and the six sector-aligned rates of 536.0 to 752.0 Gb/s, against 800 Gb/s, at both tops: at two sectors a cycle the merge pairs sectors only within a window, takes a step more for a one-sector first window, and has no rate to spare over read-out, and 1 KB descriptors that need a read every cycle lose about two cycles each ahead of the merge, a cause not yet traced (specification, section 3.1; records R21 and R22)
+- the port rate `port_gbps` of 734.0 Gb/s and the six sector-aligned rates of 536.0 to 752.0 Gb/s, against 800 Gb/s, at both tops: at two sectors a cycle the merge pairs sectors only within a window, takes a step more for a one-sector first window, and has no rate to spare over read-out, and 1 KB descriptors that need a read every cycle lose two cycles each in the read planner, whose two descriptor slots are set up again only after a descriptor's last row (specification, section 3.1; records R21, R22 and R23)
 - the second revision's top misses setup at SS by 0.6 ps on one input, `axi3_arready` into slice 3 behind a hold buffer (run R22)
 - idle power at 15.1% of full load against 15% in the first revision (run R17)
 - flat timing at -10.9 ps (first revision) and -23.2 ps (second) on the top's descriptor inputs: the flat view takes its reference register from the mean of all registers, which the slices dominate, and the tops hold their registers up to 27.1 and 42.7 ps from a partition's mean, against the plan's 20 ps (runs R19 and R22)
@@ -62,9 +62,8 @@ Open, each with its figure in `signoff/pending`:
 - the first revision's top signs off its judged checks with 1.2 ps of setup and 0.6 ps of hold to spare, and layouts that differ only in the grid moved them by up to 23 ps (run R19)
 - the tops were not run against the release bars, under which a top fails while its goals are open (run R22)
 - three surviving mutants of the slice (the dispatch's term in the root gate's wake, read-out's issue term in its busy flag and a condition of the read planner's push), whose reasons record R17 gives
-- the interface specification states no condition on the payload limit, though a run with a limit drawn for each descriptor measured 756.0 Gb/s (record R21)
 
-One limit is known and stays listed: a strided row that touches more 128-byte windows than it has 64-byte units cannot be carried at 800 Gb/s by one read channel. The testbench reports its rate as `strided_gbps` (496.0 Gb/s).
+One limit is known and stays listed: a strided row that touches more 128-byte windows than it has 64-byte units cannot be carried at 800 Gb/s by one read channel. The testbench reports its rate as `strided_gbps` (496.0 Gb/s). Line rate also needs that no packet be longer than the eight packets before it on its port, which one payload limit a port meets for descriptors of at least 1 KB (interface specification, section 6; record R23).
 
 The design is described in `doc/`: the Pitohui-TCE specification, interface specification, partition links, port slice, timing budgets, design review and integration notes. The runs are recorded in `runs/`, with excerpts of the sign-off reports in `runs/excerpts/`.
 
