@@ -37,8 +37,20 @@ a copy of the testbench with three more plusargs, the rows of a reads1k
 descriptor (``+reads_rows``) and a payload limit that alternates between
 two codes from one descriptor to the next (``+limit_small``,
 ``+limit_large``, ``+limit_every=2``). Neither the monitor nor the copy is
-part of the repository, so their counts can't be rebuilt from it. Every
-run ended in BENCH PASS.
+part of the repository, so their counts can't be rebuilt from it. The
+build takes the options of ``make bench-build`` and the file list of
+``rtl/tce_files.f``, with the copy in place of ``tb/tce_tb.sv`` and the
+monitor added, and its runs were::
+
+    Vtce_tb +verilator+seed+1 +test=boundary +reads_rows=R +period_ns=0.64
+    Vtce_tb +verilator+seed+1 +test=workload +aligned_form=0 +aligned_offset=0 \
+        +aligned_any_limit +seed=S +period_ns=0.64
+    Vtce_tb +verilator+seed+1 +test=workload +aligned_form=0 +aligned_offset=0 \
+        [+aligned_row_bytes=B] +limit_every=2 +limit_small=A +limit_large=C \
+        +period_ns=0.64
+
+with R from 8 to 14 and 16, S from 1 to 3, and the limit codes and row
+lengths of section 3. Every run ended in BENCH PASS.
 
 2. reads1k
 ==========
