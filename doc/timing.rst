@@ -143,9 +143,10 @@ middle of the south edge, the trunk reaches the partition pins in 179 to
 The top's registers are held to 20 ps of skew, so that the descriptor
 link's registers no longer lead the mean at SS and trail it at FF. The top
 then meets its port budgets at both corners in sign-off with the slices'
-budgets of the table unchanged, with 1.2 ps of setup and 0.6 ps of hold in
-hand (run record R19). The margin is that thin on the descriptor and
-completion ports, whose window is the narrowest.
+budgets of the table unchanged. Hold is thinnest on the descriptor and
+completion ports, whose window is the narrowest (0.6 ps at FF in run
+record R24). Setup came to 8.2 ps once the ECO stage took out the hold
+buffers that earlier stages had left on port paths (run record R24).
 
 3.2 Links between levels
 ------------------------
