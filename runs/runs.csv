@@ -72,3 +72,9 @@ r22,2026-12-23,tce_top,signoff,1.2,,0.6,0,0,2891,4462946,r22-release.rst
 r22,2026-12-23,tce_clip_rev2,signoff,19.4,,2.5,0,0,11319,4462946,r22-release.rst
 r22,2026-12-23,tce_top_rev2,signoff,-0.6,-0.6,4.1,0,0,2852,4462946,r22-release.rst
 r23,2026-12-23,tce_top,bench,,,,,,,85c6303,r23-rate-causes.rst
+r24,2026-12-23,tce_top,eco,7.1,0.0,10.1,0,0,183116,783b320,r24-hold-trim.rst
+r24,2026-12-23,tce_top_rev2,eco,9.7,0.0,9.9,0,0,178886,783b320,r24-hold-trim.rst
+r24,2026-12-23,tce_slice,signoff,13.4,,3.0,0,0,15178,783b320,r24-hold-trim.rst
+r24,2026-12-23,tce_clip,signoff,11.9,,4.8,0,0,11168,783b320,r24-hold-trim.rst
+r24,2026-12-23,tce_clip_rev2,signoff,19.4,,2.5,0,0,11319,783b320,r24-hold-trim.rst
+r24,2026-12-23,tce_top,signoff,8.2,,0.6,0,0,2629,783b320,r24-hold-trim.rst

@@ -119,19 +119,19 @@ tce_top,bench_strided_gbps,496
 tce_top,bench_unaligned_gbps,755.6
 tce_top,bench_window_end_ns,4316.2
 tce_top,bench_window_start_ns,3035.8
-tce_top,cell_area_um2,2890.75
+tce_top,cell_area_um2,2629.3
 tce_top,core_area_um2,183292
 tce_top,die_area_um2,212320
 tce_top,excepted_endpoints,396
 tce_top,exceptions,10
-tce_top,hold_slack_ns,0.000619
+tce_top,hold_slack_ns,0.000639
 tce_top,max_delays_ns,0.64
 tce_top,period_ns,0.64
-tce_top,power_mw,769.295
-tce_top,setup_slack_ns,0.00123
+tce_top,power_mw,768.094
+tce_top,setup_slack_ns,0.008243
 tce_top,synth_cells,5665
 tce_top,timed_endpoints,23454
-tce_top,wire_length_um,598449
+tce_top,wire_length_um,596669
 tce_top_rev2,bench_clipped_gbps,392.8
 tce_top_rev2,bench_cycles,10713
 tce_top_rev2,bench_desc1k_gbps,800
