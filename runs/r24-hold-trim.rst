@@ -115,7 +115,7 @@ tce_slice            ``--record``   SIGNOFF PASS, 28 passed                     
 tce_clip             ``--record``   SIGNOFF PASS, 28 passed                            17:16
 tce_clip_rev2        ``--record``   SIGNOFF PASS, 29 passed                            18:36
 tce_top              ``--record``   SIGNOFF OPEN, 28 passed, open: goals               18:59
-tce_top_rev2         ``--record``   TOP2RUN                                            19:28
+tce_top_rev2         ``--record``   FAIL on ir; drc, levels, goals not ended        19:28
 ===================  =============  =================================================  ===========
 
 The figures of the recording runs are given in the following table.
@@ -127,8 +127,21 @@ slice            +13.4 ps     +3.0 ps      177.7 mW     15,178 um²
 clip             +11.9 ps     +4.8 ps      44.7 mW      11,168 um²
 top              +8.2 ps      +0.6 ps      768.1 mW     2,629 um²
 clip, second     +19.4 ps     +2.5 ps      44.8 mW      11,319 um²
-top, second      TOP2ROW
+top, second      +11.5 ps     +6.9 ps      not read     not read
 ===============  ===========  ===========  ===========  ==============
+
+The second revision's top failed its IR drop check, which it had passed
+at 1.23% on VDD and 1.03% on VSS in record R22::
+
+    fail drop/VDD: 1.5236 % (at most 1.5), 10.7 mV at clkbuf_7_0_0_core_clk (28.35, 93.69)
+    fail drop/VSS: 1.5973 % (at most 1.5), 11.2 mV at clkbuf_7_0_0_core_clk (28.35, 93.42)
+
+The worst node is a clock buffer of the register tree in the west region.
+The hold trim changed the top's placement and tree, and the cause of the
+rise at that node was not traced in this record. Its slack (+11.5 ps of
+setup at SS, +6.9 ps of hold at FF) was read from the run's timing reports,
+because the run's drc, levels and goals groups had not ended when this
+record was written, so its verdict and figures are not final.
 
 The slice's mutant check read 29 of 30 mutants killed and 19 of 20 control
 mutants, with survivors 17 (``u_dispatch.busy`` stuck at 0 in the root

@@ -16,10 +16,10 @@ Results are at the slow corner (SS, 0.63 V, 100 °C) with 5% derates unless the 
 
 | Target | Requirement | First revision | Second revision | Run (commit) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | slice PASS (28 passed), clip PASS (28 passed), top OPEN (28 passed, open on its goals) | clip PASS (29 passed), top TOP2VERDICT | R24 (783b320) |
+| Sign-off | SIGNOFF PASS at every level | slice PASS (28 passed), clip PASS (28 passed), top OPEN (28 passed, open on its goals) | clip PASS (29 passed), top FAIL on its IR drop (1.52% on VDD and 1.60% on VSS against its 1.5% share, listed), every other group that ended passed; its drc, levels and goals groups had not ended when this was written | R24 (783b320) |
 | Release bars (`--release`) | every level | slice PASS (29 passed), clip PASS (29 passed); top not run | clip PASS (30 passed); top not run | R22 (4462946) |
-| `core_clk` setup, sign-off | no negative slack | slice +13.4 ps, clip +11.9 ps, top +8.2 ps | clip +19.4 ps, top TOP2SETUP | R24 (783b320) |
-| Hold, sign-off | no negative slack at SS, TT and FF | slice +3.0 ps, clip +4.8 ps, top +0.6 ps | clip +2.5 ps, top TOP2HOLD | R24 (783b320) |
+| `core_clk` setup, sign-off | no negative slack | slice +13.4 ps, clip +11.9 ps, top +8.2 ps | clip +19.4 ps, top +11.5 ps | R24 (783b320) |
+| Hold, sign-off | no negative slack at SS, TT and FF | slice +3.0 ps, clip +4.8 ps, top +0.6 ps | clip +2.5 ps, top +6.9 ps | R24 (783b320) |
 | `cfg_clk` setup | 5 ns, no negative slack | met at the top | met at the top | R24 (783b320) |
 | Flat timing across the levels | no negative slack at SS and FF | SS setup -9.7 ps (19 endpoints: the top's descriptor and completion ports, and one clip register at -1.9 ps), SS hold +13.4 ps, FF setup +117.1 ps, FF hold +3.8 ps (listed) | SS setup -23.2 ps (264 endpoints, the top's descriptor inputs), SS hold +13.4 ps, FF setup +100.9 ps, FF hold +1.9 ps, on the layout of R22 (listed) | R24 (783b320), R22 (4462946) |
 | Clock insertion delay | at most 650 ps across both levels | 500.4 ps at SS, 334.8 ps at FF | 510.3 ps at SS, 336.2 ps at FF | R24 (783b320), R22 (4462946) |
@@ -55,7 +55,8 @@ Closed: every level of both revisions routes without overflow or router violatio
 Open, each with its figure in `signoff/pending`:
 
 - the port rate `port_gbps` of 734.0 Gb/s and the six sector-aligned rates of 536.0 to 752.0 Gb/s, against 800 Gb/s, at both tops: at two sectors a cycle the merge pairs sectors only within a window, takes a step more for a one-sector first window, and has no rate to spare over read-out, and 1 KB descriptors that need a read every cycle lose two cycles each in the read planner, whose two descriptor slots are set up again only after a descriptor's last row (specification, section 3.1; records R21, R22 and R23). Three attempts missed it: the joined merge step (record R14), the read planner's sharing of a fetched window, and the paired step across entries (record R21)
-- idle power at 15.1% of full load against 15% in the first revision (run R17)
+- the second revision's top fails its static IR drop at 1.52% on VDD and 1.60% on VSS against the top's 1.5% share, at a clock buffer of the west region, after the hold trim (it read 1.23% and 1.03% in run R22); cause not traced, and that run's drc, levels and goals groups had not ended when this was written (run R24)
+- idle power at 15.1% of full load against 15% in the first revision (run R17); the idle power script was not run again after the hold trim
 - flat timing at -9.7 ps (first revision, run R24, worst on desc_ready) and -23.2 ps (second, on its layout of run R22, not run again) on the top's descriptor ports: the flat view takes its reference register from the mean of all registers, which the slices dominate, and the tops hold their registers up to 27.2 and 42.7 ps from a partition's mean, against the plan's 20 ps
 - the plan's clock budgets: the slices' port registers 26.1 ps from their mean against 25 ps, and the second revision's partition pins 27.9 ps apart against 25 ps (runs R19 and R22)
 - the first revision's top keeps only 0.6 ps of hold at FF on `cpl_ready`, where sign-off reads up to 9.4 ps less than the flow; a hold margin of 15 ps in the ECO stage put 2,296 buffers back and was not kept (run R24)
