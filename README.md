@@ -8,7 +8,7 @@ The routed top level of the first revision (885.728 x 239.712 um), drawn by `mak
 
 ## Release 1.1
 
-Release 1.1 is commit 783b320, which follows release 1.0 (commit 4462946, record R22) with a hold trim in the ECO stage of the tops, a new testbench check and the traced causes of two rate losses. Its figures come from the whole sign-off runs of record R24, made at that commit in a fresh clone with an empty build folder, and later commits change only records, documents and pending rows. **The design is not signed off as a whole.** The slice and both revisions' clips give SIGNOFF PASS. Both tops give SIGNOFF OPEN with every judged check passed: they are open on the throughput goals that the RTL misses (below). The tops' release runs (`signoff run --release`) were not made, because a top's fails by the command's rule while its goals are open; the slice and both clips passed the release bars in record R22 on the layouts that R24 rebuilds byte for byte.
+Release 1.1 is commit 783b320, which follows release 1.0 (commit 4462946, record R22) with a hold trim in the ECO stage of the tops, a new testbench check and the traced causes of two rate losses. Its figures come from the whole sign-off runs of record R24, made at that commit in a fresh clone with an empty build folder, and later commits change only records, documents and pending rows. **The design is not signed off as a whole.** The slice and both revisions' clips give SIGNOFF PASS. The first revision's top gives SIGNOFF OPEN with 28 checks passed and none failed: it is open on the throughput goals that the RTL misses (below). The second revision's top failed its IR drop check by up to 0.1 point after the hold trim, and its run had not ended when these figures were taken (below). The tops' release runs (`signoff run --release`) were not made, because a top's fails by the command's rule while its goals are open; the slice and both clips passed the release bars in record R22 on the layouts that R24 rebuilds byte for byte.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ Results are at the slow corner (SS, 0.63 V, 100 °C) with 5% derates unless the 
 
 The RTL is that of commit 34ddb70. A change of the merge's dispatch that paired sectors across tracker entries raised `port_gbps` to 798.8 Gb/s in the testbench, but was not taken into this release (record R21): the second revision's top missed setup by 37.6 ps on its slice views, and its review found a steady-state case at 750 Gb/s. Its commits are kept in the history.
 
-Closed: every level of both revisions routes without overflow or router violation and builds its GDS and hand-off views with `make handoff` and `make rev2-handoff`; the slice and both revisions' clips sign off (SIGNOFF PASS); both tops pass every judged check other than their goals, the second revision's top setup included since the ECO stage takes out hold padding beyond its margins (run R24); the second revision's kept-edge pins are unmoved and its slice GDS is identical; every testbench run passes at every level, coverage is 100% of lines and branches, the routed netlists are proved equal to the RTL, the scan shift passes on all 40 chains of both revisions, and the SLVT share, the four-state reset, the clock insertion delay and the clock skew pass.
+Closed: every level of both revisions routes without overflow or router violation and builds its GDS and hand-off views with `make handoff` and `make rev2-handoff`; the slice and both revisions' clips sign off (SIGNOFF PASS); the first revision's top passes every judged check other than its goals, and the second revision's top meets setup and hold since the ECO stage takes out hold padding beyond its margins (run R24); the second revision's kept-edge pins are unmoved and its slice GDS is identical; every testbench run passes at every level, coverage is 100% of lines and branches, the routed netlists are proved equal to the RTL, the scan shift passes on all 40 chains of both revisions, and the SLVT share, the four-state reset, the clock insertion delay and the clock skew pass.
 
 Open, each with its figure in `signoff/pending`:
 
