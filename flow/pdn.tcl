@@ -150,6 +150,63 @@ foreach x $stack_centres {
       -number_of_straps 2 -offset [snap_down [expr {$x - $step}] 0.004] -starts_with GROUND
   }
 }
+# Rows that end at a partition's west edge are fed from the west alone,
+# and the last regular strap can stand up to 8 um short of their end. A
+# row of clock buffers there read 1.6% of drop on 0.018 um rails (run
+# record R25), so a level can set grid_edge_pairs to stand a VSS and VDD
+# strap just inside each such end. A partition with signal pins on that
+# edge keeps its pin inset free of the pair's via stacks.
+proc pin_face_west {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box xMin] < [dbu 0.5]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc row_end_west_of {inst} {
+  set box [$inst getBBox]
+  set end ""
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] && [$row_box xMax] > [$box xMin] - [dbu 3.0]
+        && [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+      if {$end eq "" || [$row_box xMax] > $end} {
+        set end [$row_box xMax]
+      }
+    }
+  }
+  return $end
+}
+
+set edge_pairs {}
+if {[info exists grid_edge_pairs]} {
+  lassign $grid_edge_pairs edge_layer edge_width edge_spacing edge_inset edge_pin_inset
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set end [row_end_west_of $inst]
+    if {$end eq ""} {
+      continue
+    }
+    set inset [expr {[pin_face_west [$inst getMaster]] ? $edge_pin_inset : $edge_inset}]
+    set vdd [expr {[microns $end] - $inset - $edge_width / 2.0}]
+    set vss [snap_down [expr {$vdd - $edge_width - $edge_spacing}] 0.004]
+    lappend edge_pairs $vss
+    add_pdn_stripe -grid core -layer $edge_layer -width $edge_width -spacing $edge_spacing \
+      -pitch [expr {4 * ($edge_width + $edge_spacing)}] -number_of_straps 1 -offset $vss -starts_with GROUND
+  }
+}
+
 foreach connect $grid_connects {
   lassign $connect lower upper options
   add_pdn_connect -grid core -layers [list $lower $upper] {*}$options
@@ -176,6 +233,44 @@ if {[llength $macro_masters] > 0} {
 }
 
 pdngen
+
+# Each edge pair must keep clear of every other strap of its layer.
+proc strap_spans {layer} {
+  set spans {}
+  foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer && [$box getDY] > [dbu 20.0]} {
+          lappend spans [list [microns [$box xMin]] [microns [$box xMax]]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $spans]
+}
+
+if {[llength $edge_pairs] > 0} {
+  set spans [strap_spans $edge_layer]
+  foreach vss $edge_pairs {
+    set low [expr {$vss - $edge_width / 2.0}]
+    set high [expr {$low + 2 * $edge_width + $edge_spacing}]
+    set own 0
+    foreach span $spans {
+      lassign $span span_low span_high
+      if {$span_high < $low - $grid_edge_clearance || $span_low > $high + $grid_edge_clearance} {
+        continue
+      }
+      if {$span_low >= $low - 0.001 && $span_high <= $high + 0.001} {
+        incr own
+        continue
+      }
+      error "pdn: the $edge_layer edge pair at $vss um comes within $grid_edge_clearance um of a strap at $span_low um"
+    }
+    if {$own != 2} {
+      error "pdn: the $edge_layer edge pair at $vss um has $own straps"
+    }
+  }
+}
 
 # --------------------------------------------------------------------------
 # Results

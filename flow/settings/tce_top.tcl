@@ -84,6 +84,14 @@ set grid_stack_clearance {M7 0.2 M9 1.0}
 # spacing, which the router's default arrays break.
 set grid_connects        {{M1 M2} {M2 M7 {-cut_pitch 0.078}} {M7 M8} {M8 M9 {-cut_pitch 0.114}}}
 set grid_macro_connects  {{M6 M7 {-cut_pitch 0.078}}}
+
+# The rows of the west region and of each channel end on a partition's west
+# edge up to 8 um from the last M7 strap of a net. A pair of M7 straps
+# stands 0.1 um inside each such end (layer, width, spacing, inset, inset
+# before a partition with pins on that edge), at least 0.3 um from every
+# other strap.
+set grid_edge_pairs      {M7 0.544 0.56 0.1 2.0}
+set grid_edge_clearance  0.3
 set grid_macro_halo      0.0
 set grid_pins            M9
 
