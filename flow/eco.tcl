@@ -171,6 +171,53 @@ proc trim_hold_padding {{dry_run 0}} {
 
 set trimmed_buffers 0
 
+# --------------------------------------------------------------------------
+# Hold mend
+# --------------------------------------------------------------------------
+
+# Hold repair can stop short of its margin (RSZ-0064) at an endpoint that
+# shares its fan-in with a path that has no setup to give. Each endpoint
+# still under eco_mend_hold_below then takes delay cells on its own pin,
+# one at a time, as long as the pin keeps the setup margin.
+proc mend_hold {} {
+  set ::mended_hold 0
+  if {$::eco_mend_hold_below eq ""} {
+    return
+  }
+  set block [ord::get_db_block]
+  set ends {}
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min {*}[scene_option {ss ff} $corner] \
+                    -slack_max $::eco_mend_hold_below -group_path_count 1000 -endpoint_path_count 1] {
+      lappend ends [get_full_name [get_property $path endpoint]]
+    }
+  }
+  foreach end [lsort -unique $ends] {
+    set pin [get_pins $end]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    lassign [$inst getLocation] x y
+    for {set count 0} {$count < $::eco_mend_cells} {incr count} {
+      set hold [numeric_or [get_property $pin slack_min] 1e9]
+      set setup [numeric_or [get_property $pin slack_max] -1e9]
+      if {$hold >= $::eco_mend_hold_below || $setup < $::eco_setup_margin} {
+        break
+      }
+      set name hold_mend$::mended_hold
+      insert_buffer -buffer_cell $::eco_mend_cell -load_pins [list $end] \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
+      set term [$inst findITerm [string range $end [expr {[string last / $end] + 1}] end]]
+      set buffer [[[$term getNet] getFirstOutput] getInst]
+      if {[numeric_or [get_property $pin slack_max] -1e9] < $::eco_setup_margin} {
+        remove_buffers [list [$buffer getName]]
+        break
+      }
+      incr ::mended_hold
+    }
+    puts [format "eco: hold mend at %s, %.1f ps of hold and %.1f ps of setup" $end \
+      [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+}
+
 set trim_count [llength [trim_hold_padding 1]]
 # A database within the limits and the repair's margins is passed on
 # unchanged.
@@ -211,6 +258,8 @@ if {$clean} {
   if {[llength $route_hold_dont_use] > 0} {
     unset_dont_use $route_hold_dont_use
   }
+  mend_hold
+  report_line $report_dir/eco_summary.txt "mended_hold      $mended_hold"
 
   # Unchanged cells are locked, so that legalisation moves only the new and
   # resized ones.

@@ -124,3 +124,9 @@ set eco_hold_margin         3
 # are taken out where the second is left of hold; 0 leaves them all.
 set eco_trim_setup_below    0
 set eco_trim_hold_keep      0
+
+# Endpoints under the first figure (ps) of hold after repair take up to
+# eco_mend_cells of the cell on their own pin; empty leaves them.
+set eco_mend_hold_below     ""
+set eco_mend_cell           BUFx2_ASAP7_75t_R
+set eco_mend_cells          3

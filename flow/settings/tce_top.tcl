@@ -227,3 +227,8 @@ set eco_hold_margin      10
 # extraction either way, hence the 15 ps at both ends.
 set eco_trim_setup_below 15
 set eco_trim_hold_keep   15
+
+# Hold repair left the second revision's desc_valid 3.1 ps short at the
+# late register u_desc_link.middle_q[2], whose fan-in the early spent_q
+# registers share with 4 ps of setup, and sign-off read it 6.8 ps short.
+set eco_mend_hold_below  10
