@@ -138,12 +138,12 @@ and M2 rails and of its M8 straps, at x = 0. The grid's own pins are the
 M9 straps, and the chip's grid must take the positions from the abstract of
 the revision that it places.
 
-The static drop of the top is 0.89% on ``VDD`` and 1.06% on ``VSS`` in the
+The static drop of the top is 0.85% on ``VDD`` and 1.02% on ``VSS`` in the
 first revision's sign-off run, within the top's 1.5% share of the 2.5%
-limit (run record R22), and each partition keeps within its 1.0% share (run record R20). In
+limit (run record R25), and each partition keeps within its 1.0% share (run record R20). In
 the second revision the clip's drop is 0.36% on ``VDD`` and 0.32% on
-``VSS`` (run record R18), and the top's is 1.23% on ``VDD`` and 1.03% on
-``VSS`` in its sign-off run (run record R22). These drops rest
+``VSS`` (run record R18), and the top's is 0.69% on ``VDD`` and 1.03% on
+``VSS`` in its sign-off run (run record R25). These drops rest
 on the power of the partitions, which includes that of the macros, and are
 estimates (section 9).
 
@@ -364,8 +364,12 @@ first     R15     Integrated build and whole sign-off runs                     s
 first     R19     Top closure: supply drop, V6 spacing, clock pin and ports    top layout
 first     R20     Closing whole sign-off runs                                  closing sign-off runs
 first     R22     Second revision closure and release runs                     release runs
+first     R24     Hold trim and closing runs                                   top layout
+first     R25     Edge straps and closing runs                                 top layout, closing runs
 second    R18     Second revision with the east strip ceded                    clip and top layouts
 second    R22     Second revision closure and release runs                     layouts, release runs
+second    R24     Hold trim and closing runs                                   top layout
+second    R25     Edge straps and closing runs                                 top layout, closing runs
 ========  ======  ===========================================================  ===========================
 
 The second revision's slice is the first revision's folder, with that

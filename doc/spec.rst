@@ -943,10 +943,14 @@ each of its M6 supply pins. Over that point the top stands a VSS and a VDD
 strap on M7, 96 nm apart, and a VDD and a VSS strap on M9, and its M8
 straps run in pairs along the slices' pin pairs, so that the current
 climbs by vias alone. The regular straps are 0.544 um on M7 at 10.8 um,
-and 1.6 um on M9 at 21.6 um, shifted clear of those stacks. Every via
-array that places V6 cuts keeps them 78 nm apart. The top's drop is 0.89%
-on VDD and 1.06% on VSS in the first revision and 1.23% and 1.03% in the
-second (run record R22). The M8 pairs and the M9 stacks
+and 1.6 um on M9 at 21.6 um, shifted clear of those stacks. The rows of
+the west region and of each channel end on a partition's west edge, up to
+7.9 um from the last regular M7 strap of a net, so a VSS and a VDD strap
+of the regular rule stand on M7 just inside each such end, 0.1 um from
+it, or 2 um before the clip, whose signal pins face the last channel. Every via
+array that places V6 cuts keeps them 78 nm apart. The top's drop is 0.85%
+on VDD and 1.02% on VSS in the first revision and 0.69% and 1.03% in the
+second (run record R25). The M8 pairs and the M9 stacks
 stand closer than the deck's 1 um spacing for long edges (rules M8.S.6,
 M8.S.8, M9.S.6 and M9.S.8), which stock blocks break too and sign-off does
 not judge.

@@ -144,9 +144,11 @@ The top's registers are held to 20 ps of skew, so that the descriptor
 link's registers no longer lead the mean at SS and trail it at FF. The top
 then meets its port budgets at both corners in sign-off with the slices'
 budgets of the table unchanged. Hold is thinnest on the descriptor and
-completion ports, whose window is the narrowest (0.6 ps at FF in run
-record R24). Setup came to 8.2 ps once the ECO stage took out the hold
-buffers that earlier stages had left on port paths (run record R24).
+completion ports, whose window is the narrowest (3.5 ps at FF in the
+first revision and 1.3 ps in the second, run record R25). Setup came to
+8.2 ps once the ECO stage took out the hold buffers that earlier stages
+had left on port paths (run record R24), and to 10.7 ps in the first
+revision and 9.8 ps in the second with the grid of run record R25.
 
 3.2 Links between levels
 ------------------------

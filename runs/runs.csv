@@ -79,3 +79,8 @@ r24,2026-12-23,tce_clip,signoff,11.9,,4.8,0,0,11168,783b320,r24-hold-trim.rst
 r24,2026-12-23,tce_clip_rev2,signoff,19.4,,2.5,0,0,11319,783b320,r24-hold-trim.rst
 r24,2026-12-23,tce_top,signoff,8.2,,0.6,0,0,2629,783b320,r24-hold-trim.rst
 r24,2026-12-23,tce_top_rev2,signoff,11.5,,6.9,0,,,783b320,r24-hold-trim.rst
+r25,2026-12-24,tce_slice,signoff,13.4,,3.0,0,0,15178,7ad6bbd,r25-edge-straps.rst
+r25,2026-12-24,tce_clip,signoff,11.9,,4.8,0,0,11168,7ad6bbd,r25-edge-straps.rst
+r25,2026-12-24,tce_clip_rev2,signoff,19.4,,2.5,0,0,11319,7ad6bbd,r25-edge-straps.rst
+r25,2026-12-24,tce_top,signoff,10.7,,3.5,0,0,2627,fa5ece4,r25-edge-straps.rst
+r25,2026-12-24,tce_top_rev2,signoff,9.8,,1.3,0,0,2720,ee15e9d,r25-edge-straps.rst

@@ -119,19 +119,19 @@ tce_top,bench_strided_gbps,496
 tce_top,bench_unaligned_gbps,755.6
 tce_top,bench_window_end_ns,4316.2
 tce_top,bench_window_start_ns,3035.8
-tce_top,cell_area_um2,2629.3
+tce_top,cell_area_um2,2626.81
 tce_top,core_area_um2,183292
 tce_top,die_area_um2,212320
 tce_top,excepted_endpoints,396
 tce_top,exceptions,10
-tce_top,hold_slack_ns,0.000639
+tce_top,hold_slack_ns,0.003496
 tce_top,max_delays_ns,0.64
 tce_top,period_ns,0.64
-tce_top,power_mw,768.094
-tce_top,setup_slack_ns,0.008243
+tce_top,power_mw,768.04
+tce_top,setup_slack_ns,0.010716
 tce_top,synth_cells,5665
 tce_top,timed_endpoints,23454
-tce_top,wire_length_um,596669
+tce_top,wire_length_um,597241
 tce_top_rev2,bench_clipped_gbps,392.8
 tce_top_rev2,bench_cycles,10713
 tce_top_rev2,bench_desc1k_gbps,800
@@ -153,16 +153,16 @@ tce_top_rev2,bench_strided_gbps,496
 tce_top_rev2,bench_unaligned_gbps,755.6
 tce_top_rev2,bench_window_end_ns,4316.2
 tce_top_rev2,bench_window_start_ns,3035.8
-tce_top_rev2,cell_area_um2,2851.73
+tce_top_rev2,cell_area_um2,2719.49
 tce_top_rev2,core_area_um2,183292
 tce_top_rev2,die_area_um2,208053
 tce_top_rev2,excepted_endpoints,396
 tce_top_rev2,exceptions,10
-tce_top_rev2,hold_slack_ns,0.004068
+tce_top_rev2,hold_slack_ns,0.001257
 tce_top_rev2,max_delays_ns,0.64
 tce_top_rev2,period_ns,0.64
-tce_top_rev2,power_mw,768.768
-tce_top_rev2,setup_slack_ns,-0.000609
+tce_top_rev2,power_mw,768.493
+tce_top_rev2,setup_slack_ns,0.009778
 tce_top_rev2,synth_cells,5665
 tce_top_rev2,timed_endpoints,23454
-tce_top_rev2,wire_length_um,613663
+tce_top_rev2,wire_length_um,622150
