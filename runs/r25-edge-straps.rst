@@ -84,6 +84,10 @@ second leaf buffer, while the early ``spent_q`` registers share
 8 ps setup margin. It put one cell on ``middle_q[2]`` and left the other
 six short endpoints, whose setup would not keep the margin. The first top
 had none and is unchanged by the step (same final DEF, 79d0a262...).
+The flow's own extraction still reads the second top at -0.2 ps of setup
+at SS (``desc_port[0]`` to ``u_desc_link.spent_q[3]``) and +3.0 ps of hold
+at FF, where sign-off reads +9.8 and +1.3 ps. CI gates the flow's slack of
+the first revision's levels only, so that figure is not judged there.
 
 4. Closing runs
 ===============
