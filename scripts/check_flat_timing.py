@@ -35,6 +35,8 @@ def add_design_arguments(parser):
     parser.add_argument("--spef", required=True, help="the top's parasitics; {corner} stands for the corner")
     parser.add_argument("--partition", action="append", default=[], help="INSTANCE=SPEF of a partition")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--typical-only", nargs="*", default=[],
+                        help="macros with a typical view only, which the partitions derate by 10%%")
     parser.add_argument("--tree-built", type=int, choices=(0, 1), default=1)
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
     parser.add_argument("--work", required=True)
@@ -49,7 +51,7 @@ def design_settings(args, corner):
     require_files(libs + args.netlists + [spef, args.sdc] + partitions[1::2])
     return {"libs": libs, "netlists": args.netlists, "top": args.top, "spef": spef,
             "partition_spefs": partitions, "sdc": os.path.abspath(args.sdc), "tree_built": args.tree_built,
-            "corner": corner}
+            "typical_only": args.typical_only, "corner": corner}
 
 
 def judge_annotation(judge, results, log):
@@ -85,6 +87,11 @@ def main():
             linked = section(results, "linked", ["instances"], log)
             judge.note(f"     {linked['instances']:.0f} instances, timed in {seconds:.0f} s, log {log}")
             judge_annotation(judge, results, log)
+            derates = section(results, "derates", ["typical_only"], log)
+            if derates["typical_only"] < len(args.typical_only):
+                raise Unreadable(f"the macros' derates were not all set, see {log}")
+            judge.note(f"     10% derates on {derates['typical_only']:.0f} typical-only macro cells: "
+                       + (" ".join(args.typical_only) or "none"))
             slack = section(results, "slack", ["setup_wns", "setup_tns", "hold_wns", "hold_tns"], log)
             failing = section(results, "failing", ["setup_endpoints", "hold_endpoints"], log)
             section(results, "done", ["seconds"], log)

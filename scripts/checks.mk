@@ -40,7 +40,8 @@ CHECK_PARTITIONS   = $(foreach entry,$(CHECK_INSTANCES),--partition \
 
 CHECK_DESIGN       = --timer "$(CHECK_TIMER_CMD)" --top tce_top --netlists $(CHECK_NETLISTS) \
                      --liberty $(CHECK_LIBERTY) --spef $(call check_spef,tce_top) $(CHECK_PARTITIONS) \
-                     --sdc $(call func_sdc,tce_top) --tree-built $(CHECK_TREE_BUILT)
+                     --sdc $(call func_sdc,tce_top) --tree-built $(CHECK_TREE_BUILT) \
+                     --typical-only $(sort $(foreach level,$(LEVELS),$(MACROS_$(level))))
 CHECK_SPEFS        = $(foreach level,$(LEVELS),$(call check_spef,$(level)))
 
 CHECK_MODELS      := tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v tb/models/fakeram7_64x256.v

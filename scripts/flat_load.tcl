@@ -53,6 +53,21 @@ if {$::clock_tree_built} {
 }
 result constraints seconds [elapsed] clocks [llength [all_clocks]] tree_built $::clock_tree_built
 
+# The top's constraints derate every cell by 5%. The partitions' own take
+# 10% on their macros, which have a typical view only, and the flat view
+# must do the same.
+set typical_only 0
+foreach macro $::env(CHECK_TYPICAL_ONLY) {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells] == 0} {
+    error "flat_load: no library cell $macro"
+  }
+  set_timing_derate -early -cell_delay 0.90 $cells
+  set_timing_derate -late  -cell_delay 1.10 $cells
+  incr typical_only [llength $cells]
+}
+result derates typical_only $typical_only
+
 # --------------------------------------------------------------------------
 # Annotation
 # --------------------------------------------------------------------------
