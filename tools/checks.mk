@@ -6,3 +6,7 @@
 # parasitics, and estimates parasitics from a placed database.
 CHECK_TIMER       := laypnr
 CHECK_TIMER_FLAGS := -threads 2 -no_splash -exit
+
+# Settings that the timer needs to read timing as sign-off's timer does,
+# sourced by the checks from this folder
+CHECK_HOOKS       := tools/hooks/checks
