@@ -35,6 +35,7 @@ def add_design_arguments(parser):
     parser.add_argument("--spef", required=True, help="the top's parasitics; {corner} stands for the corner")
     parser.add_argument("--partition", action="append", default=[], help="INSTANCE=SPEF of a partition")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--hooks", required=True, help="folder of the timer's own settings (timer.tcl)")
     parser.add_argument("--typical-only", nargs="*", default=[],
                         help="macros with a typical view only, which the partitions derate by 10%%")
     parser.add_argument("--tree-built", type=int, choices=(0, 1), default=1)
@@ -49,9 +50,11 @@ def design_settings(args, corner):
     spef = corner_files([args.spef], corner)[0]
     partitions = partition_spefs(args.partition, corner)
     require_files(libs + args.netlists + [spef, args.sdc] + partitions[1::2])
+    if not os.path.isdir(args.hooks):
+        raise Unreadable(f"no folder {args.hooks} of the timer's settings")
     return {"libs": libs, "netlists": args.netlists, "top": args.top, "spef": spef,
             "partition_spefs": partitions, "sdc": os.path.abspath(args.sdc), "tree_built": args.tree_built,
-            "typical_only": args.typical_only, "corner": corner}
+            "typical_only": args.typical_only, "hooks": os.path.abspath(args.hooks), "corner": corner}
 
 
 def judge_annotation(judge, results, log):
@@ -87,6 +90,9 @@ def main():
             linked = section(results, "linked", ["instances"], log)
             judge.note(f"     {linked['instances']:.0f} instances, timed in {seconds:.0f} s, log {log}")
             judge_annotation(judge, results, log)
+            hooks = section(results, "hooks", ["timer"], log)
+            judge.note(f"     timer settings {os.path.join(args.hooks, 'timer.tcl')}"
+                       + ("" if hooks["timer"] else " (none in that folder)"))
             derates = section(results, "derates", ["typical_only"], log)
             if derates["typical_only"] < len(args.typical_only):
                 raise Unreadable(f"the macros' derates were not all set, see {log}")

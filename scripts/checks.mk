@@ -38,7 +38,7 @@ CHECK_LIBERTY      = $(call cell_libs,{CORNER}) \
 CHECK_PARTITIONS   = $(foreach entry,$(CHECK_INSTANCES),--partition \
                        $(call instance_field,$(entry),1)=$(call check_spef,$(call instance_field,$(entry),2)))
 
-CHECK_DESIGN       = --timer "$(CHECK_TIMER_CMD)" --top tce_top --netlists $(CHECK_NETLISTS) \
+CHECK_DESIGN       = --timer "$(CHECK_TIMER_CMD)" --hooks $(CHECK_HOOKS) --top tce_top --netlists $(CHECK_NETLISTS) \
                      --liberty $(CHECK_LIBERTY) --spef $(call check_spef,tce_top) $(CHECK_PARTITIONS) \
                      --sdc $(call func_sdc,tce_top) --tree-built $(CHECK_TREE_BUILT) \
                      --typical-only $(sort $(foreach level,$(LEVELS),$(MACROS_$(level))))
@@ -148,7 +148,7 @@ cell-growth:
 hold-padding: $(foreach level,$(LEVELS),hold-padding-$(level))
 
 hold-padding-%:
-	$(call CHECK_RUN,hold_padding) --timer "$(CHECK_TIMER_CMD)" --top $* --netlists $(call check_netlist,$*) \
+	$(call CHECK_RUN,hold_padding) --timer "$(CHECK_TIMER_CMD)" --hooks $(CHECK_HOOKS) --top $* --netlists $(call check_netlist,$*) \
 	  --liberty $(call cell_libs,{CORNER}) $(call macro_libs,$*) $(call block_libs,$*,{corner}) \
 	  --spef $(call check_spef,$*) --sdc $(call func_sdc,$*) --corners ss ff \
 	  --partition-names $(foreach entry,$(if $(filter tce_top,$*),$(CHECK_INSTANCES)),$(call instance_field,$(entry),1)) \

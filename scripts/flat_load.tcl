@@ -14,6 +14,15 @@ proc elapsed {} {
 
 set check_start [clock milliseconds]
 
+# The timer's own settings, where it needs any to read timing as sign-off's
+# timer does
+set timer_hook [file join $::env(CHECK_HOOKS) timer.tcl]
+set timer_hooked [file exists $timer_hook]
+if {$timer_hooked} {
+  source $timer_hook
+}
+result hooks timer $timer_hooked
+
 # --------------------------------------------------------------------------
 # Libraries and netlists
 # --------------------------------------------------------------------------
