@@ -20,10 +20,17 @@ CHECK_STAGE       ?= place
 CHECK_TREE_BUILT  ?= $(if $(filter place,$(CHECK_STAGE)),0,1)
 CHECK_NETLIST     ?= $(CHECK_STAGE).v
 
+# Port delays count from the mean clock arrival at the level's own
+# registers. Read flat, the top's constraints would take the mean of every
+# level's registers, which the slices dominate, so later stages read the
+# top's hand-off constraints, whose port delays name the register that the
+# top's own session chose.
 ifeq ($(CHECK_STAGE),place)
 check_spef         = $(CHECK_DIR)/spef/$(1).spef
+check_top_sdc      = $(call func_sdc,tce_top)
 else
 check_spef         = $(BUILD)/$(1)/handoff/$(1)_{corner}.spef
+check_top_sdc      = $(BUILD)/tce_top/handoff/tce_top.func.sdc
 endif
 check_netlist      = $(BUILD)/$(1)/$(CHECK_NETLIST)
 
@@ -40,7 +47,7 @@ CHECK_PARTITIONS   = $(foreach entry,$(CHECK_INSTANCES),--partition \
 
 CHECK_DESIGN       = --timer "$(CHECK_TIMER_CMD)" --hooks $(CHECK_HOOKS) --top tce_top --netlists $(CHECK_NETLISTS) \
                      --liberty $(CHECK_LIBERTY) --spef $(call check_spef,tce_top) $(CHECK_PARTITIONS) \
-                     --sdc $(call func_sdc,tce_top) --tree-built $(CHECK_TREE_BUILT) \
+                     --sdc $(check_top_sdc) --tree-built $(CHECK_TREE_BUILT) \
                      --typical-only $(sort $(foreach level,$(LEVELS),$(MACROS_$(level))))
 CHECK_SPEFS        = $(foreach level,$(LEVELS),$(call check_spef,$(level)))
 
