@@ -68,6 +68,13 @@ Port of ``tce_clip``       Port of ``tce_slice``    Dir   Width  Function
 
 The slice returns 16 initial row credits and 32 initial header credits.
 
+The clip's row link registers reset to 0 together with their valid bits and
+load only with a transfer. Between transfers ``rowN_addr``, ``rowN_fill`` and
+``rowN_last`` keep the last row sent, or 0 when no row has been sent since
+reset, and ``rowN_hdr_data`` keeps the last header word in the same way. The
+long wires of a row link then switch only when a row or a header word is
+sent, including while the walker waits for credits.
+
 Each valid descriptor is sent as a header of 14 words, word 0 first, followed
 by its rows in order, the last with ``row_last`` set. A header may be sent
 while the rows of the previous descriptor are still running, so the slice
