@@ -120,8 +120,9 @@ reason = "flip-flops become scan flops after the floorplan and are stitched by l
 
 # The same testbench with checkers bound to the kit's clock gate cells and
 # to the staging macros, which judge the root clock gates and measure the
-# packet read-out. The sign-off bench may not reach inside the design, so
-# they run here, where they count for coverage and mutants.
+# packet read-out, and one bound to the clip's row link ports, which judges
+# the words held between transfers. The sign-off bench may not reach inside
+# the design, so they run here, where they count for coverage and mutants.
 [[extra_bench]]
 top      = "tce_tb"
 files    = ["rtl/common/tce_sync.sv", "rtl/common/tce_sram_128x64.sv",
@@ -142,8 +143,8 @@ files    = ["rtl/common/tce_sync.sv", "rtl/common/tce_sram_128x64.sv",
             "tb/tce_axi_slave.sv", "tb/tce_flit_sink.sv",
             "tb/tce_cpl_sink.sv", "tb/tce_desc_driver.sv",
             "tb/tce_root_gate_probe.sv", "tb/tce_staging_probe.sv",
-            "tb/tce_tb.sv"]
-defines  = ["TCE_PROBES"]
+            "tb/tce_tb.sv", "tb/tce_link_probe.sv"]
+defines  = ["TCE_PROBES", "TCE_LINK_PROBE"]
 plusargs = ["+test=regs", "+test=workload"]
 
 # --------------------------------------------------------------------------
