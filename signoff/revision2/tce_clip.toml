@@ -136,6 +136,39 @@ stage  = "layout"
 reason = "flip-flops become scan flops after the floorplan and are stitched by location after global placement"
 
 # --------------------------------------------------------------------------
+# Probes in the cells
+# --------------------------------------------------------------------------
+
+# The same testbench with checkers bound to the kit's clock gate cells and
+# to the staging macros, which judge the root clock gates and measure the
+# packet read-out, and one bound to the clip's row link ports, which judges
+# the words held between transfers. The sign-off bench may not reach inside
+# the design, so they run here, where they count for coverage and mutants.
+[[extra_bench]]
+top      = "tce_tb"
+files    = ["rtl/common/tce_sync.sv", "rtl/common/tce_sram_128x64.sv",
+            "rtl/common/tce_sram_256x128.sv", "rtl/slice/tce_root_clock.sv",
+            "rtl/slice/tce_row_link_rx.sv", "rtl/slice/tce_plan_context.sv",
+            "rtl/slice/tce_plan_skid.sv", "rtl/slice/tce_read_plan.sv",
+            "rtl/slice/tce_entry_prep.sv", "rtl/slice/tce_step_ctrl.sv",
+            "rtl/slice/tce_dispatch.sv", "rtl/slice/tce_tracker.sv",
+            "rtl/slice/tce_resp_buffer.sv", "rtl/slice/tce_compact.sv",
+            "rtl/slice/tce_rotate.sv", "rtl/slice/tce_merge.sv",
+            "rtl/slice/tce_staging.sv", "rtl/slice/tce_readout.sv",
+            "rtl/slice/tce_cpl_tx.sv", "rtl/slice/tce_slice.sv",
+            "rtl/top/tce_payload_stage.sv", "rtl/top/tce_payload_pipe.sv",
+            "rtl/top/tce_control_pipe.sv", "rtl/top/tce_reset.sv",
+            "rtl/top/tce_desc_link.sv", "rtl/top/tce_cpl_link.sv",
+            "rtl/top/tce_reg_bridge.sv", "rtl/top/tce_event_counter.sv",
+            "rtl/top/tce_regs.sv", "rtl/top/tce_top.sv", "tb/tce_tb_pkg.sv",
+            "tb/tce_axi_slave.sv", "tb/tce_flit_sink.sv",
+            "tb/tce_cpl_sink.sv", "tb/tce_desc_driver.sv",
+            "tb/tce_root_gate_probe.sv", "tb/tce_staging_probe.sv",
+            "tb/tce_tb.sv", "tb/tce_link_probe.sv"]
+defines  = ["TCE_PROBES", "TCE_LINK_PROBE"]
+plusargs = ["+test=regs", "+test=workload"]
+
+# --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 
