@@ -20,8 +20,9 @@ BENCH_SOURCES   := tb/tce_tb_pkg.sv \
 # Checks bound inside the design, which the sign-off bench may not hold.
 # The gate check names internal signals, so only the RTL build takes it.
 # The probes find cells by instance name, and sign-off runs them as an
-# extra bench with the same define.
-BENCH_CHECKS    := tb/tce_gate_check.sv tb/tce_root_gate_probe.sv tb/tce_staging_probe.sv
+# extra bench with the same defines.
+BENCH_CHECKS    := tb/tce_gate_check.sv tb/tce_root_gate_probe.sv tb/tce_staging_probe.sv \
+                   tb/tce_link_probe.sv
 BENCH_RTL       = $(shell sed -e 's://.*::' $(BENCH_FILE_LIST) 2>/dev/null)
 
 # One entry a run. Commas stand for the spaces between plusargs, and the
@@ -49,7 +50,8 @@ BENCH_RUNS      := test=workload \
 BENCH_BIN       := $(BENCH_ROOT)/obj/Vtce_tb
 BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_THREADS) \
                    --top-module tce_tb --timescale 1ns/1ps -Wno-fatal \
-                   --x-initial unique --x-assign unique -DTCE_PROBES
+                   --x-initial unique --x-assign unique -DTCE_PROBES \
+                   -DTCE_LINK_PROBE
 
 # A start is the folder of its logs and its plusargs, joined by colons.
 # The power-up starts are all ones and three random ones.
