@@ -1,0 +1,149 @@
+.. ==========================================================================
+.. r26-clip-survivors.rst -- tests for the clip's surviving mutants
+.. ==========================================================================
+
+==============================================
+R26 Tests for the clip's surviving mutants
+==============================================
+
+The whole runs of record R25 passed the mutants check at both clips but
+left five mutants alive. The RTL and the draw stay as they are. Three
+mutants now fail a new or wider check, and two change no output under any
+input sequence. The RTL is that of commit 34ddb70, which is frozen, and the
+testbench and configurations are those of commit 30609e2.
+
+1. Survivors
+============
+
+The survivors of R25 are listed in the following table, with the answer to
+each.
+
+=======  =======  ===================================================  ===========================================
+Mutant   Draw     Change                                               Answer
+=======  =======  ===================================================  ===========================================
+9        all      ``wake`` stuck at 1, so the clip's root gate never   probe bench at the second revision's clip
+                  closes (second revision's clip only)
+96       control  port 3: ``inside_first_q`` loads in every setup      none, no output can differ (section 4)
+                  step but step 3
+100      control  port 1: ``link_addr`` loads in every cycle, not      row link probe (section 2)
+                  only with a row
+101      control  port 1: ``link_hdr_data`` loads in every cycle,      row link probe (section 2)
+                  not only with a header word
+108      control  port 2: ``first_index_q`` loads in every setup       none, no output can differ (section 4)
+                  step but step 8
+=======  =======  ===================================================  ===========================================
+
+2. Row link words
+=================
+
+The partition links document did not say what a row link carries while its
+valid is 0, so no check could judge those cycles, and a link register that
+loads without a transfer was never seen. Its section 3 now states what the
+RTL does: the clip's row link registers reset to 0 and load only with a
+transfer, so the row and header words hold between transfers. The top's
+pipeline stages load only with a valid beat, so such a word never reaches a
+slice, and only the clip's own ports show it.
+
+``tb/tce_link_probe.sv`` is bound to ``tce_clip`` and names only its ports,
+so it binds in the RTL and in sign-off's flattened mutant builds alike. From
+the third cycle of a reset each lane must read 0, and from then on a lane
+must keep its reset value or its last word in every cycle with its valid at
+0. The probe runs in the clip's probe bench under the define
+``TCE_LINK_PROBE`` and in ``make bench``. A run fails if the probe is not
+found once, or if it judges no word. The unmutated RTL passes both probe
+runs from a power-up of zeros, of ones and from three random ones. From all
+ones the probe judged 175,643 lane cycles in ``+test=regs`` and 60,547 in
+``+test=workload``.
+
+Each mutant fails it from every power-up that was tried. In sign-off's
+runs, which start from all ones, the walker's address register and the
+header bank, which no reset reaches, reach the link in the first cycle after
+the reset hold::
+
+    100: BENCH FAIL: cycle 165 (105.60 ns): row link 1: row word moved from 000000000000000 to 7fffffffffffffc with row_valid at 0
+    101: BENCH FAIL: cycle 165 (105.60 ns): row link 1: header word moved from 0000 to ffff with row_hdr_valid at 0
+
+From a power-up of zeros the mutants fail on traffic. Mutant 100 shows the
+first row address of the next descriptor while the walker waits for a row
+credit. Mutant 101 shows 0 once word 13 has gone, because the word counter
+then selects no word, and word 13 is not 0 for tags of 64 or more::
+
+    100: BENCH FAIL: cycle 257 (164.48 ns): row link 1: row word moved from 0000440001d2638 to 0000440001d27f8 with row_valid at 0
+    101: BENCH FAIL: cycle 479 (306.56 ns): row link 1: header word moved from 0001 to 0000 with row_hdr_valid at 0
+
+These came from ``+test=workload``. ``+test=regs`` fails at cycles 23,075
+and 4,041.
+
+3. Root gate at the second revision's clip
+==========================================
+
+The second revision's clip configuration had no probe bench, so no root
+gate check ran there, and mutant 9, which keeps the gate open, survived. It
+now has the same ``[[extra_bench]]`` as the first revision's clip. The
+quiet-spell check of the specification's section 7.2 catches the mutant as
+it did at the first revision::
+
+    9: BENCH FAIL: cycle 205 (131.20 ns): root gate of the clip passed an edge 8 cycles into a quiet spell
+
+4. Mutants that change no output
+================================
+
+Mutant 96 loads ``inside_first_q`` in every cycle but step 3, where the RTL
+loads it in step 3 alone. The register is read only by the walker, which
+copies it when it takes the result. That needs ``result_valid``, which is 1
+only in step 13 and in the state ``DONE``. The register's inputs are
+``used_q``, ``start_q`` and ``bound_q``, loaded in step 1, and
+``room_carry_q``, loaded in step 2. ``step_q`` is one-hot and runs from
+step 1 to step 13 in order, and the next step 1 comes only in the cycle in
+which the result is taken, because ``read_grant`` needs ``read_request``,
+which in the states ``RUN`` and ``DONE`` needs ``result_taken``. From step 3
+to the cycle in which the result is taken the inputs therefore hold. The
+mutant last loads the register at the end of step 12, or of a cycle in
+``DONE``, from the same inputs that the RTL used at the end of step 3, so
+both hold the same value whenever the walker can read it. The two differ
+only during steps 3 and 4, when the mutant still holds the value loaded at
+the end of step 2 with the previous descriptor's ``room_carry_q``.
+
+Mutant 108 loads ``first_index_q`` in every cycle but step 8, where the
+RTL loads it in step 8 alone. The register is read only in step 9, as the
+multiplier's operand when start_0 is negative. Its inputs are
+``estride_q``, loaded in step 1, and the divider's ``lead_remainder``. The
+divider loads in step 2 and runs in steps 3 to 6, so its remainder is final
+from the end of step 6 until the next step 2. In step 9 the mutant holds the
+value loaded at the end of step 7 and the RTL that loaded at the end of step
+8, both from the same ``estride_q`` and the same final remainder.
+
+Both arguments hold for every port and every input sequence from reset, so
+no test can catch either mutant. They stay as survivors. Sign-off's proof
+leaves them undecided within its time.
+
+5. Runs
+=======
+
+Each level ran ``signoff run CONFIG --only bench,coverage,mutants -j 4``
+with a ``--out`` folder of its own, one after the other. The second
+revision took ``-D first=`` and ``-D build=`` with the first revision's and
+its own build folders, as ``make signoff`` gives them. The results are
+given in the following table.
+
+==============  ================  =========  =========  ===============  ===============  ===================
+Configuration   Verdict           Bench      Coverage   All              Control          Own bench alone
+==============  ================  =========  =========  ===============  ===============  ===================
+tce_clip        SIGNOFF PARTIAL   15 of 15   100%       30 of 30, 100%   18 of 20, 90%    96.7%, 80.0%
+tce_clip_rev2   SIGNOFF PARTIAL   15 of 15   100%       30 of 30, 100%   18 of 20, 90%    96.7%, 80.0%
+==============  ================  =========  =========  ===============  ===============  ===================
+
+Both drew the same 50 mutants as R25, with 3 more proved equivalent, and
+no new survivor. In the first revision's run the 12 runs of the main bench
+took 16.7 s together and the two runs of the probe bench 2.0 s, 18.7 s in
+all against sign-off's 40 s. Sign-off's ``rtl_simulation_s`` read 16.0 s
+and 12.9 s in the two runs.
+
+6. Not run and open
+===================
+
+The probe bench does not bind at a release, so the clip's own bench alone
+still misses mutants 9, 100 and 101, which it cannot see from the top's
+ports. The slices' and the tops' configurations were not given the row link
+probe, and the second revision's top has no probe bench at all. Gate-level
+runs, which take only the main bench, were not repeated.
