@@ -41,8 +41,9 @@ valid is 0, so no check could judge those cycles, and a link register that
 loads without a transfer was never seen. Its section 3 now states what the
 RTL does: the clip's row link registers reset to 0 and load only with a
 transfer, so the row and header words hold between transfers. The top's
-pipeline stages load only with a valid beat, so such a word never reaches a
-slice, and only the clip's own ports show it.
+pipeline stages load only with a valid beat and the slice's receiver writes
+a word into its buffers only with its valid, so such a word changes no
+output of the engine, and only the clip's own ports show it.
 
 ``tb/tce_link_probe.sv`` is bound to ``tce_clip`` and names only its ports,
 so it binds in the RTL and in sign-off's flattened mutant builds alike. From
