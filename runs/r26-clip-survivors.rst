@@ -95,15 +95,18 @@ copies it when it takes the result. That needs ``result_valid``, which is 1
 only in step 13 and in the state ``DONE``. The register's inputs are
 ``used_q``, ``start_q`` and ``bound_q``, loaded in step 1, and
 ``room_carry_q``, loaded in step 2. ``step_q`` is one-hot and runs from
-step 1 to step 13 in order, and the next step 1 comes only in the cycle in
+step 1 to step 13 in order, and a new step 1 starts only after the cycle in
 which the result is taken, because ``read_grant`` needs ``read_request``,
 which in the states ``RUN`` and ``DONE`` needs ``result_taken``. From step 3
 to the cycle in which the result is taken the inputs therefore hold. The
 mutant last loads the register at the end of step 12, or of a cycle in
 ``DONE``, from the same inputs that the RTL used at the end of step 3, so
-both hold the same value whenever the walker can read it. The two differ
-only during steps 3 and 4, when the mutant still holds the value loaded at
-the end of step 2 with the previous descriptor's ``room_carry_q``.
+both hold the same value whenever the walker can read it. They can differ
+at other times, in steps 3 and 4, when the mutant still holds the value
+loaded at the end of step 2 with the previous descriptor's
+``room_carry_q``, and after an invalid descriptor, which leaves the setup
+at step 2 and which the RTL never loads, but the walker does not read the
+register then.
 
 Mutant 108 loads ``first_index_q`` in every cycle but step 8, where the
 RTL loads it in step 8 alone. The register is read only in step 9, as the
