@@ -119,6 +119,11 @@ sources and merges them round-robin onto the completion port. The clip sends
 the completions of invalid descriptors, and each slice those of its valid
 descriptors.
 
+The clip's completion register resets to 0 together with ``cpl_valid`` and
+loads only with a record, as its row link registers do, so between records
+``cpl_data`` keeps the last record sent, or 0 when none has been sent since
+reset.
+
 5. AXI and flit ports (slice)
 =============================
 
