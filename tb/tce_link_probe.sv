@@ -1,5 +1,5 @@
 // ==========================================================================
-// tce_link_probe.sv -- row link words held between transfers
+// tce_link_probe.sv -- clip link words held between transfers
 // ==========================================================================
 
 module tce_link_probe
@@ -10,7 +10,9 @@ module tce_link_probe
   input logic [3:0]       row_valid,
   input logic [3:0][58:0] row_word,
   input logic [3:0]       hdr_valid,
-  input logic [3:0][15:0] hdr_word
+  input logic [3:0][15:0] hdr_word,
+  input logic             cpl_valid,
+  input logic [31:0]      cpl_word
 );
 
   // Only the clip's ports are named, so the probe binds to the RTL, to
@@ -34,6 +36,8 @@ module tce_link_probe
   bit [3:0]       hdr_known    = '0;
   bit [3:0][58:0] row_held     = '0;
   bit [3:0][15:0] hdr_held     = '0;
+  bit             cpl_known    = 0;
+  bit [31:0]      cpl_held     = '0;
 
   always @(negedge core_clk) begin
     reset_cycles = (rst_n === 1'b1) ? 0 : reset_cycles + 1;
@@ -74,6 +78,23 @@ module tce_link_probe
         end
       end
     end
+
+    // Completion link
+    if (reset_cycles >= 3) begin
+      if (cpl_word !== '0) fail($sformatf("completion link: word %h in reset, not 0", cpl_word));
+      cpl_known = 1;
+      cpl_held  = '0;
+    end else if (reset_cycles > 0) begin
+      cpl_known = 0;
+    end else if (cpl_valid === 1'b1) begin
+      cpl_known = 1;
+      cpl_held  = cpl_word;
+    end else if (cpl_known) begin
+      link_words_judged++;
+      if (cpl_word !== cpl_held) begin
+        fail($sformatf("completion link: word moved from %h to %h with cpl_valid at 0", cpl_held, cpl_word));
+      end
+    end
   end
 
 endmodule
@@ -89,5 +110,7 @@ bind tce_clip tce_link_probe u_link_probe (
   .row_word  ({{row3_addr, row3_fill, row3_last}, {row2_addr, row2_fill, row2_last},
                {row1_addr, row1_fill, row1_last}, {row0_addr, row0_fill, row0_last}}),
   .hdr_valid ({row3_hdr_valid, row2_hdr_valid, row1_hdr_valid, row0_hdr_valid}),
-  .hdr_word  ({row3_hdr_data, row2_hdr_data, row1_hdr_data, row0_hdr_data})
+  .hdr_word  ({row3_hdr_data, row2_hdr_data, row1_hdr_data, row0_hdr_data}),
+  .cpl_valid (cpl_valid),
+  .cpl_word  (cpl_data)
 );
