@@ -1893,6 +1893,23 @@ module tce_tb;
     end
     wait_idle(100000, "long outer extents");
     check_counters();
+
+    // Outer limits with alternating bits
+    // Each outer dimension of every port enters and leaves its bounds at
+    // indices whose low 11 bits alternate, so that every one of those bits
+    // of the walker's enter, leave and end limits is 1 in some descriptor
+    // and 0 in another.
+    for (int p = 0; p < 4; p++) begin
+      bit [56:0] base = 57'h46_0000_0000 + 57'h1_0000_0000 * 57'(p);
+      for (int d = 1; d < 5; d++) begin
+        post(p, outer_desc(base + 57'h1000_0000 * 57'(d), d, -longint'('h555 + 1), 'hAAA + 2,
+                           'hAAA - 'h555));
+        post(p, outer_desc(base + 57'h1000_0000 * 57'(d) + 57'h800_0000, d, -longint'('h2AA + 1),
+                           'hD55 + 2, 'hD55 - 'h2AA));
+      end
+    end
+    wait_idle(100000, "alternating outer limits");
+    check_counters();
   endtask
 
   // Posts a descriptor after checking that the bench's model gives the
