@@ -2520,9 +2520,9 @@ module tce_tb;
     $display("  built without the probes in the cells: root gate and read-out checks not run");
 `endif
 
-    // Row link probe
+    // Clip link probe
 `ifdef TCE_LINK_PROBE
-    if (link_probe_found != 1) fail($sformatf("%0d row link probes found, not 1", link_probe_found));
+    if (link_probe_found != 1) fail($sformatf("%0d clip link probes found, not 1", link_probe_found));
 `endif
 
     case (test)
@@ -2555,8 +2555,8 @@ module tce_tb;
     $display("FIGURE readout_cycles %0d", readout_max);
 `endif
 `ifdef TCE_LINK_PROBE
-    if (link_words_judged == 0) fail("no row link word was judged between transfers");
-    $display("  row link words judged between transfers: %0d", link_words_judged);
+    if (link_words_judged == 0) fail("no clip link word was judged between transfers");
+    $display("  clip link words judged between transfers: %0d", link_words_judged);
 `endif
     $display("FIGURE cycles %0d", cycle);
     if (misses > 0) fail($sformatf("%0d judged rates under 800 Gb/s", misses));

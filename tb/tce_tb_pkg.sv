@@ -259,10 +259,10 @@ package tce_tb_pkg;
   endfunction
 
   // ------------------------------------------------------------------------
-  // Row link probe
+  // Clip link probe
   // ------------------------------------------------------------------------
 
-  // Kept by the probe bound to the clip's row link ports
+  // Kept by the probe bound to the clip's row and completion link ports
   int        link_probe_found  = 0;
   longint    link_words_judged = 0;
 

@@ -141,9 +141,10 @@ reason = "flip-flops become scan flops after the floorplan and are stitched by l
 
 # The same testbench with checkers bound to the kit's clock gate cells and
 # to the staging macros, which judge the root clock gates and measure the
-# packet read-out, and one bound to the clip's row link ports, which judges
-# the words held between transfers. The sign-off bench may not reach inside
-# the design, so they run here, where they count for coverage and mutants.
+# packet read-out, and one bound to the clip's row and completion link ports,
+# which judges the words held between transfers. The sign-off bench may not
+# reach inside the design, so they run here, where they count for coverage
+# and mutants.
 [[extra_bench]]
 top      = "tce_tb"
 files    = ["rtl/common/tce_sync.sv", "rtl/common/tce_sram_128x64.sv",
