@@ -9,8 +9,11 @@ R26 Tests for the clip's surviving mutants
 The whole runs of record R25 passed the mutants check at both clips but
 left five mutants alive. The RTL and the draw stay as they are. Three
 mutants now fail a new or wider check, and two change no output under any
-input sequence. The RTL is that of commit 34ddb70, which is frozen, and the
-testbench and configurations are those of commit 30609e2.
+input sequence. A review draw with another seed then left three more, of
+which two now fail and one changes no output. The RTL is that of commit
+34ddb70, which is frozen. The first runs below used the testbench and
+configurations of commit 30609e2, and the closing runs those of commit
+1d377a1.
 
 1. Survivors
 ============
@@ -121,33 +124,95 @@ Both arguments hold for every port and every input sequence from reset, so
 no test can catch either mutant. They stay as survivors. Sign-off's proof
 leaves them undecided within its time.
 
-5. Runs
+5. Review draw
+==============
+
+The draw is a sample, so the first revision's clip also ran
+``--only mutants --seed 2`` on commit 30609e2. It drew 50 other mutants,
+caught 28 of 30 and 19 of 20 in control logic (1 more proved equivalent),
+and left the three survivors of the following table.
+
+=======  =======  ===================================================  ===========================================
+Mutant   Draw     Change                                               Answer
+=======  =======  ===================================================  ===========================================
+3        all      the clip's ``cpl_data`` is not reset                 link probe, completion link
+13       all      port 3: bit 8 of the walker's dimension-3 leave      ``+test=fill``, alternating outer limits
+                  limit stuck at 0
+92       control  port 1: ``step_bytes_q`` loads in every cycle, not   none, no output can differ
+                  only in step 2
+=======  =======  ===================================================  ===========================================
+
+The completion register of the clip behaves as its row link registers do,
+which the partition links document, section 4, now states. The link probe
+judges ``cpl_data`` by the same rule, and mutant 3 fails it in the first
+cycles of reset from all ones, and from zeros in ``+test=regs`` at its core
+reset, through which the register keeps its last record::
+
+    3: BENCH FAIL: cycle 6 (3.84 ns): completion link: word ffffffff in reset, not 0
+    3: BENCH FAIL: cycle 23048 (14750.72 ns): completion link: word 0005042b in reset, not 0
+
+Every leave limit of the long outer dimensions in ``+test=fill`` had bit 8
+at 0, so a stuck bit there was never seen. The run now also sends, on every
+port and in every outer dimension, boxes whose enter and leave limits are
+0x555 and 0xAAA, and 0x2AA and 0xD55, so that each of the low 11 bits of
+those limits and of the end limit is 1 in one box and 0 in the other. The
+scoreboard sees mutant 13 fill rows that lie in bounds, from zeros and from
+all ones::
+
+    13: BENCH FAIL: cycle 82168 (52587.84 ns): port 3: flit 4787: expected tag 00d3 last 0 bytes 0, seen tag 00d3 last 0 bytes 0; first differing lane 44: ...
+
+Mutant 92 loads ``step_bytes_q`` in every cycle. Its inputs, ``estride_q``,
+``stride_q[0]`` and ``size_q``, load in step 1, and it is read in step 8 as
+the multiplicand and with the result, as the step field of the header. From
+the end of step 2 until the result is taken the mutant loads it from the
+same inputs as the RTL did at the end of step 2, so both hold the same value
+whenever it is read.
+
+These catches were first shown with the testbench of commit 1d377a1 on
+sign-off's mutant sources of the review draw, built outside the checkout.
+The review draw then ran again through sign-off on commit d27cbc0 and caught
+30 of 30 and 19 of 20, with mutant 3 failing in ``+test=regs`` of the probe
+bench and mutant 13 in ``+test=fill`` of the main bench. Mutant 92 stays as
+a survivor.
+
+6. Runs
 =======
 
 Each level ran ``signoff run CONFIG --only bench,coverage,mutants -j 4``
-with a ``--out`` folder of its own, one after the other. The second
-revision took ``-D first=`` and ``-D build=`` with the first revision's and
-its own build folders, as ``make signoff`` gives them. The results are
-given in the following table.
+with a ``--out`` folder of its own, one after the other, and the review
+draw ran ``--only mutants --seed 2``. The second revision took
+``-D first=`` and ``-D build=`` with the first revision's and its own build
+folders, as ``make signoff`` gives them. The results are given in the
+following table.
 
-==============  ================  =========  =========  ===============  ===============  ===================
-Configuration   Verdict           Bench      Coverage   All              Control          Own bench alone
-==============  ================  =========  =========  ===============  ===============  ===================
-tce_clip        SIGNOFF PARTIAL   15 of 15   100%       30 of 30, 100%   18 of 20, 90%    96.7%, 80.0%
-tce_clip_rev2   SIGNOFF PARTIAL   15 of 15   100%       30 of 30, 100%   18 of 20, 90%    96.7%, 80.0%
-==============  ================  =========  =========  ===============  ===============  ===================
+================  =======  ===============  ========  ========  ===============  =============  ===============
+Configuration     Commit   Verdict          Bench     Coverage  All              Control        Own bench alone
+================  =======  ===============  ========  ========  ===============  =============  ===============
+tce_clip          30609e2  SIGNOFF PARTIAL  15 of 15  100%      30 of 30, 100%   18 of 20, 90%  96.7%, 80.0%
+tce_clip_rev2     30609e2  SIGNOFF PARTIAL  15 of 15  100%      30 of 30, 100%   18 of 20, 90%  96.7%, 80.0%
+tce_clip          1d377a1  SIGNOFF PARTIAL  15 of 15  100%      30 of 30, 100%   18 of 20, 90%  96.7%, 80.0%
+tce_clip_rev2     1d377a1  SIGNOFF PARTIAL  15 of 15  100%      30 of 30, 100%   18 of 20, 90%  96.7%, 80.0%
+tce_clip, seed 2  30609e2  SIGNOFF PARTIAL  not run   not run   28 of 30, 93.3%  19 of 20, 95%  86.7%, 90.0%
+tce_clip, seed 2  d27cbc0  SIGNOFF PARTIAL  not run   not run   30 of 30, 100%   19 of 20, 95%  90.0%, 90.0%
+================  =======  ===============  ========  ========  ===============  =============  ===============
 
-Both drew the same 50 mutants as R25, with 3 more proved equivalent, and
-no new survivor. In the first revision's run the 12 runs of the main bench
-took 16.7 s together and the two runs of the probe bench 2.0 s, 18.7 s in
-all against sign-off's 40 s. Sign-off's ``rtl_simulation_s`` read 16.0 s
-and 12.9 s in the two runs.
+The runs without a seed drew the same 50 mutants as R25, with 3 more proved
+equivalent, and left no new survivor. The two runs with seed 2 drew the
+same 50 other mutants, with 1 more proved equivalent. In the closing run of
+the first revision the 12 runs of the main bench took 14.8 s together,
+6.0 s of it in ``+test=fill``, and the two runs of the probe bench 1.9 s,
+16.7 s in all against sign-off's 40 s. Sign-off's ``rtl_simulation_s`` read
+14.8 s there and 14.1 s in the second revision's closing run. Commit d27cbc0
+changes only the probe's printed messages and the configurations' comments
+after these runs.
 
-6. Not run and open
+7. Not run and open
 ===================
 
 The probe bench does not bind at a release, so the clip's own bench alone
-still misses mutants 9, 100 and 101, which it cannot see from the top's
-ports. The slices' and the tops' configurations were not given the row link
-probe, and the second revision's top has no probe bench at all. Gate-level
-runs, which take only the main bench, were not repeated.
+still misses the mutants that only the probes catch, because it cannot see
+them from the top's ports. These are mutants 9, 100 and 101 of the draw, and
+3, 9, 15 and 97 of the review draw. The slices' and the tops' configurations
+were not given the link probe, and the second revision's top has no probe
+bench at all. Gate-level runs, which take only the main bench, were not
+repeated, although ``+test=fill`` changed.

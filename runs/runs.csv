@@ -86,3 +86,7 @@ r25,2026-12-24,tce_top,signoff,10.7,,3.5,0,0,2627,fa5ece4,r25-edge-straps.rst
 r25,2026-12-24,tce_top_rev2,signoff,9.8,,1.3,0,0,2720,ee15e9d,r25-edge-straps.rst
 r26,2026-12-24,tce_clip,mutants,,,,,,,30609e2,r26-clip-survivors.rst
 r26,2026-12-24,tce_clip_rev2,mutants,,,,,,,30609e2,r26-clip-survivors.rst
+r26,2026-12-24,tce_clip,mutants,,,,,,,1d377a1,r26-clip-survivors.rst
+r26,2026-12-24,tce_clip_rev2,mutants,,,,,,,1d377a1,r26-clip-survivors.rst
+r26-seed2,2026-12-24,tce_clip,mutants,,,,,,,30609e2,r26-clip-survivors.rst
+r26-seed2,2026-12-24,tce_clip,mutants,,,,,,,d27cbc0,r26-clip-survivors.rst
