@@ -1893,6 +1893,23 @@ module tce_tb;
     end
     wait_idle(100000, "long outer extents");
     check_counters();
+
+    // Outer limits with alternating bits
+    // Each outer dimension of every port enters and leaves its bounds at
+    // indices whose low 11 bits alternate, so that every one of those bits
+    // of the walker's enter, leave and end limits is 1 in some descriptor
+    // and 0 in another.
+    for (int p = 0; p < 4; p++) begin
+      bit [56:0] base = 57'h46_0000_0000 + 57'h1_0000_0000 * 57'(p);
+      for (int d = 1; d < 5; d++) begin
+        post(p, outer_desc(base + 57'h1000_0000 * 57'(d), d, -longint'('h555 + 1), 'hAAA + 2,
+                           'hAAA - 'h555));
+        post(p, outer_desc(base + 57'h1000_0000 * 57'(d) + 57'h800_0000, d, -longint'('h2AA + 1),
+                           'hD55 + 2, 'hD55 - 'h2AA));
+      end
+    end
+    wait_idle(100000, "alternating outer limits");
+    check_counters();
   endtask
 
   // Posts a descriptor after checking that the bench's model gives the
@@ -2503,6 +2520,11 @@ module tce_tb;
     $display("  built without the probes in the cells: root gate and read-out checks not run");
 `endif
 
+    // Clip link probe
+`ifdef TCE_LINK_PROBE
+    if (link_probe_found != 1) fail($sformatf("%0d clip link probes found, not 1", link_probe_found));
+`endif
+
     case (test)
       "workload":   test_workload();
       "random":     test_random();
@@ -2531,6 +2553,10 @@ module tce_tb;
     $display("  read-out of a packet's first line, waits at the output included: at most %0d cycles",
              readout_waits_max);
     $display("FIGURE readout_cycles %0d", readout_max);
+`endif
+`ifdef TCE_LINK_PROBE
+    if (link_words_judged == 0) fail("no clip link word was judged between transfers");
+    $display("  clip link words judged between transfers: %0d", link_words_judged);
 `endif
     $display("FIGURE cycles %0d", cycle);
     if (misses > 0) fail($sformatf("%0d judged rates under 800 Gb/s", misses));
