@@ -2011,6 +2011,59 @@ module tce_tb;
     end
     wait_idle(20000, "traffic after the second core reset");
     check_counters();
+
+    // Completions held on each port in turn after the resets
+    held_completions();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Held completions
+  // ------------------------------------------------------------------------
+
+  // With the completion port held, a port goes on sending flits until the
+  // records of its finished descriptors fill the buffers and credits of its
+  // completion link. Every slice has the same link, with 4 initial credits
+  // from the top, and a port that runs alone has the top's output stage to
+  // itself, so each port must finish the same number of descriptors. A
+  // credit lost at a reset leaves its port finishing fewer for good.
+  task automatic held_completions();
+    int finished [4];
+    set_noc(1, 40, 100, 100);
+    set_ready(100, 100);
+    for (int p = 0; p < 4; p++) begin
+      count_held_completions(p, finished[p]);
+    end
+    $display("  descriptors finished behind a held completion port: %0d %0d %0d %0d",
+             finished[0], finished[1], finished[2], finished[3]);
+    for (int p = 1; p < 4; p++) begin
+      if (finished[p] != finished[0]) begin
+        fail($sformatf("port %0d finished %0d descriptors behind a held completion port, port 0 finished %0d",
+                       p, finished[p], finished[0]));
+      end
+    end
+    check_counters();
+  endtask
+
+  // One-flit descriptors, more than the port can finish while its
+  // completions are held
+  localparam int HELD_POSTED = 16;
+
+  task automatic count_held_completions(input int port, output int finished);
+    cpl_hold = 1;
+    for (int k = 0; k < HELD_POSTED; k++) begin
+      post(port, rows_desc(57'h66_0000_0000 * 57'(port + 1) + 57'(k * 4096), 0, 64, 1, 0, 1));
+    end
+    cycles(800);
+    finished = 0;
+    foreach (expected_cpl[port][k]) begin
+      if (flits_seen[port] >= expected_cpl[port][k].flit_end) finished++;
+    end
+    if (finished == 0 || finished >= HELD_POSTED || desc_pending[port].size() != 0) begin
+      fail($sformatf("port %0d: %0d of %0d descriptors finished behind a held completion port, %0d not posted",
+                     port, finished, HELD_POSTED, desc_pending[port].size()));
+    end
+    cpl_hold = 0;
+    wait_idle(20000, "held completions");
   endtask
 
   // ------------------------------------------------------------------------
