@@ -220,6 +220,22 @@ stage  = "layout"
 reason = "flip-flops become scan flops after the floorplan and are stitched by location after global placement"
 
 # --------------------------------------------------------------------------
+# Probes in the cells
+# --------------------------------------------------------------------------
+
+# The first revision's testbench with its probes, as in the first
+# revision's configuration. The RTL is the same, so the root gate and
+# read-out checks judge this revision's mutants as they do the first's.
+[[extra_bench]]
+top      = "tce_tb"
+files    = ["tb/tce_tb_pkg.sv", "tb/tce_axi_slave.sv", "tb/tce_flit_sink.sv",
+            "tb/tce_cpl_sink.sv", "tb/tce_desc_driver.sv",
+            "tb/tce_root_gate_probe.sv", "tb/tce_staging_probe.sv",
+            "tb/tce_tb.sv"]
+defines  = ["TCE_PROBES"]
+plusargs = ["+test=regs", "+test=workload"]
+
+# --------------------------------------------------------------------------
 # Power
 # --------------------------------------------------------------------------
 
