@@ -1710,12 +1710,18 @@ module tce_tb;
   // ------------------------------------------------------------------------
 
   task automatic test_stall();
+    longint held_flits;
+
+    // Staging space of a port that has run nothing since reset
+    count_staging_reads(staging_reads_first);
+
     set_noc(64, 64, 100, 100);
     set_ready(100, 100);
     desc_gap_pct = 0;
 
     // One port held while the others keep line rate
     flit_hold[0] = 1;
+    held_flits   = flits_seen[0];
     feed(4'hF, FEED_2K);
     wait_first_flits(4'hE, 5000);
     wait_refused(0, 50, 8000);
@@ -1724,7 +1730,7 @@ module tce_tb;
     // Judged because ports 1 to 3 read contiguous, sector-aligned 128-byte
     // rows in 2 KB descriptors, and port 0 refuses only its own descriptors
     rate_figure("stall_gbps", figure, 1, 4'hE);
-    if (flits_seen[0] != 0) begin
+    if (flits_seen[0] != held_flits) begin
       fail("port 0 sent a flit while its output was held");
     end
     stop_feed();
@@ -1785,6 +1791,9 @@ module tce_tb;
       end
     end
     check_counters();
+
+    // Staging space after the held outputs
+    staging_returned();
   endtask
 
   // The first descriptor reads exactly two windows, because the slice
@@ -1811,6 +1820,61 @@ module tce_tb;
     axi_hold_r[port]  = 0;
     drop_queued();
     wait_idle(20000, "fill-only descriptors behind a held read");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Staging space returned
+  // ------------------------------------------------------------------------
+
+  // With every output held, a port reads a long descriptor of whole
+  // windows until the staging space left is reserved. Every entry's space
+  // comes back in full once its lines are read out, so after any traffic a
+  // port must issue as many of these reads as it did straight after reset,
+  // and every port the same number. Space that comes back short or twice
+  // moves the count.
+  int staging_reads_first [4];
+
+  task automatic staging_returned();
+    int reads [4];
+    count_staging_reads(reads);
+    $display("  reads issued into held staging: %0d %0d %0d %0d after the stalls, %0d %0d %0d %0d after reset",
+             reads[0], reads[1], reads[2], reads[3], staging_reads_first[0], staging_reads_first[1],
+             staging_reads_first[2], staging_reads_first[3]);
+    for (int p = 0; p < 4; p++) begin
+      if (reads[p] != staging_reads_first[p] || reads[p] != staging_reads_first[0]) begin
+        fail($sformatf("port %0d issued %0d reads into held staging after the stalls, %0d after reset (port 0 %0d)",
+                       p, reads[p], staging_reads_first[p], staging_reads_first[0]));
+      end
+    end
+  endtask
+
+  // 384 rows of 128 bytes, one window each, in 4 KB packets. 384 windows
+  // are more than staging holds, and the reads stop long before the read
+  // planner's 256 outstanding reads.
+  localparam int STAGING_ROWS = 384;
+
+  task automatic count_staging_reads(output int reads [4]);
+    int settled [4];
+    set_noc(40, 40, 100, 100);
+    set_ready(100, 100);
+    desc_gap_pct = 0;
+    for (int p = 0; p < 4; p++) begin
+      flit_hold[p] = 1;
+      post(p, rows_desc(57'h3C_0000_0000 * 57'(p + 1), 0, 128, STAGING_ROWS, 128, 64));
+    end
+    cycles(900);
+    for (int p = 0; p < 4; p++) begin
+      settled[p] = STAGING_ROWS - expected_reads[p].size();
+    end
+    cycles(100);
+    for (int p = 0; p < 4; p++) begin
+      reads[p] = STAGING_ROWS - expected_reads[p].size();
+      if (reads[p] != settled[p] || reads[p] == 0 || reads[p] * 128 > 32768 || desc_pending[p].size() != 0) begin
+        fail($sformatf("port %0d: %0d reads into held staging, %0d a hundred cycles before", p, reads[p], settled[p]));
+      end
+      flit_hold[p] = 0;
+    end
+    wait_idle(20000, "reads into held staging");
   endtask
 
   // ------------------------------------------------------------------------
