@@ -48,7 +48,11 @@ the registers' clock edge as sign-off does.
 
 Port delays count from the mean clock arrival at the level's own
 registers. After the clock tree is built, each port delay refers to the
-register whose arrival lies nearest that mean at every corner.
+register whose arrival lies nearest that mean at every corner. Read over
+the flat hierarchy, the top's constraints would take the mean of every
+level's registers, which the slices dominate, so the flat timing check
+reads the top's hand-off constraints, whose port delays keep the top's own
+register.
 
 2. Top-level port budgets
 =========================

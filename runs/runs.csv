@@ -90,3 +90,10 @@ r26,2026-12-24,tce_clip,mutants,,,,,,,1d377a1,r26-clip-survivors.rst
 r26,2026-12-24,tce_clip_rev2,mutants,,,,,,,1d377a1,r26-clip-survivors.rst
 r26-seed2,2026-12-24,tce_clip,mutants,,,,,,,30609e2,r26-clip-survivors.rst
 r26-seed2,2026-12-24,tce_clip,mutants,,,,,,,d27cbc0,r26-clip-survivors.rst
+r27,2026-12-24,tce_slice,testbench,,,,,,,64154a8,r27-flat-reference.rst
+r27,2026-12-24,tce_clip,testbench,,,,,,,64154a8,r27-flat-reference.rst
+r27,2026-12-24,tce_top,testbench,,,,,,,64154a8,r27-flat-reference.rst
+r27,2026-12-24,tce_clip_rev2,testbench,,,,,,,64154a8,r27-flat-reference.rst
+r27,2026-12-24,tce_top_rev2,testbench,,,,,,,64154a8,r27-flat-reference.rst
+r27,2026-12-24,tce_top,flat,8.2,0.0,3.8,,,,932c96d,r27-flat-reference.rst
+r27,2026-12-24,tce_top_rev2,flat,-0.2,-0.2,3.8,,,,932c96d,r27-flat-reference.rst
