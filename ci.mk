@@ -36,20 +36,17 @@ ci-function:
 ci-equiv: ci-flow
 	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(foreach level,$(LEVELS),$(level)-equiv)
 
-# Constraints and taps of each level on the DEF that the flow placed, the
-# levels side by side. The top reads every corner's view of each partition.
+# Constraints and taps of each level on the DEF that the flow placed. The
+# top reads every corner's view of each partition.
 ci-early: ci-flow
 	@$(MAKE) --no-print-directory views
-	@mkdir -p $(CI_OUT)
-	@rm -f $(CI_OUT)/*.early.failed
-	@for level in $(LEVELS); do \
-	  { signoff run signoff/$$level.toml --early $(BUILD)/$$level/place.def -j $(CI_CORES) \
-	      --out $(CI_OUT)/$$level.early > $(CI_OUT)/$$level.early.log 2>&1 \
-	      || touch $(CI_OUT)/$$level.early.failed; } & \
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/place.def \
+	    --out $(CI_OUT)/$$level.early > $(CI_OUT)/$$level.early.log 2>&1 || failed=1; \
+	  tail -n 1 $(CI_OUT)/$$level.early.log; \
 	done; \
-	wait
-	@for level in $(LEVELS); do tail -n 1 $(CI_OUT)/$$level.early.log; done
-	@! ls $(CI_OUT)/*.early.failed > /dev/null 2>&1
+	exit $$failed
 
 # The floorplan and scan targets of every placed level.
 ci-checks: ci-flow
