@@ -2,9 +2,9 @@
 .. r27-flat-reference.rst -- flat timing's reference and the top's survivors
 .. ==========================================================================
 
-==================================================
+===================================================
 R27 Flat timing's reference and the top's survivors
-==================================================
+===================================================
 
 Record R25 left flat timing failing at both revisions while every level's
 own sign-off passed its timing. This record traces the flat misses to
@@ -224,7 +224,20 @@ revisions ran by ``make check-all`` at commit 932c96d, with figures as in
 section 1 and record R25 (idle power 14.2% and 14.3%, scan shift on all 40
 chains). Excerpts are in ``runs/excerpts/r27/``.
 
-5. Not run and open
+5. CI
+=====
+
+``.ci/run`` ran from an empty HOME in a fresh clone of commit 1e2f0c2, with
+nothing else on the machine, and passed in 1583 s (26.4 minutes), against
+the aim of 30. The function groups of the three levels and the flow ran
+side by side for 857 s, the equivalence proofs took 55 s, building the
+typical views and the three early runs one after the other 642 s (the
+slice's 309 s, the clip's 200 s and the top's 107 s), and the floorplan
+checks 20 s. With the early runs side by side (commit a6715a7) a second
+clean run took 1588 s, the early runs 635 s together, so that change was
+reverted.
+
+6. Not run and open
 ===================
 
 No whole sign-off was made at the commits of this record, and no

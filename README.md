@@ -77,4 +77,4 @@ The project needs the machine's `signoff` command, which is its sign-off, with V
 make ci
 ```
 
-`.ci/run` installs what CI needs and calls this. From an empty HOME in a fresh clone of commit 748e612 on this machine it passed in 20 minutes, within its aim of 30 (run record R22), and on commit 7ad6bbd it passed in 34 minutes, over that aim. It was not run on the commits of record R25, which change the tops' grid and ECO stage. It runs the `lock`, `design`, `bench`, `mutants` and `coverage` groups of `signoff` on every level, side by side and beside the flow, then the flow at full size through detailed routing and the ECO stage on every level, judged against `signoff/pending` (router violations and negative slack that it does not list fail), then the equivalence proof of each level's routed netlist against the RTL, `signoff run --early` and the floorplan check on every placed level.
+`.ci/run` installs what CI needs and calls this. From an empty HOME in a fresh clone of commit 1e2f0c2 on this machine, with nothing else running, it passed in 1583 s (26.4 minutes), within its aim of 30 (run record R27); the function groups and the flow took 14.3 minutes side by side, the equivalence proofs 1, and the early runs 10.3. CI passed on commit 6fac311 in 2224 s (37 minutes). It runs the `lock`, `design`, `bench`, `mutants` and `coverage` groups of `signoff` on every level, side by side and beside the flow, then the flow at full size through detailed routing and the ECO stage on every level, judged against `signoff/pending` (router violations and negative slack that it does not list fail), then the equivalence proof of each level's routed netlist against the RTL, `signoff run --early` and the floorplan check on every placed level.
