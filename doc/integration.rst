@@ -239,7 +239,7 @@ in both revisions.
 Each port N reads memory over ``axiN_`` with single-beat reads of 128 bytes
 at 128-byte aligned addresses and one AXI ID. The NoC must return responses
 in the order of the reads, and a port has at most 256 reads outstanding.
-Full rate on a port needs a read latency of at most 256 cycles (163.84 ns),
+Full rate on a port needs a read latency of at most 255 cycles (163.2 ns),
 counted from the acceptance of the read address to the acceptance of its
 data, and one beat a cycle (Pitohui-TCE specification, section 3.2).
 
@@ -283,8 +283,9 @@ The register port is a four-phase request and acknowledge handshake on
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` from the rise of ``reg_req``
 until ``reg_ack`` rises, reads ``reg_rdata`` while ``reg_ack`` is 1, lowers
 ``reg_req``, and starts the next request once ``reg_ack`` has fallen. A core
-reset delays the acknowledge until the reset has ended, so a master that
-times out a request must allow for the longest core reset of the chip.
+reset delays the acknowledge of a request that the core domain has not
+finished until the reset has ended, so a master that times out a request
+must allow for the longest core reset of the chip.
 
 7. Scan
 =======

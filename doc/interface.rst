@@ -139,7 +139,7 @@ length is s·extent_0·extent_1·...·extent_{n-1} bytes.
 A descriptor is invalid, and is completed with status 1 without any read or
 flit, if any of the following holds:
 
-* a reserved field is not 0,
+* a reserved field of the descriptor or of a used dimension is not 0,
 * ``size`` is 3,
 * ``dims`` is greater than 4,
 * a used dimension has an extent of 0,
@@ -250,7 +250,7 @@ The slice merges two 32-byte sectors a cycle (``SECTORS`` = 2). Each port
 can then send one full flit per cycle (800 Gb/s) when all of the following
 hold:
 
-* the read latency is at most 256 cycles and the NoC returns one beat a
+* the read latency is at most 255 cycles and the NoC returns one beat a
   cycle,
 * dimension 0 rows are dense (e and stride_0 are 1), sector aligned (their
   in-bounds bytes start and end on 32-byte boundaries), 64 bytes or longer
@@ -309,11 +309,11 @@ return 0, and writes to it are ignored.
 
 The registers live in the core clock domain. The table lists them.
 
-=======  ============  ======  ========  ===============================================
+=======  ============  ======  ========  =======================================================
 Offset   Name          Access  Reset     Function
-=======  ============  ======  ========  ===============================================
+=======  ============  ======  ========  =======================================================
 0x000    ID            RO      54434501  block identifier
-0x004    CTRL          RW      0000000F  bits 3:0 port_enable, bit 8 clock_on
+0x004    CTRL          RW      0000000F  bits 3:0 port_enable, bit 8 clock_on, other bits read 0
 0x008    STATUS        RO      0         bits 3:0 port busy
 0x00C    SCRATCH       RW      0         no function
 0x010    DONE0         RO      0         descriptors of port 0 completed, wraps at 2^32
@@ -321,7 +321,7 @@ Offset   Name          Access  Reset     Function
 0x018    DONE2         RO      0         descriptors of port 2 completed
 0x01C    DONE3         RO      0         descriptors of port 3 completed
 0x020    ERRORS        RO      0         completions with a status other than 0
-=======  ============  ======  ========  ===============================================
+=======  ============  ======  ========  =======================================================
 
 ``CTRL.clock_on`` forces every root clock gate open. ``STATUS`` bit N is 1
 from the first beat of a descriptor of port N until the completion of every
@@ -349,13 +349,14 @@ cut at the reset without a last flit. A register request that is open
 during a core reset is held until the reset ends and then carried out.
 
 A register access that the core domain has finished before a core reset
-keeps its result and is acknowledged after the reset. One not yet started is
-carried out after the reset.
+keeps its result, and its acknowledge can come during the reset. One not
+yet started is carried out after the reset.
 
 A register port reset (``cfg_rst_n`` low with ``core_rst_n`` high) leaves the
 engine and its registers running. ``reg_ack`` is 0 during it and the request
 in progress is abandoned. An access already started in the core domain is
-completed there, so a write is either done once or not at all.
+completed there, so a write is either done once or not at all. A request
+that is still high when the reset ends is carried out as a new one.
 
 After either reset ends, no port accepts a transfer until the logic behind it
 has left reset, and a transfer offered in the first cycle after that is

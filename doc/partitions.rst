@@ -110,7 +110,9 @@ every row when N is 0.
 Port of the partition   Dir   Width  Function
 ======================  ====  =====  ==============================================
 ``cpl_valid``           out   1      completion record valid
-``cpl_data``            out   32     completion record, as on the top's port
+``cpl_data``            out   32     completion record, as on the top's port (in a
+                                     slice's record bits 17:16 are not used, the top
+                                     puts in the slice's index)
 ``cpl_credit``          in    1      one completion credit
 ======================  ====  =====  ==============================================
 

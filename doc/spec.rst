@@ -311,7 +311,7 @@ table gives the reason for each condition at ``SECTORS`` = 2.
 ==========================================================  ==========================================================
 Condition                                                   Reason
 ==========================================================  ==========================================================
-read latency at most 256 cycles, one beat a cycle           the tracker holds 256 outstanding reads (section 3.2)
+read latency at most 255 cycles, one beat a cycle           the tracker holds 256 outstanding reads (section 3.2)
 rows sector aligned, of 64 bytes or more and without fill   the merge takes two sectors a cycle, so each cycle must
                                                             bring two full sectors, and fill is merged in steps of
                                                             its own
@@ -388,20 +388,22 @@ In the worst case that still holds line rate, every beat brings exactly 64
 needed bytes, so one read is issued every cycle and a read latency of L
 cycles keeps L reads outstanding. A tracker entry counts from the cycle in
 which its read address is accepted on the AXI port to the cycle in which its
-beat is accepted, so the tracker holds exactly the outstanding reads, and its
-256 entries cover a latency of 256 cycles (163.84 ns). The entries in the
+beat is accepted, so the tracker holds exactly the outstanding reads. Its
+256 entries cover a latency of 255 cycles (163.2 ns), because a place freed
+by a beat is taken by the next read at the following edge, and the outputs
+are registered. The entries in the
 planner's pipeline ahead of the AXI port and in the back end after the
 response register are held outside the tracker.
 
 Staging must hold the bytes reserved for reads in flight and the lines of
-packets that wait for read-out. At 64 bytes a cycle and 256 cycles of
-latency, reads in flight reserve 256 × 64 = 16,384 bytes. A packet is read
+packets that wait for read-out. At 64 bytes a cycle and 255 cycles of
+latency, reads in flight reserve at most 256 × 64 = 16,384 bytes. A packet is read
 out only once complete, so up to two packets of the largest limit
 (2 × 4,096 bytes), one being read out and the next being assembled, hold
 lines. That leaves 32,768 - 16,384 - 8,192 = 8,192 bytes for the entries in
 the slice's own pipeline stages and for the padding reservations at the end
 of descriptors. Staging alone would cover (32,768 - 8,192) / 64 = 384 cycles,
-so the tracker sets the limit of 256 cycles. When beats bring 128 needed
+so the tracker sets the limit of 255 cycles. When beats bring 128 needed
 bytes, as contiguous rows do, half as many reads are outstanding for the same
 latency.
 
@@ -467,7 +469,7 @@ Figure              Run                  Judged    Gb/s      Traffic
 ``rows80_gbps``     ``+test=boundary``   no        780.8     contiguous 80-byte rows, not sector aligned
 ``clipped_gbps``    ``+test=fill``       no        392.8     rows with fill on both sides of a read
 ``strided_gbps``    ``+test=strided``    no        496.0     strided rows that cross windows (section 3.4)
-``pitch96_gbps``    ``+test=boundary``   goal      616.0     96-byte rows, each in one window, 1 KB descriptors
+``pitch96_gbps``    ``+test=boundary``   goal      616.0     96-byte rows, each in one window, 16 rows (1.5 KB) a descriptor
 ``pitch160_gbps``   ``+test=boundary``   goal      665.6     160-byte rows from a window boundary
 ``pitch128_gbps``   ``+test=boundary``   goal      536.0     128-byte rows from sector 1, 2 KB descriptors
 ``start96_gbps``    ``+test=boundary``   goal      752.0     1 KB descriptors of contiguous rows from sector 3
@@ -492,7 +494,9 @@ steps of section 3.1 allow, 744.5 Gb/s on the slowest port of seed 1,
 which the measured figure follows. Over seeds 1 to 6 ``port_gbps`` lay
 between 734.0 and 747.2 Gb/s. It misses the goal of 800 Gb/s because of
 the two cases of section 3.1, and the miss is listed in
-``signoff/pending``. ``unaligned_gbps`` is the earlier workload of the run,
+``signoff/pending``. The figure of 734.0 Gb/s is a record of the testbench's
+own workload at seeds 1 to 6, not a bound, and other traffic of the same
+description runs at the rates that section 3.1 gives for its shapes. ``unaligned_gbps`` is the earlier workload of the run,
 with its rows unchanged, and lay between 755.6 and 764.4 Gb/s over the same
 seeds.
 
