@@ -30,7 +30,9 @@ module tce_link_probe
   // keep its reset value or its last transfer in every cycle with its valid
   // at 0. A reset of one or two cycles leaves a lane unjudged until its next
   // transfer. Lanes are sampled at falling edges, half a cycle after the
-  // registers move.
+  // registers move. Nothing is judged before the first reset, when the
+  // registers still hold their power-up values.
+  bit             reset_seen   = 0;
   int             reset_cycles = 0;
   bit [3:0]       row_known    = '0;
   bit [3:0]       hdr_known    = '0;
@@ -41,6 +43,7 @@ module tce_link_probe
 
   always @(negedge core_clk) begin
     reset_cycles = (rst_n === 1'b1) ? 0 : reset_cycles + 1;
+    if (reset_cycles >= 3) reset_seen = 1;
 
     for (int n = 0; n < 4; n++) begin
       if (reset_cycles >= 3) begin
@@ -54,7 +57,7 @@ module tce_link_probe
       end else if (reset_cycles > 0) begin
         row_known[n] = 0;
         hdr_known[n] = 0;
-      end else begin
+      end else if (reset_seen) begin
         if (row_valid[n] === 1'b1) begin
           row_known[n] = 1;
           row_held[n]  = row_word[n];
@@ -86,7 +89,7 @@ module tce_link_probe
       cpl_held  = '0;
     end else if (reset_cycles > 0) begin
       cpl_known = 0;
-    end else if (cpl_valid === 1'b1) begin
+    end else if (reset_seen && cpl_valid === 1'b1) begin
       cpl_known = 1;
       cpl_held  = cpl_word;
     end else if (cpl_known) begin
