@@ -96,14 +96,16 @@ module tce_readout #(
   // --------------------------------------------------------------------------
 
   // A read is issued only when the skid buffer will have room for it after
-  // every read already on its way, and a descriptor's last line only when
-  // its completion has a place in the completion queue. The flit port's
-  // ready comes late, so the room is found with and without a pop and the
-  // state below takes the issue as its last select.
+  // every read already on its way. The first line of a packet that ends a
+  // descriptor also takes a place in the completion queue, so that no line
+  // after it waits for one and the packet is held up only by flit_ready.
+  // The flit port's ready comes late, so the room is found with and without
+  // a pop and the state below takes the issue as its last select.
   logic                   issue_valid_q;
   logic [8:0]             issue_line_q;
   logic [SIDE_W-1:0]      issue_side_q;
   logic [8:0]             line_q;
+  logic                   first_line_q;
   logic                   head_last;
   logic                   needs_cpl;
   logic [CPL_CNT_W-1:0]   cpl_open_q;
@@ -123,7 +125,7 @@ module tce_readout #(
   logic [SKID_CNT_W+1:0]  pending;
 
   assign head_last = line_q == head[33:25];
-  assign needs_cpl = head_last & head[24];
+  assign needs_cpl = first_line_q & head[24];
   assign pending   = (SKID_CNT_W + 2)'(skid_count_q) + (SKID_CNT_W + 2)'(issue_valid_q)
                    + (SKID_CNT_W + 2)'(sram_valid_q) + (SKID_CNT_W + 2)'(capture_valid_q);
   assign room_now  = pending < (SKID_CNT_W + 2)'(SKID);
@@ -137,11 +139,13 @@ module tce_readout #(
     if (!rst_n) begin
       issue_valid_q <= 1'b0;
       line_q        <= '0;
+      first_line_q  <= 1'b1;
       cpl_open_q    <= '0;
     end else begin
       issue_valid_q <= issue;
       if (issue) begin
-        line_q <= line_q + 9'd1;
+        line_q       <= line_q + 9'd1;
+        first_line_q <= head_last;
       end
       if (issue && needs_cpl) begin
         cpl_open_q <= cpl_open_after + CPL_CNT_W'(1);
@@ -155,7 +159,7 @@ module tce_readout #(
   always_ff @(posedge clk) begin
     if (issue) begin
       issue_line_q <= line_q;
-      issue_side_q <= {head_last, needs_cpl, head_last ? head[23:18] : 6'd0, head[17:0]};
+      issue_side_q <= {head_last, head_last & head[24], head_last ? head[23:18] : 6'd0, head[17:0]};
     end
   end
 
