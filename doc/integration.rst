@@ -255,12 +255,12 @@ this.
 
 Each port N sends packets on ``flitN_``. The link layer's credits may assume
 that the first flit of a packet is valid at most 6 cycles after the packet
-is complete in the block's staging buffer. The largest count over every
-testbench run is 4 cycles (run record R17). Once a packet has started, its
-flits follow one a cycle, held up only by ``flitN_ready``, which the link
-layer may hold low at any time and for any length. A core reset cuts a flit
-stream without a last flit, and the link layer must drop a packet that is
-cut in this way.
+is complete in the block's staging buffer, unless the packet waits for its
+completion (section 6.3). The largest count over every testbench run is 4
+cycles (run record R17). Once a packet has started, its flits follow one a
+cycle, held up only by ``flitN_ready``, which the link layer may hold low
+at any time and for any length. A core reset cuts a flit stream without a
+last flit, and the link layer must drop a packet that is cut in this way.
 
 6.3 Descriptors and completions
 -------------------------------
@@ -273,7 +273,9 @@ descriptor every 4 cycles, so full rate on all four ports needs descriptors
 of at least 1 KB on average. Each descriptor produces one completion record
 on ``cpl_``. Completions that the chip does not accept are held in the
 block, and a completion port held off long enough stops the ports whose
-completions wait.
+completions wait. Such a port stops before the first flit of a descriptor's
+last packet, so a packet that has started is never held by the completion
+port.
 
 6.4 Register port
 -----------------

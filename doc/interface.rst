@@ -186,7 +186,8 @@ staging buffer, so a packet is never interrupted by missing data, only by
 ``flitN_ready``.
 
 The first flit of a packet leaves at most 6 cycles after the packet becomes
-ready in the staging buffer, as the link layer's credits assume.
+ready in the staging buffer, as the link layer's credits assume, unless the
+packet waits for room for its completion (section 4).
 
 4. Completions
 ==============
@@ -212,6 +213,11 @@ Completions of one port's valid descriptors are in posting order. An invalid
 descriptor is completed by the box clip unit as soon as it is found, so its
 completion can arrive ahead of those of earlier valid descriptors of its
 port. The order of completions between ports is free.
+
+The block holds a few completions of each port that have not yet been
+accepted on the completion port. While they fill the block's places, the
+last packet of the port's next descriptor waits before its first flit, so a
+port held up by its completions stops between packets and never inside one.
 
 5. AXI4 read ports
 ==================

@@ -298,6 +298,14 @@ descriptors of one port complete in posting order. The ``DONE`` and
 ``ERRORS`` registers count a completion in the cycle it is accepted on the
 completion port.
 
+A slice's completion queue holds four records. Read-out takes a place in it
+when it reads the first line of a packet that ends a descriptor, and the
+place is freed when the record leaves on the completion link. Such a packet
+therefore starts only while a place is free, and once started it is held up
+only by ``flitN_ready``. A port whose completions wait for link credits or
+for ``cpl_ready`` stops before the last packet of a descriptor, never inside
+a packet.
+
 3. Throughput
 =============
 
@@ -539,7 +547,9 @@ Edge   Stage             Action
 =====  ================  ==================================================================
 
 No stage waits for the merge (section 2.9), and the flit output register is
-in the slice, with no register of the top after it.
+in the slice, with no register of the top after it. A packet that ends a
+descriptor reaches edge 1 only once its completion has a place in the
+completion queue (section 2.10).
 
 The skid FIFO holds the lines that are in the read pipeline when
 ``flitN_ready`` falls, so the packet continues at one flit a cycle when it
