@@ -58,6 +58,13 @@ the padding of its last line. The back end returns what an entry did not
 use when it merges it, and 64 bytes for each line read out. Staging space is
 32,768 bytes, so the response channel is never held up for space.
 
+A read is counted from its entry's push to the acceptance of its beat at the
+AXI port, and no entry with a read is pushed while 256 reads are counted.
+A beat accepted in a cycle frees its place for an entry pushed at the end of
+the same cycle, so the push decision depends on ``axi_rvalid`` in that
+cycle. The tracker's entries do not bound the reads, because the back end
+takes them out before their beats arrive.
+
 2. Tracker entry
 ================
 
@@ -86,7 +93,7 @@ entries pair up in order.
 =====================
 
 The front end pushes one context record for each descriptor, before the
-descriptor's first entry, into a queue. The back end copies the head record
+descriptor's first entry, into a queue of 20 records. The back end copies the head record
 into a register of its own as soon as the previous descriptor's last entry
 has been taken, and pops it in the next cycle, so that a descriptor's first
 entry never waits for its record. Every entry carries at least one byte.

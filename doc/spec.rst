@@ -311,7 +311,9 @@ table gives the reason for each condition at ``SECTORS`` = 2.
 ==========================================================  ==========================================================
 Condition                                                   Reason
 ==========================================================  ==========================================================
-read latency at most 256 cycles, one beat a cycle           the tracker holds 256 outstanding reads (section 3.2)
+read latency at most 256 cycles, one beat a cycle           the planner keeps at most 256 reads outstanding, each
+                                                            place turning over in the latency plus one cycle
+                                                            (section 3.2)
 rows sector aligned, of 64 bytes or more and without fill   the merge takes two sectors a cycle, so each cycle must
                                                             bring two full sectors, and fill is merged in steps of
                                                             its own
@@ -386,22 +388,36 @@ R23).
 
 In the worst case that still holds line rate, every beat brings exactly 64
 needed bytes, so one read is issued every cycle and a read latency of L
-cycles keeps L reads outstanding. A tracker entry counts from the cycle in
-which its read address is accepted on the AXI port to the cycle in which its
-beat is accepted, so the tracker holds exactly the outstanding reads, and its
-256 entries cover a latency of 256 cycles (163.84 ns). The entries in the
-planner's pipeline ahead of the AXI port and in the back end after the
-response register are held outside the tracker.
+cycles keeps L reads outstanding. The read planner counts a read from the
+push of its tracker entry, one cycle before its address can be accepted on
+the AXI port, to the cycle in which its beat is accepted, and pushes no
+further read entry while 256 reads are counted. A place freed by a beat is
+taken by the next read entry at the clock edge that accepts the beat, so a
+place turns over in L + 1 cycles, and the 256 places cover a latency of 255
+cycles (163.2 ns) without more than 256 reads outstanding on the port. This
+is the most that a registered read address allows, because the decision to
+present an address is taken a cycle before it can be accepted. The
+tracker's 256 entries are taken out by the back end before their beats
+arrive, so they turn over faster than the count and never hold it up.
+
+The planner keeps the context record of each descriptor in a queue of 20
+from the end of its setup until the back end has taken the last entry of
+the descriptor before it. At
+1 KB a descriptor and one read a cycle, a descriptor arrives every 16
+cycles, and its record waits for the 255 cycles of latency plus about 30
+cycles of setup, row stages and back end, that is for the records of about
+18 descriptors. The queue of 20 leaves two to spare, so setup never waits
+for a place.
 
 Staging must hold the bytes reserved for reads in flight and the lines of
-packets that wait for read-out. At 64 bytes a cycle and 256 cycles of
-latency, reads in flight reserve 256 × 64 = 16,384 bytes. A packet is read
+packets that wait for read-out. At 64 bytes a read, the 256 reads that the
+planner counts reserve 256 × 64 = 16,384 bytes. A packet is read
 out only once complete, so up to two packets of the largest limit
 (2 × 4,096 bytes), one being read out and the next being assembled, hold
 lines. That leaves 32,768 - 16,384 - 8,192 = 8,192 bytes for the entries in
 the slice's own pipeline stages and for the padding reservations at the end
 of descriptors. Staging alone would cover (32,768 - 8,192) / 64 = 384 cycles,
-so the tracker sets the limit of 256 cycles. When beats bring 128 needed
+so the read count sets the limit of 255 cycles. When beats bring 128 needed
 bytes, as contiguous rows do, half as many reads are outstanding for the same
 latency.
 

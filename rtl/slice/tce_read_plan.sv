@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module tce_read_plan #(
-  parameter int CONTEXTS = 16
+  parameter int CONTEXTS = 20
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -977,21 +977,43 @@ module tce_read_plan #(
 
   // Tracker space alone does not bound the reads, because the back end
   // takes entries out of the tracker before their beats arrive. A read is
-  // counted from its entry's push until its beat is taken from the port.
+  // counted from its entry's push until its beat is accepted at the port.
+  // That acceptance frees the place for a push at the same edge, so the
+  // room term waits on the port's rvalid. To keep that late term off the
+  // count's adder, the count takes each push and beat a cycle later, and
+  // only the full flag sees them at once.
   localparam int READS = 256;
 
   logic [8:0] reads_open;
-  logic [8:0] reads_next;
+  logic       reads_full;
+  logic       reads_at_last;
+  logic       read_push;
+  logic       read_push_q;
+  logic       read_taken_q;
 
-  assign reads_next = reads_open + 9'(held_go && held_issue) - 9'(read_taken);
+  assign read_room = !reads_full || read_taken;
+  assign read_push = held_go && held_issue;
+
+  always_comb begin
+    case ({read_push_q, read_taken_q})
+      2'b10:   reads_at_last = reads_open == 9'(READS - 2);
+      2'b01:   reads_at_last = reads_open == 9'(READS);
+      default: reads_at_last = reads_open == 9'(READS - 1);
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reads_open <= '0;
-      read_room  <= 1'b1;
+      reads_open   <= '0;
+      reads_full   <= 1'b0;
+      read_push_q  <= 1'b0;
+      read_taken_q <= 1'b0;
     end else begin
-      reads_open <= reads_next;
-      read_room  <= reads_next != 9'(READS);
+      reads_open   <= reads_open + 9'(read_push_q) - 9'(read_taken_q);
+      reads_full   <= (reads_full && !(read_taken && !read_push))
+                      || (reads_at_last && read_push && !read_taken);
+      read_push_q  <= read_push;
+      read_taken_q <= read_taken;
     end
   end
 
@@ -1043,7 +1065,7 @@ module tce_read_plan #(
   end
 
   assign busy = stages_busy || setup_busy || (slot_taken != '0) || generator_busy || piece_valid
-                || held_valid || axi_arvalid || (reads_open != '0) || ctx_valid || reserve_valid
+                || held_valid || axi_arvalid || (reads_open != '0) || read_push_q || ctx_valid || reserve_valid
                 || (staging_change != '0)
                 || (staging_free != 16'(STAGING));
 

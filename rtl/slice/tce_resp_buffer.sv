@@ -22,7 +22,7 @@ module tce_resp_buffer #(
   output logic          next_valid,
   output logic [1023:0] next_data,
 
-  // one beat taken from the port
+  // beat accepted at the port in this cycle
   output logic          taken,
 
   output logic          busy
@@ -129,7 +129,7 @@ module tce_resp_buffer #(
   end
 
   assign axi_rready = rready_q;
-  assign taken      = rvalid_q;
+  assign taken      = axi_rvalid & rready_q;
   assign head_valid = count_q != '0;
   assign head_data  = head[1023:0];
   assign head_resp  = head[1025:1024];
