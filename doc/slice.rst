@@ -58,12 +58,14 @@ the padding of its last line. The back end returns what an entry did not
 use when it merges it, and 64 bytes for each line read out. Staging space is
 32,768 bytes, so the response channel is never held up for space.
 
-A read is counted from its entry's push to the acceptance of its beat at the
-AXI port, and no entry with a read is pushed while 256 reads are counted.
-A beat accepted in a cycle frees its place for an entry pushed at the end of
-the same cycle, so the push decision depends on ``axi_rvalid`` in that
-cycle. The tracker's entries do not bound the reads, because the back end
-takes them out before their beats arrive.
+The read address of an entry waits in a queue of two places until the read
+count has room. A read is counted from the clock edge that presents its
+address on the AXI port to the acceptance of its beat, and no address is
+presented while 256 reads are counted. A beat accepted in a cycle frees its
+place for the address presented at the end of the same cycle, so the
+register behind ``axi_arvalid`` depends on ``axi_rvalid`` in that cycle.
+The tracker's entries do not bound the reads, because the back end takes
+them out before their beats arrive.
 
 2. Tracker entry
 ================

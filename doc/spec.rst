@@ -389,14 +389,15 @@ R23).
 In the worst case that still holds line rate, every beat brings exactly 64
 needed bytes, so one read is issued every cycle and a read latency of L
 cycles keeps L reads outstanding. The read planner counts a read from the
-push of its tracker entry, one cycle before its address can be accepted on
-the AXI port, to the cycle in which its beat is accepted, and pushes no
-further read entry while 256 reads are counted. A place freed by a beat is
-taken by the next read entry at the clock edge that accepts the beat, so a
-place turns over in L + 1 cycles, and the 256 places cover a latency of 255
-cycles (163.2 ns) without more than 256 reads outstanding on the port. This
-is the most that a registered read address allows, because the decision to
-present an address is taken a cycle before it can be accepted. The
+clock edge at which it presents the address on the AXI port, a cycle before
+the address can be accepted, to the edge at which its beat is accepted, and
+presents no further address while 256 reads are counted. A place freed by a
+beat is taken by the next address presented at the edge that accepts the
+beat, so a place turns over in L + 1 cycles, and the 256 places cover a
+latency of 255 cycles (163.2 ns) without more than 256 reads outstanding on
+the port. This is the most that a registered read address allows, because
+the decision to present an address is taken a cycle before it can be
+accepted. The
 tracker's 256 entries are taken out by the back end before their beats
 arrive, so they turn over faster than the count and never hold it up.
 
@@ -404,10 +405,9 @@ The planner keeps the context record of each descriptor in a queue of 20
 from the end of its setup until the back end has taken the last entry of
 the descriptor before it. At
 1 KB a descriptor and one read a cycle, a descriptor arrives every 16
-cycles, and its record waits for the 255 cycles of latency plus about 30
-cycles of setup, row stages and back end, that is for the records of about
-18 descriptors. The queue of 20 leaves two to spare, so setup never waits
-for a place.
+cycles, and its record waits for the 255 cycles of latency and about 25
+cycles of setup, row stages and back end, so up to 18 records are held. The
+queue of 20 leaves two to spare, so setup never waits for a place.
 
 Staging must hold the bytes reserved for reads in flight and the lines of
 packets that wait for read-out. At 64 bytes a read, the 256 reads that the

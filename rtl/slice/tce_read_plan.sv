@@ -913,7 +913,7 @@ module tce_read_plan #(
   logic        push_pop_beat;
 
   assign next_known    = held_last || (piece_valid && p_new);
-  assign push_ok       = !entry_full && staging_ok && (!held_issue || (address_ready && read_room));
+  assign push_ok       = !entry_full && staging_ok && (!held_issue || address_ready);
   assign held_go       = held_valid && next_known && push_ok;
   assign push_hi       = (!held_last && piece_valid && p_extends) ? p_extend_hi : held_hi;
   assign push_pop_beat = held_read && (held_last || !(piece_valid && p_new && p_share));
@@ -954,22 +954,49 @@ module tce_read_plan #(
   // Read address queue
   // ------------------------------------------------------------------------
 
-  logic [49:0] address_window;
+  // Two places with a registered ready, as the piece queue has. The head is
+  // shown on the port only while the read count has room, so the port's
+  // rvalid decides one flag and not the push.
+  logic [49:0] address_first;
+  logic [49:0] address_second;
+  logic [1:0]  address_count;
+  logic [1:0]  address_count_next;
+  logic        address_shown;
+  logic        address_push;
+  logic        address_pop;
+  logic        address_held;
+  logic        address_show;
 
-  tce_plan_skid #(
-    .WIDTH (50)
-  ) u_address (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (held_go && held_issue),
-    .in_ready  (address_ready),
-    .in_data   (held_window),
-    .out_valid (axi_arvalid),
-    .out_ready (axi_arready),
-    .out_data  (address_window)
-  );
+  assign address_push       = held_go && held_issue;
+  assign address_pop        = address_shown && axi_arready;
+  assign address_ready      = !address_count[1];
+  assign address_count_next = address_count + 2'(address_push) - 2'(address_pop);
+  assign address_held       = address_shown && !axi_arready;
+  assign address_show       = !address_held && (address_count_next != '0) && read_room;
 
-  assign axi_araddr = {address_window, 7'd0};
+  always_ff @(posedge clk) begin
+    if (address_push && ((address_count == 2'd0) || (address_pop && (address_count == 2'd1)))) begin
+      address_first <= held_window;
+    end else if (address_pop) begin
+      address_first <= address_second;
+    end
+    if (address_push && (address_count == 2'd1) && !address_pop) begin
+      address_second <= held_window;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      address_count <= '0;
+      address_shown <= 1'b0;
+    end else begin
+      address_count <= address_count_next;
+      address_shown <= address_held || address_show;
+    end
+  end
+
+  assign axi_arvalid = address_shown;
+  assign axi_araddr  = {address_first, 7'd0};
 
   // ------------------------------------------------------------------------
   // Reads outstanding
@@ -977,25 +1004,22 @@ module tce_read_plan #(
 
   // Tracker space alone does not bound the reads, because the back end
   // takes entries out of the tracker before their beats arrive. A read is
-  // counted from its entry's push until its beat is accepted at the port.
-  // That acceptance frees the place for a push at the same edge, so the
-  // room term waits on the port's rvalid. To keep that late term off the
-  // count's adder, the count takes each push and beat a cycle later, and
-  // only the full flag sees them at once.
+  // counted from the edge that shows its address until its beat is
+  // accepted at the port, and that acceptance frees the place for the
+  // address shown at the same edge. The count takes both a cycle later, so
+  // the late rvalid reaches only the full flag and the shown flag.
   localparam int READS = 256;
 
   logic [8:0] reads_open;
   logic       reads_full;
   logic       reads_at_last;
-  logic       read_push;
-  logic       read_push_q;
+  logic       read_show_q;
   logic       read_taken_q;
 
   assign read_room = !reads_full || read_taken;
-  assign read_push = held_go && held_issue;
 
   always_comb begin
-    case ({read_push_q, read_taken_q})
+    case ({read_show_q, read_taken_q})
       2'b10:   reads_at_last = reads_open == 9'(READS - 2);
       2'b01:   reads_at_last = reads_open == 9'(READS);
       default: reads_at_last = reads_open == 9'(READS - 1);
@@ -1006,13 +1030,13 @@ module tce_read_plan #(
     if (!rst_n) begin
       reads_open   <= '0;
       reads_full   <= 1'b0;
-      read_push_q  <= 1'b0;
+      read_show_q  <= 1'b0;
       read_taken_q <= 1'b0;
     end else begin
-      reads_open   <= reads_open + 9'(read_push_q) - 9'(read_taken_q);
-      reads_full   <= (reads_full && !(read_taken && !read_push))
-                      || (reads_at_last && read_push && !read_taken);
-      read_push_q  <= read_push;
+      reads_open   <= reads_open + 9'(read_show_q) - 9'(read_taken_q);
+      reads_full   <= (reads_full && !(read_taken && !address_show))
+                      || (reads_at_last && address_show && !read_taken);
+      read_show_q  <= address_show;
       read_taken_q <= read_taken;
     end
   end
@@ -1065,7 +1089,7 @@ module tce_read_plan #(
   end
 
   assign busy = stages_busy || setup_busy || (slot_taken != '0) || generator_busy || piece_valid
-                || held_valid || axi_arvalid || (reads_open != '0) || read_push_q || ctx_valid || reserve_valid
+                || held_valid || (address_count != '0) || (reads_open != '0) || ctx_valid || reserve_valid
                 || (staging_change != '0)
                 || (staging_free != 16'(STAGING));
 
