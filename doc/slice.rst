@@ -95,10 +95,11 @@ entries pair up in order.
 =====================
 
 The front end pushes one context record for each descriptor, before the
-descriptor's first entry, into a queue of 20 records. The back end copies the head record
-into a register of its own as soon as the previous descriptor's last entry
-has been taken, and pops it in the next cycle, so that a descriptor's first
-entry never waits for its record. Every entry carries at least one byte.
+descriptor's first entry, into a queue of 20 records. The back end copies
+the head record into a register of its own as soon as the previous
+descriptor's last entry has been taken, and pops it in the next cycle, so
+that a descriptor's first entry never waits for its record. Every entry
+carries at least one byte.
 
 =========  =====  ==========  ===============================================================
 Bits       Width  Field       Meaning

@@ -397,29 +397,28 @@ beat, so a place turns over in L + 1 cycles, and the 256 places cover a
 latency of 255 cycles (163.2 ns) without more than 256 reads outstanding on
 the port. This is the most that a registered read address allows, because
 the decision to present an address is taken a cycle before it can be
-accepted. The
-tracker's 256 entries are taken out by the back end before their beats
-arrive, so they turn over faster than the count and never hold it up.
+accepted. The back end takes the tracker's entries out before their beats
+arrive, so where each entry has a read of its own, the 256 entries turn over
+faster than the count.
 
 The planner keeps the context record of each descriptor in a queue of 20
-from the end of its setup until the back end has taken the last entry of
-the descriptor before it. At
-1 KB a descriptor and one read a cycle, a descriptor arrives every 16
-cycles, and its record waits for the 255 cycles of latency and about 25
-cycles of setup, row stages and back end, so up to 18 records are held. The
-queue of 20 leaves two to spare, so setup never waits for a place.
+from the end of its setup until the back end has taken the last entry of the
+descriptor before it. At 1 KB a descriptor and one read a cycle, a
+descriptor arrives every 16 cycles, and its record waits for the 255 cycles
+of latency and about 25 cycles of setup, row stages and back end, so up to
+18 records are held. The queue of 20 leaves two to spare, so setup does not
+wait for a place.
 
 Staging must hold the bytes reserved for reads in flight and the lines of
 packets that wait for read-out. At 64 bytes a read, the 256 reads that the
-planner counts reserve 256 × 64 = 16,384 bytes. A packet is read
-out only once complete, so up to two packets of the largest limit
-(2 × 4,096 bytes), one being read out and the next being assembled, hold
-lines. That leaves 32,768 - 16,384 - 8,192 = 8,192 bytes for the entries in
-the slice's own pipeline stages and for the padding reservations at the end
-of descriptors. Staging alone would cover (32,768 - 8,192) / 64 = 384 cycles,
-so the read count sets the limit of 255 cycles. When beats bring 128 needed
-bytes, as contiguous rows do, half as many reads are outstanding for the same
-latency.
+planner counts reserve 256 × 64 = 16,384 bytes. A packet is read out only
+once complete, so up to two packets of the largest limit (2 × 4,096 bytes),
+one being read out and the next being assembled, hold lines. That leaves
+32,768 - 16,384 - 8,192 = 8,192 bytes for the entries in the slice's own
+pipeline stages and for the padding reservations at the end of descriptors.
+Staging alone would cover (32,768 - 8,192) / 64 = 384 cycles, so the read
+count sets the limit of 255 cycles. When beats bring 128 needed bytes, as
+contiguous rows do, half as many reads are outstanding for the same latency.
 
 3.3 Descriptor rate and header cost
 -----------------------------------
