@@ -58,6 +58,15 @@ the padding of its last line. The back end returns what an entry did not
 use when it merges it, and 64 bytes for each line read out. Staging space is
 32,768 bytes, so the response channel is never held up for space.
 
+The read address of an entry waits in a queue of two places until the read
+count has room. A read is counted from the clock edge that presents its
+address on the AXI port to the acceptance of its beat, and no address is
+presented while 256 reads are counted. A beat accepted in a cycle frees its
+place for the address presented at the end of the same cycle, so the
+register behind ``axi_arvalid`` depends on ``axi_rvalid`` in that cycle.
+The tracker's entries do not bound the reads, because the back end takes
+them out before their beats arrive.
+
 2. Tracker entry
 ================
 
@@ -86,10 +95,11 @@ entries pair up in order.
 =====================
 
 The front end pushes one context record for each descriptor, before the
-descriptor's first entry, into a queue. The back end copies the head record
-into a register of its own as soon as the previous descriptor's last entry
-has been taken, and pops it in the next cycle, so that a descriptor's first
-entry never waits for its record. Every entry carries at least one byte.
+descriptor's first entry, into a queue of 20 records. The back end copies
+the head record into a register of its own as soon as the previous
+descriptor's last entry has been taken, and pops it in the next cycle, so
+that a descriptor's first entry never waits for its record. Every entry
+carries at least one byte.
 
 =========  =====  ==========  ===============================================================
 Bits       Width  Field       Meaning
