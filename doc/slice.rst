@@ -30,6 +30,15 @@ all fill, and the row's first element lies S bytes after the previous row's
 last element. Its elements then join the previous row's entries, so
 contiguous rows take one entry for each window, whatever their length.
 
+The planner takes one row a cycle. Its entry generator gives in each cycle
+one of the following: a fill-only entry, a read entry, both read entries of
+a row that does not continue the previous one and lies in exactly two
+windows, or a new hi for the previous row's last entry together with the
+next window of a row that continues it. A row that needs more holds the rows
+behind it for a cycle for each further step. Contiguous 64-byte rows
+therefore take one cycle each, wherever the first row starts in its window.
+Entries go to the tracker one a cycle.
+
 A read is issued for an entry unless the previous entry of the same
 descriptor read the same window, in which case the entry shares that beat.
 The record of the last window read is cleared at the start of every

@@ -518,12 +518,14 @@ module tce_read_plan #(
 
   // stage 4: read count flags
   logic reads_one  [4:7];
+  logic reads_two  [4:7];
   logic reads_none [4:7];
 
   always_ff @(posedge clk) begin
     if (prep_advance) begin
       reads[4]      <= reads[3];
       reads_one[4]  <= reads[3] == 17'd1;
+      reads_two[4]  <= reads[3] == 17'd2;
       reads_none[4] <= reads[3] == 17'd0;
       divisor[4]    <= divisor[3];
       remainder[4]  <= divide_step(remainder[3], !stage_addr[3][2], divisor[3]);
@@ -564,6 +566,7 @@ module tce_read_plan #(
       end
       for (int i = 5; i < STAGES; i++) begin
         reads_one[i]  <= reads_one[i-1];
+        reads_two[i]  <= reads_two[i-1];
         reads_none[i] <= reads_none[i-1];
       end
       reads_late[7] <= reads_late[6];
@@ -580,13 +583,17 @@ module tce_read_plan #(
   phase_t      start_phase;
   logic [16:0] start_count;
   logic        start_count_one;
+  logic        start_double;
 
   assign third_lo = window_step(second_lo, slot_carry[stage_slot[6]], slot_carry_less[stage_slot[6]]);
 
   always_ff @(posedge clk) begin
     if (prep_advance) begin
-      extend_hi <= windows_one[6] ? hi_last[6] : {1'b0, second_lo} + slot_hi_add[stage_slot[6]];
+      extend_hi <= (windows_one[6] || !row_extends[6]) ? hi_last[6]
+                   : {1'b0, second_lo} + slot_hi_add[stage_slot[6]];
       start_addr_step <= {step_high + 28'(step_low[29]), step_low[28:0]};
+      start_double    <= !stage_fill[6] && slot_lead_none[stage_slot[6]] && slot_small[stage_slot[6]]
+                         && reads_two[6] && !row_extends[6];
       if (stage_fill[6]) begin
         start_phase     <= PHASE_FILL;
         start_count     <= {5'd0, slot_fill_pieces[stage_slot[6]]};
@@ -617,9 +624,10 @@ module tce_read_plan #(
   // ------------------------------------------------------------------------
 
   // The generator emits one piece a cycle: a fill-only entry, a read entry,
-  // or, for a row that joins the previous one in the same window, a new hi
-  // for the held entry together with the row's next window.
-  localparam int PIECE_W = 50 + 7 + 8 + 8 + 8 + 8;
+  // a row's two read entries where the row starts anew over exactly two
+  // windows, or, for a row that joins the previous one in the same window,
+  // a new hi for the held entry together with the row's next window.
+  localparam int PIECE_W = 50 + 7 + 8 + 8 + 8 + 8 + 7 + 50;
 
   logic        generator_busy;
   phase_t      generator_phase;
@@ -673,8 +681,10 @@ module tce_read_plan #(
   logic        e_after_read;
   logic        e_extends;
   logic        e_extend_only;
+  logic        e_double;
 
-  assign e_slot = start ? stage_slot[STAGES-1] : generator_slot;
+  assign e_slot   = start ? stage_slot[STAGES-1] : generator_slot;
+  assign e_double = start && start_double;
 
   always_comb begin
     if (start) begin
@@ -755,10 +765,11 @@ module tce_read_plan #(
           piece_hi = {1'b0, e_addr[6:0]} + element_bytes;
         end
         piece_lead      = e_first_read ? slot_lead_carry[e_slot] : 8'd0;
-        piece_trail     = e_count_one ? slot_trail_carry[e_slot] : 8'd0;
+        piece_trail     = (e_count_one || e_double) ? slot_trail_carry[e_slot] : 8'd0;
         piece_share     = e_first_read && e_shares && e_after_read;
-        piece_desc_last = (e_count_one || e_extend_only) && slot_trail_none[e_slot] && e_row_last;
-        row_done        = (e_count_one && slot_trail_none[e_slot]) || e_extend_only;
+        piece_desc_last = (e_count_one || e_extend_only || e_double) && slot_trail_none[e_slot]
+                          && e_row_last;
+        row_done        = ((e_count_one || e_double) && slot_trail_none[e_slot]) || e_extend_only;
       end
       default: begin
         piece_lead      = e_count_one ? slot_trail_last[e_slot] : 8'd128;
@@ -794,7 +805,7 @@ module tce_read_plan #(
       generator_phase      <= e_phase;
       generator_count      <= e_count - 17'd1;
       generator_count_one  <= e_count == 17'd2;
-      if (e_count_one) begin
+      if (e_count_one || e_double) begin
         if (e_phase == PHASE_LEAD) begin
           generator_phase     <= PHASE_READ;
           generator_count     <= e_reads;
@@ -834,19 +845,22 @@ module tce_read_plan #(
   // ------------------------------------------------------------------------
 
   // Piece fields: window 49:0, lo 56:50, hi 64:57, lead 72:65, trail
-  // 80:73, extension hi 88:81, flags 96:89 (read, share, first, last, new,
-  // extends, extension last).
-  logic [PIECE_W+6:0] piece_in;
-  logic [PIECE_W+6:0] piece_out;
+  // 80:73, extension hi 88:81, second lo 95:89, flags 103:96 (read, share,
+  // first, last, new, extends, extension last, two entries), second window
+  // 153:104. A piece of two entries gives the second entry its lo and
+  // window, the extension hi as its hi, the trail and the last flag. The
+  // second window comes from a register, so that no add follows the queue.
+  logic [PIECE_W+7:0] piece_in;
+  logic [PIECE_W+7:0] piece_out;
   logic               piece_valid;
   logic               piece_pop;
 
-  assign piece_in = {e_extend_only && e_row_last, e_extends, piece_new, piece_desc_last,
-                     e_desc_first, piece_share, piece_read,
+  assign piece_in = {start_addr_step[56:7], e_double, e_extend_only && e_row_last, e_extends,
+                     piece_new, piece_desc_last, e_desc_first, piece_share, piece_read, e_next_lo,
                      extend_hi, piece_trail, piece_lead, piece_hi, piece_lo, e_addr[56:7]};
 
   tce_plan_skid #(
-    .WIDTH (PIECE_W + 7)
+    .WIDTH (PIECE_W + 8)
   ) u_piece (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -864,6 +878,8 @@ module tce_read_plan #(
   logic [7:0]  p_lead;
   logic [7:0]  p_trail;
   logic [7:0]  p_extend_hi;
+  logic [6:0]  p_second_lo;
+  logic [49:0] p_second_window;
   logic        p_read;
   logic        p_share;
   logic        p_first;
@@ -871,27 +887,34 @@ module tce_read_plan #(
   logic        p_new;
   logic        p_extends;
   logic        p_extend_last;
+  logic        p_double;
 
-  assign p_window      = piece_out[49:0];
-  assign p_lo          = piece_out[56:50];
-  assign p_hi          = piece_out[64:57];
-  assign p_lead        = piece_out[72:65];
-  assign p_trail       = piece_out[80:73];
-  assign p_extend_hi   = piece_out[88:81];
-  assign p_read        = piece_out[89];
-  assign p_share       = piece_out[90];
-  assign p_first       = piece_out[91];
-  assign p_last        = piece_out[92];
-  assign p_new         = piece_out[93];
-  assign p_extends     = piece_out[94];
-  assign p_extend_last = piece_out[95];
+  assign p_window        = piece_out[49:0];
+  assign p_lo            = piece_out[56:50];
+  assign p_hi            = piece_out[64:57];
+  assign p_lead          = piece_out[72:65];
+  assign p_trail         = piece_out[80:73];
+  assign p_extend_hi     = piece_out[88:81];
+  assign p_second_lo     = piece_out[95:89];
+  assign p_read          = piece_out[96];
+  assign p_share         = piece_out[97];
+  assign p_first         = piece_out[98];
+  assign p_last          = piece_out[99];
+  assign p_new           = piece_out[100];
+  assign p_extends       = piece_out[101];
+  assign p_extend_last   = piece_out[102];
+  assign p_double        = piece_out[103];
+  assign p_second_window = piece_out[153:104];
 
   // ------------------------------------------------------------------------
   // Held entry and push
   // ------------------------------------------------------------------------
 
   // An entry waits here until the next piece shows whether that piece shares
-  // its beat. A descriptor's last entry leaves without waiting.
+  // its beat. A descriptor's last entry leaves without waiting. The second
+  // entry of a two-entry piece waits in the spare place and moves up as the
+  // first is pushed, taking an extension popped in that cycle, so a row of
+  // two new windows costs the queue no cycle.
   logic        held_valid;
   logic        held_read;
   logic        held_issue;
@@ -903,6 +926,14 @@ module tce_read_plan #(
   logic [7:0]  held_lead;
   logic [7:0]  held_trail;
 
+  logic        spare_valid;
+  logic        spare_last;
+  logic [49:0] spare_window;
+  logic [6:0]  spare_lo;
+  logic [7:0]  spare_hi;
+  logic [7:0]  spare_trail;
+  logic        spare_move;
+
   logic        staging_ok;
   logic        address_ready;
   logic        read_room;
@@ -912,37 +943,67 @@ module tce_read_plan #(
   logic [7:0]  push_hi;
   logic        push_pop_beat;
 
-  assign next_known    = held_last || (piece_valid && p_new);
+  assign next_known    = held_last || spare_valid || (piece_valid && p_new);
   assign push_ok       = !entry_full && staging_ok && (!held_issue || (address_ready && read_room));
   assign held_go       = held_valid && next_known && push_ok;
-  assign push_hi       = (!held_last && piece_valid && p_extends) ? p_extend_hi : held_hi;
-  assign push_pop_beat = held_read && (held_last || !(piece_valid && p_new && p_share));
-  assign piece_pop     = piece_valid && (p_new ? (!held_valid || held_go) : 1'b1);
+  assign push_hi       = (!held_last && !spare_valid && piece_valid && p_extends) ? p_extend_hi : held_hi;
+  assign push_pop_beat = held_read && (held_last || spare_valid || !(piece_valid && p_new && p_share));
+  assign spare_move    = spare_valid && held_go;
+  assign piece_pop     = piece_valid && (p_new ? (!held_valid || held_go) && !spare_valid : 1'b1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_valid <= 1'b0;
-    end else if (piece_pop && p_new) begin
-      held_valid <= 1'b1;
-    end else if (held_go) begin
-      held_valid <= 1'b0;
+      held_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (piece_pop && p_new) begin
+        held_valid <= 1'b1;
+      end else if (held_go && !spare_valid) begin
+        held_valid <= 1'b0;
+      end
+      if (piece_pop && p_new) begin
+        spare_valid <= p_double;
+      end else if (spare_move) begin
+        spare_valid <= 1'b0;
+      end
     end
   end
 
+  // held place
+  logic held_load;
+
+  assign held_load = (piece_pop && p_new) || spare_move;
+
   always_ff @(posedge clk) begin
-    if (piece_pop && p_new) begin
-      held_read   <= p_read;
-      held_issue  <= p_read && !p_share;
-      held_first  <= p_first;
-      held_last   <= p_last;
-      held_window <= p_window;
-      held_lo     <= p_lo;
-      held_hi     <= p_hi;
-      held_lead   <= p_lead;
-      held_trail  <= p_trail;
-    end else if (piece_pop) begin
+    if (held_load) begin
+      held_read   <= spare_valid || p_read;
+      held_issue  <= spare_valid || (p_read && !p_share);
+      held_first  <= !spare_valid && p_first;
+      held_window <= spare_valid ? spare_window : p_window;
+      held_lo     <= spare_valid ? spare_lo : p_lo;
+      held_lead   <= spare_valid ? 8'd0 : p_lead;
+      held_trail  <= spare_valid ? spare_trail : (p_double ? 8'd0 : p_trail);
+    end
+    if (piece_pop && !p_new && (!spare_valid || held_go)) begin
       held_hi   <= p_extend_hi;
       held_last <= p_extend_last;
+    end else if (held_load) begin
+      held_hi   <= spare_valid ? spare_hi : p_hi;
+      held_last <= spare_valid ? spare_last : (p_last && !p_double);
+    end
+  end
+
+  // spare place
+  always_ff @(posedge clk) begin
+    if (piece_pop && p_new) begin
+      spare_last   <= p_last;
+      spare_window <= p_second_window;
+      spare_lo     <= p_second_lo;
+      spare_hi     <= p_extend_hi;
+      spare_trail  <= p_trail;
+    end else if (piece_pop && spare_valid) begin
+      spare_hi   <= p_extend_hi;
+      spare_last <= p_extend_last;
     end
   end
 
