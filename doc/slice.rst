@@ -52,9 +52,9 @@ Descriptors of 16 rows or more therefore follow each other with no gap in
 the rows. A shorter descriptor can leave a gap, because the row pipeline's
 stages advance together and a first row that waits for its slot leaves
 empty stages ahead of it. The gap costs output only where the generator is
-busy in every cycle, which happens when each row takes a read for every
-64 bytes. 128-byte rows that each cross a window boundary lose two cycles
-a descriptor of 8 rows and none from 11 rows (run record R23).
+busy in every cycle. 128-byte rows that each cross a window boundary take
+it one cycle each, so their 1 KB descriptors of 8 rows hold line rate
+(specification, section 3.1).
 
 Fill is carried as follows. A read entry carries up to 128 bytes of its
 row's leading fill (on the row's first entry) and up to 128 bytes of

@@ -350,16 +350,16 @@ rate. Both cases are misses of the RTL against this section, listed with
 ``port_gbps`` in section 3.5, and the testbench measures each of them on
 all four ports (``pitch96_gbps`` to ``planes_gbps``).
 
-A third miss lies ahead of the merge, in the read planner. It has two
-descriptor slots, frees a slot only when its descriptor's last row leaves
-the entry generator, and then takes 10 cycles to set the slot up for the
-descriptor after next. The planner's eight row stages advance together,
-so a first row that reaches them before its slot is ready waits at the
-first stage and leaves empty stages ahead of it. Where every row takes a
-read for each 64 bytes, the generator has no idle cycle to hide them. A
-descriptor of 128-byte rows that each cross a window boundary then loses
-two cycles with 8 rows (1 KB, 710.4 Gb/s, ``reads1k_gbps``), one with 9 and
-half a cycle with 10, and holds line rate from 11 rows (run record R23).
+The read planner ahead of the merge has two descriptor slots. It frees a
+slot only when its descriptor's last row leaves the entry generator, and
+then takes 10 cycles to set the slot up for the descriptor after next. The
+planner's eight row stages advance together, so a first row that reaches
+them before its slot is ready waits at the first stage and leaves empty
+stages ahead of it. The generator hides these stages in cycles that it does
+not need. It gives both entries of a row over two windows in one cycle
+(port slice, section 1), so a descriptor of 128-byte rows that each cross a
+window boundary holds line rate with 8 rows (1 KB, 800.0 Gb/s,
+``reads1k_gbps``, in the testbench run on the RTL of commit 21d333d).
 
 At two sectors a cycle the merge writes at most one line a cycle, which is
 the read-out rate, and read-out sends a packet only once all its lines are
