@@ -30,6 +30,15 @@ all fill, and the row's first element lies S bytes after the previous row's
 last element. Its elements then join the previous row's entries, so
 contiguous rows take one entry for each window, whatever their length.
 
+The planner takes one row a cycle. Its entry generator gives in each cycle
+one of the following: a fill-only entry, a read entry, both read entries of
+a row that does not continue the previous one and lies in exactly two
+windows, or a new hi for the previous row's last entry together with the
+next window of a row that continues it. A row that needs more holds the rows
+behind it for a cycle for each further step. Contiguous 64-byte rows
+therefore take one cycle each, wherever the first row starts in its window.
+Entries go to the tracker one a cycle.
+
 A read is issued for an entry unless the previous entry of the same
 descriptor read the same window, in which case the entry shares that beat.
 The record of the last window read is cleared at the start of every
@@ -43,9 +52,9 @@ Descriptors of 16 rows or more therefore follow each other with no gap in
 the rows. A shorter descriptor can leave a gap, because the row pipeline's
 stages advance together and a first row that waits for its slot leaves
 empty stages ahead of it. The gap costs output only where the generator is
-busy in every cycle, which happens when each row takes a read for every
-64 bytes. 128-byte rows that each cross a window boundary lose two cycles
-a descriptor of 8 rows and none from 11 rows (run record R23).
+busy in every cycle. 128-byte rows that each cross a window boundary take
+it one cycle each, so their 1 KB descriptors of 8 rows hold line rate
+(specification, section 3.1).
 
 Fill is carried as follows. A read entry carries up to 128 bytes of its
 row's leading fill (on the row's first entry) and up to 128 bytes of
