@@ -55,8 +55,12 @@ module tce_axi_slave
 
       // Response taken
       if (rvalid && rready) begin
-        void'(outstanding.pop_front());
+        beat = outstanding.pop_front();
         answered++;
+        if (axi_exact[PORT] && cycle - beat.taken != longint'(axi_latency_max[PORT])) begin
+          fail($sformatf("port %0d: beat accepted %0d cycles after its address, not %0d",
+                         PORT, cycle - beat.taken, axi_latency_max[PORT]));
+        end
       end
 
       // Address held until taken
@@ -89,7 +93,11 @@ module tce_axi_slave
         if (beat.resp == 2'd0 && chance(50)) begin
           beat.resp = 2'd1;
         end
-        beat.due = cycle + latency;
+        beat.taken = cycle;
+        beat.due   = cycle + latency;
+
+        // The beat is valid from the edge before it is due to be accepted.
+        if (axi_exact[PORT]) beat.due = cycle + latency - 1;
         if (beat.due < last_due) begin
           beat.due = last_due;
         end

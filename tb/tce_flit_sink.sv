@@ -94,6 +94,16 @@ module tce_flit_sink
       end
 `endif
 
+      // Flits of a started packet
+      if (!packet_start && ready && !valid && !core_in_reset) begin
+        if (packet_gaps[PORT] == 0) begin
+          first_gap[PORT] = cycle;
+          $display("  port %0d: no flit inside a packet while flit_ready is 1 at cycle %0d, after flit %0d",
+                   PORT, cycle, flits_seen[PORT]);
+        end
+        packet_gaps[PORT]++;
+      end
+
       // Held until taken
       if (waiting_q && !core_in_reset) begin
         if (!valid || data != data_q || last != last_q || bytes != bytes_q || tag != tag_q) begin

@@ -1152,6 +1152,8 @@ module tce_tb;
   localparam int FEED_START96  = 14;
   localparam int FEED_READS1K  = 15;
   localparam int FEED_PLANES   = 16;
+  localparam int FEED_PITCH64  = 17;
+  localparam int FEED_CROSS96  = 18;
 
   int     feed_kind  [4] = '{0, 0, 0, 0};
   longint feed_count [4] = '{0, 0, 0, 0};
@@ -1160,6 +1162,7 @@ module tce_tb;
   longint fed_cycles [4] = '{0, 0, 0, 0};
   longint fed_steps  [4] = '{0, 0, 0, 0};
   bit     fed_rows_ok [4] = '{1, 1, 1, 1};
+  int     first_sector    = 3;
 
   function automatic tce_desc feed_desc(int kind, int port, longint count);
     bit [56:0] base = 57'h100_0000_0000 * 57'(kind) + 57'h10_0000_0000 * 57'(port)
@@ -1198,6 +1201,11 @@ module tce_tb;
         int row_bytes   = lengths[count % 4];
         desc = rows_desc(base + 57'd96, size_code, row_bytes / size, 1024 / row_bytes, row_bytes / size, 16);
       end
+      FEED_PITCH64: begin
+        int limits [4] = '{64, 32, 16, 8};
+        desc = rows_desc(base + 57'(64 * (port % 2)), 0, 64, 16, 128, limits[port]);
+      end
+      FEED_CROSS96:  desc = rows_desc(base + 57'(32 * first_sector), 0, 64, 16, 64, 16);
       default:       desc = rows_desc(base + 57'd96, 2, 16 + 2 * int'(count % 8), 32, 50, 64);
     endcase
     return desc;
@@ -1792,8 +1800,53 @@ module tce_tb;
     end
     check_counters();
 
+    // Packets that end descriptors, behind completion back-pressure
+    completion_pressure();
+
     // Staging space after the held outputs
     staging_returned();
+  endtask
+
+  // A packet that has started must go on at one flit a cycle however full
+  // the completion link is, which the flit sinks judge in every run. Two
+  // loads fill the link: short descriptors finishing together on all four
+  // ports with the completion port ready, and one port's descriptors
+  // behind a completion port held low.
+  task automatic completion_pressure();
+    longint gaps_before;
+
+    set_noc(1, 1, 100, 100);
+    set_ready(100, 100);
+    desc_gap_pct = 0;
+
+    // Two-flit descriptors queued behind held outputs, then sent at once
+    gaps_before = packet_gaps.sum();
+    for (int p = 0; p < 4; p++) begin
+      flit_hold[p] = 1;
+      for (int k = 0; k < 20; k++) begin
+        post(p, rows_desc(57'h70_0000_0000 * 57'(p + 1) + 57'(k) * 57'h10_0000, 0, 64, 2, 64, 64));
+      end
+    end
+    cycles(3000);
+    for (int p = 0; p < 4; p++) begin
+      flit_hold[p] = 0;
+    end
+    wait_idle(20000, "two-flit descriptors after held outputs");
+    $display("  two-flit descriptors on four ports: %0d cycles without a flit inside a packet",
+             packet_gaps.sum() - gaps_before);
+
+    // Eight-flit descriptors on port 1 with the completion port held
+    gaps_before = packet_gaps.sum();
+    cpl_hold = 1;
+    for (int k = 0; k < 12; k++) begin
+      post(1, rows_desc(57'h78_0000_0000 + 57'(k) * 57'h10_0000, 0, 64, 8, 64, 64));
+    end
+    cycles(3000);
+    cpl_hold = 0;
+    wait_idle(20000, "eight-flit descriptors behind held completions");
+    $display("  eight-flit descriptors behind held completions: %0d cycles without a flit inside a packet",
+             packet_gaps.sum() - gaps_before);
+    check_counters();
   endtask
 
   // The first descriptor reads exactly two windows, because the slice
@@ -2448,6 +2501,52 @@ module tce_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // latency
+  // ------------------------------------------------------------------------
+
+  // 64-byte rows at a 128-byte pitch, one read a row, with every beat
+  // accepted exactly +latency cycles after its address (255 by default,
+  // the longest read latency claimed at line rate).
+  task automatic test_latency();
+    int latency = 255;
+    void'($value$plusargs("latency=%d", latency));
+    set_exact_latency(latency);
+    set_ready(100, 100);
+    desc_gap_pct = 0;
+    throughput(4'hF, FEED_PITCH64, 1500, 2000, figure);
+    rate_figure("latency_gbps", figure, 1, 4'hF);
+    wait_idle(40000, "rows at a long read latency");
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // window
+  // ------------------------------------------------------------------------
+
+  // 1 KB descriptors of contiguous 64-byte rows from sector 3, whose first
+  // row crosses into the next window, at a read latency of exactly 200
+  // cycles. Line rate is claimed for them only at four sectors a cycle, so
+  // the run needs the four-sector build. +first_sector moves the first row.
+  task automatic test_window();
+    void'($value$plusargs("first_sector=%d", first_sector));
+`ifdef TCE_SECTORS
+    if (dut.u_slice0.SECTORS != 4 || dut.u_slice1.SECTORS != 4 || dut.u_slice2.SECTORS != 4
+        || dut.u_slice3.SECTORS != 4) begin
+      fail("+test=window needs every slice built at four sectors");
+    end
+`else
+    fail("+test=window runs only on the four-sector build");
+`endif
+    set_exact_latency(200);
+    set_ready(100, 100);
+    desc_gap_pct = 0;
+    throughput(4'hF, FEED_CROSS96, 1500, 2000, figure);
+    rate_figure("cross96_gbps", figure, 1, 4'hF);
+    wait_idle(40000, "rows from sector 3");
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
   // cases
   // ------------------------------------------------------------------------
 
@@ -2654,6 +2753,8 @@ module tce_tb;
       "regs":       test_regs();
       "strided":    test_strided();
       "cases":      test_cases();
+      "latency":    test_latency();
+      "window":     test_window();
       default:      fail($sformatf("unknown test '%s'", test));
     endcase
 
@@ -2676,6 +2777,12 @@ module tce_tb;
     $display("  clip link words judged between transfers: %0d", link_words_judged);
 `endif
     $display("FIGURE cycles %0d", cycle);
+    $display("  cycles without a flit inside a packet while flit_ready was 1: %0d %0d %0d %0d",
+             packet_gaps[0], packet_gaps[1], packet_gaps[2], packet_gaps[3]);
+    if (packet_gaps.sum() != 0) begin
+      fail($sformatf("%0d cycles without a flit inside a packet while flit_ready was 1",
+                     packet_gaps.sum()));
+    end
     if (misses > 0) fail($sformatf("%0d judged rates under 800 Gb/s", misses));
     if (!failed) $display("BENCH PASS");
     $finish;

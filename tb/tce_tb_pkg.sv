@@ -32,6 +32,7 @@ package tce_tb_pkg;
     bit [1023:0] data;
     bit [1:0]    resp;
     longint      due;
+    longint      taken;
   } beat_t;
 
   localparam bit [63:0] HASH_MULTIPLIER = 64'h9E37_79B9_7F4A_7C15;
@@ -136,6 +137,7 @@ package tce_tb_pkg;
   int axi_latency_max [4] = '{20, 20, 20, 20};
   int axi_arready_pct [4] = '{100, 100, 100, 100};
   int axi_rvalid_pct  [4] = '{100, 100, 100, 100};
+  bit axi_exact       [4] = '{0, 0, 0, 0};
   bit axi_hold_ar     [4] = '{0, 0, 0, 0};
   bit axi_hold_r      [4] = '{0, 0, 0, 0};
   int axi_backlog     [4] = '{0, 0, 0, 0};
@@ -170,6 +172,16 @@ package tce_tb_pkg;
       axi_latency_max[p] = latency_max;
       axi_arready_pct[p] = arready_pct;
       axi_rvalid_pct[p]  = rvalid_pct;
+      axi_exact[p]       = 0;
+    end
+  endfunction
+
+  // Every beat accepted exactly latency cycles after its address, which
+  // the slave checks at each beat.
+  function automatic void set_exact_latency(int latency);
+    set_noc(latency, latency, 100, 100);
+    for (int p = 0; p < 4; p++) begin
+      axi_exact[p] = 1;
     end
   endfunction
 
@@ -194,6 +206,11 @@ package tce_tb_pkg;
   longint    total_reads      = 0;
   longint    total_flits      = 0;
   longint    total_cpl        = 0;
+
+  // Cycles in which a port's output held no flit inside a packet while
+  // flitN_ready was 1, counted over the whole run
+  longint    packet_gaps      [4] = '{0, 0, 0, 0};
+  longint    first_gap        [4] = '{-1, -1, -1, -1};
 
   // ------------------------------------------------------------------------
   // Probes in the cells
