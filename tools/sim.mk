@@ -40,6 +40,14 @@ BENCH_RUNS      := test=workload \
                    test=strided \
                    test=cases
 
+# Runs beyond the sign-off bench's twelve, in the same build
+BENCH_MORE_RUNS := test=latency
+
+# Runs of the build whose slices merge four sectors a cycle. The top takes
+# no parameter, so the build compiles a copy of it, made here, that sets
+# SECTORS on each slice.
+BENCH_SECTORS4_RUNS := test=window
+
 # --------------------------------------------------------------------------
 # Verilator bench
 # --------------------------------------------------------------------------
@@ -61,9 +69,14 @@ BENCH_STARTS    := power-up/ones:+verilator+rand+reset+1:+verilator+seed+1 \
                    power-up/random2:+verilator+rand+reset+2:+verilator+seed+2 \
                    power-up/random3:+verilator+rand+reset+2:+verilator+seed+3
 
-.PHONY: bench bench-build bench-run bench-power-up bench-cases model-selftest reset-x
+.PHONY: bench bench-build bench-run bench-power-up bench-sectors4 bench-cases model-selftest reset-x
 
-bench: bench-run
+# Both builds run even when the first has a failing run.
+bench:
+	@status=0; \
+	$(MAKE) --no-print-directory bench-run || status=1; \
+	$(MAKE) --no-print-directory bench-sectors4 || status=1; \
+	exit $$status
 
 bench-build: $(BENCH_BIN)
 
@@ -75,19 +88,20 @@ $(BENCH_BIN): $(BENCH_FILE_LIST) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $
 	  || { grep -E '^%Error' $(BENCH_ROOT)/logs/build.log | head -20; exit 1; }
 
 # Every run is judged by its last line, less the simulator's closing report,
-# and all are run from every start even after a failure.
+# and all are run from every start even after a failure. $(1) starts,
+# $(2) runs, $(3) binary, $(4) log folder
 define bench_runs
 	@failed=0; begin=$$(date +%s.%N); \
 	for start in $(1); do \
-	  folder=$(BENCH_ROOT)/logs/$${start%%:*}; \
+	  folder=$(4)/$${start%%:*}; \
 	  plusargs=$$(echo $${start#*:} | tr ':' ' '); \
 	  mkdir -p $$folder; \
-	  [ "$$folder" = "$(BENCH_ROOT)/logs/." ] || echo "start $${start%%:*}"; \
-	  for run in $(BENCH_RUNS); do \
+	  [ "$$folder" = "$(4)/." ] || echo "start $${start%%:*}"; \
+	  for run in $(2); do \
 	    log=$$folder/$$(echo $$run | tr '=,' '-_').log; \
 	    args="$$plusargs +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
 	    t0=$$(date +%s.%N); \
-	    $(BENCH_BIN) $$args > $$log 2>&1; \
+	    $(3) $$args > $$log 2>&1; \
 	    t1=$$(date +%s.%N); \
 	    last=$$(grep -v '^- ' $$log | tail -n 1); \
 	    if [ "$$last" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; failed=1; fi; \
@@ -100,10 +114,41 @@ define bench_runs
 endef
 
 bench-run: $(BENCH_BIN)
-	$(call bench_runs,$(BENCH_START))
+	$(call bench_runs,$(BENCH_START),$(BENCH_RUNS) $(BENCH_MORE_RUNS),$(BENCH_BIN),$(BENCH_ROOT)/logs)
 
 bench-power-up: $(BENCH_BIN)
-	$(call bench_runs,$(BENCH_STARTS))
+	$(call bench_runs,$(BENCH_STARTS),$(BENCH_RUNS) $(BENCH_MORE_RUNS),$(BENCH_BIN),$(BENCH_ROOT)/logs)
+
+# --------------------------------------------------------------------------
+# Four-sector build
+# --------------------------------------------------------------------------
+
+SECTORS4_ROOT   := $(BENCH_ROOT)/sectors4
+SECTORS4_TOP    := $(SECTORS4_ROOT)/tce_top.sv
+SECTORS4_LIST   := $(SECTORS4_ROOT)/tce_files.f
+SECTORS4_BIN    := $(SECTORS4_ROOT)/obj/Vtce_tb
+
+# The copy must set the parameter on all four slices, or the build stops.
+$(SECTORS4_TOP): rtl/top/tce_top.sv
+	@mkdir -p $(SECTORS4_ROOT)
+	@sed -E 's/^( *)tce_slice +(u_slice[0-3]) *\(/\1tce_slice #(.SECTORS(4)) \2 (/' $< > $@
+	@[ $$(grep -c 'tce_slice #(.SECTORS(4)) u_slice' $@) -eq 4 ] \
+	  || { echo "tce_top.sv: four slice instances not found"; rm -f $@; exit 1; }
+
+$(SECTORS4_LIST): $(BENCH_FILE_LIST)
+	@mkdir -p $(SECTORS4_ROOT)
+	@sed -e 's://.*::' -e 's:^rtl/top/tce_top.sv$$:$(SECTORS4_TOP):' $< | grep -v '^ *$$' > $@
+	@grep -qx '$(SECTORS4_TOP)' $@ || { echo "$<: rtl/top/tce_top.sv not listed"; rm -f $@; exit 1; }
+
+$(SECTORS4_BIN): $(SECTORS4_TOP) $(SECTORS4_LIST) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_CHECKS)
+	@mkdir -p $(SECTORS4_ROOT)/logs
+	@echo "verilate   tce_tb (four sectors)"
+	@$(BENCH_VERILATOR) -DTCE_SECTORS=4 -f $(SECTORS4_LIST) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_CHECKS) \
+	    --Mdir $(SECTORS4_ROOT)/obj -o Vtce_tb > $(SECTORS4_ROOT)/logs/build.log 2>&1 \
+	  || { grep -E '^%Error' $(SECTORS4_ROOT)/logs/build.log | head -20; exit 1; }
+
+bench-sectors4: $(SECTORS4_BIN)
+	$(call bench_runs,$(BENCH_START),$(BENCH_SECTORS4_RUNS),$(SECTORS4_BIN),$(SECTORS4_ROOT)/logs)
 
 # --------------------------------------------------------------------------
 # Reference model and generated cases
