@@ -473,6 +473,10 @@ Figure              Run                  Judged    Gb/s      Traffic
 ``start96_gbps``    ``+test=boundary``   goal      752.0     1 KB descriptors of contiguous rows from sector 3
 ``reads1k_gbps``    ``+test=boundary``   goal      710.4     1 KB descriptors of 128-byte rows over two windows
 ``planes_gbps``     ``+test=boundary``   goal      665.6     160-byte rows, three at a 224-byte pitch in four planes
+``latency_gbps``    ``+test=latency``    yes       777.6     64-byte rows at a 128-byte pitch from offset 0 or 64, 1 KB
+                                                             descriptors, every beat accepted 255 cycles after its address
+``cross96_gbps``    ``+test=window``     yes       752.8     1 KB descriptors of contiguous 64-byte rows from sector 3,
+                                                             ``SECTORS`` = 4, every beat accepted 200 cycles after its address
 ==================  ===================  ========  ========  ==========================================================
 
 The figures are those of the testbench runs on the RTL of commit 34ddb70
@@ -481,6 +485,15 @@ The figures are those of the testbench runs on the RTL of commit 34ddb70
 the reported ones other than ``port_gbps`` are those of run record R14.
 ``joined64_gbps`` was 752.0 Gb/s before the joined cycle of section 2.7 and
 the read planner's earlier start of a descriptor.
+
+``latency_gbps`` and ``cross96_gbps`` come from runs beyond the twelve of the
+sign-off bench, which ``make bench`` adds. ``+test=latency`` runs in the same
+build, and ``+latency`` sets its read latency for a sweep. ``+test=window``
+runs only in a build whose slices have ``SECTORS`` = 4 (section 10). In both
+runs the AXI slave checks that every beat is accepted exactly the stated
+number of cycles after its address. Their figures are those of the RTL of
+commit 940c6ac, where both runs fail. ``latency_gbps`` was 800.0 Gb/s at a
+latency of 240 cycles, 786.0 at 252 and 780.4 at 254.
 
 ``port_gbps`` is the slowest port over a window of 2,000 cycles of the
 sustained workload, which meets every condition of section 3.1. Each port
@@ -549,6 +562,22 @@ included. A line read while the port's previous flit still waits for
 the wait belongs to the link. A run fails above the 6 cycles of the
 requirement, and also above the 4 cycles of the stages in the table. The
 largest count over every run is 4 cycles (run record R17).
+
+Every run of the testbench also checks on every port that a started packet
+is held up only by ``flitN_ready``. From the acceptance of a packet's first
+flit to that of its last, a cycle in which ``flitN_ready`` is 1 and
+``flitN_valid`` is 0 is counted, and the run fails at its end if any were
+counted. ``+test=stall`` ends with two loads that fill the completion link:
+
+* all four ports, each with 20 descriptors of 128 bytes (one packet of two
+  flits) queued behind a held flit output, which is released after
+  3,000 cycles while ``cpl_ready`` stays 1,
+* port 1 alone, with 12 descriptors of 512 bytes (one packet of eight flits)
+  and ``cpl_ready`` held at 0 for 3,000 cycles.
+
+On the RTL of commit 940c6ac these give 90 and 2,780 such cycles, so
+``+test=stall`` fails. ``+test=random +seed=2``, whose phases hold the
+completion port at random, fails too, with 134 cycles on ports 0 and 1.
 
 6. Memories
 ===========
@@ -1097,6 +1126,10 @@ Later changes to the slice brought it to 62,194 synthesized cells at
 ``SECTORS`` = 2 (section 1.1), and the joined cycle of section 2.7 to
 64,562 (run record R14). The RTL is frozen at commit 34ddb70, and a
 later change needs a reason from a report, a review or a failing test.
+
+The testbench checks the claim at 4 in ``+test=window`` (section 3.5), on a
+build made by ``make bench`` that compiles a copy of ``tce_top`` whose four
+slice instances set ``SECTORS`` to 4. The RTL itself is not changed.
 
 11. Second revision
 ===================
