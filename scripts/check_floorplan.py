@@ -11,11 +11,14 @@ import sys
 from collections import defaultdict
 
 # The specification's figures for each level: starting utilization (%),
-# widest channel (um), top routing layer and scan chains.
+# widest channel (um), top routing layer and scan chains. The top's clock
+# pins stand on the west edge with the links. A partition's clock pin
+# faces the top's trunk, which its own settings give.
 TARGETS = {
     "tce_slice": {"utilization": 62.0, "channel": 12.0, "top_layer": "M6", "chains": 8},
     "tce_clip": {"utilization": 52.0, "channel": 12.0, "top_layer": "M6", "chains": 4},
-    "tce_top": {"utilization": None, "channel": 12.0, "top_layer": "M7", "chains": 4},
+    "tce_top": {"utilization": None, "channel": 12.0, "top_layer": "M7", "chains": 4,
+                "clock_pins": ("core_clk", "cfg_clk"), "clock_edge": "west"},
 }
 
 # The second revision cedes a strip of 17.8 um at the east edge, which
@@ -262,8 +265,10 @@ def read_def(path):
             design["groups"][words[1]] = set(members)
         elif section == "SPECIALNETS":
             for index, word in enumerate(words):
-                if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
+                if word in ("ROUTED", "NEW", "FIXED", "COVER", "RECT", "POLYGON") and index + 1 < len(words):
                     design["special_layers"].add(words[index + 1])
+                elif word == "SHIELD" and index + 2 < len(words):
+                    design["special_layers"].add(words[index + 2])
     if design["units"] is None or design["die"] is None:
         raise Unreadable(f"def: {path} has no UNITS or DIEAREA")
     if not design["components"]:
@@ -284,15 +289,18 @@ def read_component(design, words):
 
 
 def read_pin(design, words):
-    pin = {"net": None, "layer": None, "x": None, "y": None, "status": "UNPLACED", "use": "SIGNAL"}
+    pin = {"net": None, "layer": None, "layers": set(), "x": None, "y": None, "status": "UNPLACED",
+           "use": "SIGNAL"}
     name = words[1]
     for index, word in enumerate(words):
         if word == "NET":
             pin["net"] = words[index + 1]
         elif word == "USE":
             pin["use"] = words[index + 1]
-        elif word == "LAYER" and pin["layer"] is None:
-            pin["layer"] = words[index + 1]
+        elif word in ("LAYER", "POLYGON"):
+            pin["layers"].add(words[index + 1])
+            if pin["layer"] is None:
+                pin["layer"] = words[index + 1]
         elif word in ("PLACED", "FIXED", "COVER"):
             pin["status"] = word
             pin["x"] = float(words[index + 2])
@@ -450,13 +458,14 @@ def starting_area(design, start_design, masters, start_list, region):
     return total
 
 
-def check_pin_sides(checker, design, settings):
+def check_pin_sides(checker, design, settings, level):
     die = [to_um(design, value) for value in design["die"]]
     edges_of = []
     for edge in ("north", "south", "west", "east"):
         for pattern in tcl_list(settings.get(f"pins_{edge}", "")):
             edges_of.append((pattern, edge))
-    clock = settings.get("clock_port", "")
+    clocks = TARGETS[level].get("clock_pins", (settings.get("clock_port", ""),))
+    clock_edge = TARGETS[level].get("clock_edge", settings.get("clock_pin_edge"))
     wrong, unplaced = [], []
     counts = defaultdict(int)
     for name, pin in design["pins"].items():
@@ -468,8 +477,8 @@ def check_pin_sides(checker, design, settings):
         x, y = to_um(design, pin["x"]), to_um(design, pin["y"])
         distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         edge = min(distances, key=distances.get)
-        if name == clock:
-            wanted = settings.get("clock_pin_edge")
+        if name in clocks:
+            wanted = clock_edge
         else:
             wanted = next((side for pattern, side in edges_of if fnmatch.fnmatchcase(name, pattern)), None)
         counts[edge] += 1
@@ -510,6 +519,19 @@ def check_layers(checker, design, settings, layers, level):
     above = sorted(layer for layer in wire_layers if layer in order and order.index(layer) > order.index(top))
     checker.result("routing layers (design)", not above,
                    f"pins and signal wires on {sorted(wire_layers)}, above {top}: {above}")
+
+    supply_layers = set().union(*(pin["layers"] for pin in design["pins"].values()
+                                  if pin["use"] in ("POWER", "GROUND")))
+    grid_layers = design["special_layers"] & set(order)
+    if not grid_layers or not supply_layers:
+        raise Unreadable(f"def: no grid wires ({sorted(grid_layers)}) or no supply pins ({sorted(supply_layers)})")
+    if not supply_layers <= set(order):
+        raise Unreadable(f"def: supply pins on {sorted(supply_layers - set(order))}, not routing layers")
+    above = sorted((layer for layer in grid_layers | supply_layers if order.index(layer) > order.index(top)),
+                   key=order.index)
+    checker.result("grid layers (design)", not above,
+                   f"grid wires on {sorted(grid_layers, key=order.index)}, supply pins on "
+                   f"{sorted(supply_layers, key=order.index)}, above {top}: {above}")
 
 
 # --------------------------------------------------------------------------
@@ -871,7 +893,7 @@ def main():
                      f"rows {design['rows']}")
         check_placed(checker, design)
         check_outline(checker, design, settings, args.level)
-        check_pin_sides(checker, design, settings)
+        check_pin_sides(checker, design, settings, args.level)
         check_layers(checker, design, settings, layers, args.level)
         check_slvt(checker, design, cells)
         if args.level == "tce_slice":
