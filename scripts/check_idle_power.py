@@ -4,6 +4,7 @@
 # ==========================================================================
 
 import argparse
+import gzip
 import json
 import os
 import re
@@ -172,7 +173,7 @@ def design_scope(vcd, instance):
 # --------------------------------------------------------------------------
 
 def cell_power(path):
-    """Standard-cell power in mW: every group but macros and pads."""
+    """Standard-cell power and leakage in mW: every group but macros and pads."""
     require_files([path])
     with open(path, encoding="utf-8") as stream:
         try:
@@ -183,10 +184,81 @@ def cell_power(path):
         total = float(groups["Total"]["total"])
         macro = float(groups["Macro"]["total"])
         pad = float(groups["Pad"]["total"])
+        leakage = sum(float(groups[name]["leakage"]) for name in ("Sequential", "Combinational", "Clock"))
         parts = {name: float(groups[name]["total"]) * 1000 for name in ("Sequential", "Combinational", "Clock")}
     except (KeyError, TypeError, ValueError) as error:
         raise Unreadable(f"{path}: no power group {error}") from error
-    return (total - macro - pad) * 1000, macro * 1000, parts
+    return (total - macro - pad) * 1000, leakage * 1000, macro * 1000, parts
+
+
+def library_conditions(path):
+    """Nominal voltage (V) and temperature (C) of a Liberty file."""
+    opener = gzip.open if path.endswith(".gz") else open
+    conditions = {}
+    with opener(path, "rt", encoding="utf-8", errors="replace") as stream:
+        for line in stream:
+            match = re.match(r"^\s*nom_(voltage|temperature)\s*:\s*(-?[\d.]+)", line)
+            if match:
+                conditions[match.group(1)] = float(match.group(2))
+            if len(conditions) == 2 or line.lstrip().startswith("cell"):
+                break
+    if len(conditions) != 2:
+        raise Unreadable(f"{path}: no nom_voltage or nom_temperature")
+    return conditions["voltage"], conditions["temperature"]
+
+
+def corner_conditions(libs, typical_only):
+    """The one set of conditions of the standard-cell libraries."""
+    found = {}
+    for path in libs:
+        if any(os.path.basename(path).startswith(macro) for macro in typical_only):
+            continue
+        found.setdefault(library_conditions(path), []).append(path)
+    if len(found) != 1:
+        raise Unreadable(f"the cell libraries disagree on their conditions: {sorted(found)}")
+    return next(iter(found))
+
+
+def power_parts(results, window, log):
+    """Leakage and total power in mW by level, threshold flavour and hold padding."""
+    count = section(results, f"parts:{window}", ["count"], log)["count"]
+    parts = {}
+    for key, values in results.items():
+        if key.startswith(f"part:{window}:"):
+            level, flavour, kind = key.split(":", 2)[2].split(",")
+            figures = section(results, key, ["count", "leakage", "total"], log)
+            parts[(level, flavour, kind)] = (figures["count"], figures["leakage"] * 1000, figures["total"] * 1000)
+    if not parts or len(parts) != count:
+        raise Unreadable(f"{len(parts)} power parts of the {window} window in {log}, {count:.0f} announced")
+    return parts
+
+
+def note_parts(judge, window, parts, leakage):
+    def summed(test):
+        chosen = [values for key, values in parts.items() if test(*key)]
+        return (sum(values[0] for values in chosen), sum(values[1] for values in chosen),
+                sum(values[2] for values in chosen))
+
+    flavours = ", ".join(f"{name} {summed(lambda level, flavour, kind, tag=tag: flavour == tag)[1]:.2f}"
+                         for name, tag in (("RVT", "R"), ("LVT", "L"), ("SLVT", "SL")))
+    judge.note(f"     {window:<4s} leakage {leakage:.2f} mW by flavour: {flavours}")
+    for level in sorted({key[0] for key in parts}):
+        by_flavour = ", ".join(
+            f"{name} {summed(lambda lv, flavour, kind, tag=tag: lv == level and flavour == tag)[1]:.2f}"
+            for name, tag in (("RVT", "R"), ("LVT", "L"), ("SLVT", "SL")))
+        cells, level_leakage, total = summed(lambda lv, flavour, kind: lv == level)
+        judge.note(f"     {window:<4s} {level:<9s} {cells:7.0f} cells, power {total:7.2f} mW, leakage "
+                   f"{level_leakage:.2f} mW ({by_flavour})")
+    for level in sorted({key[0] for key in parts if key[2] == "hold"}):
+        for name, tag in (("RVT", "R"), ("LVT", "L"), ("SLVT", "SL")):
+            cells, hold_leakage, total = summed(lambda lv, flavour, kind: lv == level and flavour == tag
+                                                and kind == "hold")
+            if cells:
+                judge.note(f"     {window:<4s} {level:<9s} hold padding {name:<4s} {cells:7.0f} cells, power "
+                           f"{total:6.2f} mW, leakage {hold_leakage:.2f} mW")
+    counted = summed(lambda level, flavour, kind: True)[1]
+    if abs(counted - leakage) > 0.01 * leakage + 0.01:
+        raise Unreadable(f"the {window} window's parts leak {counted:.3f} mW, its groups {leakage:.3f} mW")
 
 
 def main():
@@ -202,8 +274,10 @@ def main():
     parser.add_argument("--full-cycles", type=int, default=400,
                         help="cycles of the full-load window that are dumped, from its start; 0 for all")
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--voltage", type=float, default=0.63, help="supply of the required corner (V)")
+    parser.add_argument("--temperature", type=float, default=100.0, help="temperature of the required corner (C)")
     parser.add_argument("--threads", type=int, default=4)
-    parser.set_defaults(corners=["tt"])
+    parser.set_defaults(corners=["ss"])
     args = parser.parse_args()
 
     judge = Judge("check_idle_power")
@@ -217,8 +291,14 @@ def main():
         dumps = simulate(args, binary, judge)
         scope = design_scope(dumps[1], args.instance)
 
+        if len(args.corners) != 1:
+            raise Unreadable(f"one corner is judged, not {' '.join(args.corners)}")
         corner = args.corners[0]
         settings = design_settings(args, corner)
+        voltage, temperature = corner_conditions(settings["libs"], args.typical_only)
+        condition = f"{corner} {voltage:g} V {temperature:g} C"
+        judge.judge("corner of the cell libraries", condition, f"{args.voltage:g} V {args.temperature:g} C",
+                    abs(voltage - args.voltage) < 1e-6 and abs(temperature - args.temperature) < 1e-6)
         settings.update({"windows": dumps, "scope": scope, "work": os.path.abspath(args.work)})
         log = os.path.join(args.work, f"idle_power_{corner}.log")
         judge.note(f"---- {corner}: {settings['spef']} " + " ".join(settings["partition_spefs"]))
@@ -237,16 +317,18 @@ def main():
             sources = ", ".join(f"{name} {value}" for name, value in counts.items())
             judge.note(f"     {window:<4s} pins by activity source: {sources} ({share:.1f}% annotated)")
             section(results, f"power:{window}", ["seconds"], log)
-            cells, macros, parts = cell_power(results[f"power:{window}"]["json"])
+            cells, leakage, macros, parts = cell_power(results[f"power:{window}"]["json"])
             power[window] = cells
             detail = ", ".join(f"{name.lower()} {value:.2f}" for name, value in parts.items())
-            judge.note(f"     {window:<4s} standard cells {cells:.2f} mW ({detail}), macros {macros:.2f} mW "
-                       "(left out)")
+            judge.note(f"     {window:<4s} standard cells {cells:.2f} mW ({detail}; leakage {leakage:.2f}), "
+                       f"macros {macros:.2f} mW (left out)")
+            note_parts(judge, window, power_parts(results, window, log), leakage)
         if power["full"] <= 0:
             raise Unreadable("full-load standard-cell power is not positive")
         ratio = 100.0 * power["idle"] / power["full"]
-        judge.judge("idle standard-cell power, share of full load", f"{ratio:.1f} %", f"{args.limit_pct:g} %",
-                    ratio <= args.limit_pct)
+        judge.note(f"     {condition}: idle {power['idle']:.2f} mW of {power['full']:.2f} mW at full load")
+        judge.judge(f"{corner} idle standard-cell power, share of full load", f"{ratio:.1f} %",
+                    f"{args.limit_pct:g} %", ratio <= args.limit_pct)
     except Exception as error:  # a check that cannot run is a miss
         judge.error(error)
     return judge.finish(args.report)

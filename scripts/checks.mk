@@ -166,7 +166,7 @@ hold-padding-%:
 # --------------------------------------------------------------------------
 
 check-idle-power: $(if $(filter place,$(CHECK_STAGE)),$(CHECK_SPEFS))
-	$(call CHECK_RUN,check_idle_power) $(CHECK_DESIGN) --corners tt \
+	$(call CHECK_RUN,check_idle_power) $(CHECK_DESIGN) --corners ss \
 	  --cell-liberty $(SS_LIBS) --models $(CHECK_MODELS) --bench $(BENCH_SOURCES) \
 	  --plusargs "+test=workload +period_ns=0.64" --threads $(CHECK_SIM_THREADS) \
 	  --work $(CHECK_DIR)/idle_power --report $(CHECK_DIR)/idle_power/report.txt

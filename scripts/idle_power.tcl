@@ -26,4 +26,39 @@ foreach {window vcd} $::env(CHECK_WINDOWS) {
   report_power -format json -digits 6 > $json
   report_power -digits 6
   result power:$window json $json seconds [elapsed]
+
+  # Power by level, threshold flavour and hold padding
+  set parts [dict create]
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+      continue
+    }
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> flavour]} {
+      continue
+    }
+    set name [get_full_name $cell]
+    set level $::env(CHECK_TOP)
+    set local $name
+    foreach {instance spef} $::env(CHECK_PARTITION_SPEFS) {
+      if {[string first $instance/ $name] == 0} {
+        set level [get_property [get_cells $instance] ref_name]
+        set local [string range $name [string length $instance/] end]
+        break
+      }
+    }
+    set kind [expr {[string match hold* $local] ? "hold" : "logic"}]
+    set power [sta::instance_power $cell [sta::cmd_corner]]
+    set key $level,$flavour,$kind
+    if {![dict exists $parts $key]} {
+      dict set parts $key {0 0.0 0.0}
+    }
+    lassign [dict get $parts $key] count leakage total
+    dict set parts $key [list [incr count] [expr {$leakage + [lindex $power 2]}] \
+                               [expr {$total + [lindex $power 3]}]]
+  }
+  dict for {key values} $parts {
+    lassign $values count leakage total
+    result part:$window:$key count $count leakage $leakage total $total
+  }
+  result parts:$window count [dict size $parts] seconds [elapsed]
 }
