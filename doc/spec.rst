@@ -811,6 +811,12 @@ The north pins of slice N are its ``axiN_`` port and the south pins its
 south edge between slice 1 and slice 2 (section 9.1). The most crowded edge uses under a
 third of one layer's tracks.
 
+The floorplan check holds every pin to the edge that its settings give,
+except the top's clock pins. Those are held to the west edge, where the
+requirements place the clocks, so ``core_clk`` on the south edge fails the
+check at the top. A partition's clock pin faces the top's trunk and keeps
+the edge of its settings.
+
 8.3 Port slice
 --------------
 
@@ -934,6 +940,10 @@ starting figures and those after placement. It passes at all three levels
 
 The grid of each partition ends in M6 straps. The supply grid of the top
 runs on M7 to M9 over the partitions and connects to those straps. The
+floorplan check judges the layers of the grid's wires and of the supply
+pins against the top routing layer of the level (M6 for a partition, M7
+for the top). The partitions pass, and the top fails on its M8 and M9
+straps and its supply pins on M8 and M9. The
 top's rows begin one row above the die's south edge, because the flit pins
 on M5 along that edge leave no room for via stacks from the edge row's rail
 to M7.
