@@ -33,7 +33,9 @@ foreach {window vcd} $::env(CHECK_WINDOWS) {
     if {[get_property $cell is_hierarchical]} {
       continue
     }
-    if {![regexp {_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> flavour]} {
+    set master [get_property $cell ref_name]
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]
+        || ![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
       continue
     }
     set name [get_full_name $cell]
