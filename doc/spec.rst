@@ -1075,6 +1075,25 @@ the ungated registers of section 7.2, the pipeline stages of the top and the
 register port remain clocked. Leakage counts in both terms, so at 100 °C the
 SLVT share also bears on this limit.
 
+The idle power check judges the limit at SS (0.63 V, 100 °C), where every
+requirement stands, and fails if the cell libraries that it reads are of
+other conditions. It gives the leakage of each window by threshold flavour
+and by level, and the power of each level's hold buffers. On the routed
+levels of commit 940c6ac it gives the figures in the following table.
+
+==================================  ==========  ==========
+Item (mW, SS)                       Full load   Idle
+==================================  ==========  ==========
+standard cells                      294.75      53.63
+leakage                             9.68        11.57
+SLVT leakage                        8.22        9.86
+slices' SLVT hold buffers (50,344)  25.65       30.31
+==================================  ==========  ==========
+
+Idle takes 18.2% of full load, which misses the limit. Most of the idle
+power of the slices' hold buffers is switching, because the testbench
+drives random read data on every AXI port while ``axiN_rvalid`` is 0.
+
 10. Sizing parameter SECTORS
 ============================
 
@@ -1217,7 +1236,7 @@ unmoved pins, slice GDS                                                         
 flat timing across the levels                                                         setup -13.4 ps at SS, hold -2.5 ps
                                                                                       at FF
 insertion delay, skew at SS                                                           538.6 ps, 74.2 ps
-scan shift, idle power                                                                all 40 chains pass, 13.5% of full load
+scan shift, idle power                                                                all 40 chains pass, 13.5% of full load at TT
 =====================================  =============================================  ====================================
 
 The second revision inherits what the frozen slice leaves open (the
