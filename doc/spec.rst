@@ -867,6 +867,12 @@ The north pins of slice N are its ``axiN_`` port and the south pins its
 south edge between slice 1 and slice 2 (section 9.1). The most crowded edge uses under a
 third of one layer's tracks.
 
+The floorplan check holds every pin to the edge that its settings give,
+except the top's clock pins. Those are held to the west edge, where the
+requirements place the clocks, so ``core_clk`` on the south edge fails the
+check at the top. A partition's clock pin faces the top's trunk and keeps
+the edge of its settings.
+
 8.3 Port slice
 --------------
 
@@ -990,6 +996,10 @@ starting figures and those after placement. It passes at all three levels
 
 The grid of each partition ends in M6 straps. The supply grid of the top
 runs on M7 to M9 over the partitions and connects to those straps. The
+floorplan check judges the layers of the grid's wires and of the supply
+pins against the top routing layer of the level (M6 for a partition, M7
+for the top). The partitions pass, and the top fails on its M8 and M9
+straps and its supply pins on M8 and M9. The
 top's rows begin one row above the die's south edge, because the flit pins
 on M5 along that edge leave no room for via stacks from the edge row's rail
 to M7.
@@ -1120,6 +1130,25 @@ completion of the same run, with both clocks running, between its figures
 the ungated registers of section 7.2, the pipeline stages of the top and the
 register port remain clocked. Leakage counts in both terms, so at 100 °C the
 SLVT share also bears on this limit.
+
+The idle power check judges the limit at SS (0.63 V, 100 °C), where every
+requirement stands, and fails if the cell libraries that it reads are of
+other conditions. It gives the leakage of each window by threshold flavour
+and by level, and the power of each level's hold buffers. On the routed
+levels of commit 940c6ac it gives the figures in the following table.
+
+==================================  ==========  ==========
+Item (mW, SS)                       Full load   Idle
+==================================  ==========  ==========
+standard cells                      294.75      53.63
+leakage                             9.68        11.57
+SLVT leakage                        8.22        9.86
+slices' SLVT hold buffers (50,344)  25.65       30.31
+==================================  ==========  ==========
+
+Idle takes 18.2% of full load, which misses the limit. Most of the idle
+power of the slices' hold buffers is switching, because the testbench
+drives random read data on every AXI port while ``axiN_rvalid`` is 0.
 
 10. Sizing parameter SECTORS
 ============================
@@ -1267,7 +1296,7 @@ unmoved pins, slice GDS                                                         
 flat timing across the levels                                                         setup -13.4 ps at SS, hold -2.5 ps
                                                                                       at FF
 insertion delay, skew at SS                                                           538.6 ps, 74.2 ps
-scan shift, idle power                                                                all 40 chains pass, 13.5% of full load
+scan shift, idle power                                                                all 40 chains pass, 13.5% of full load at TT
 =====================================  =============================================  ====================================
 
 The second revision inherits what the frozen slice leaves open (the
