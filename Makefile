@@ -171,7 +171,7 @@ $(1)-check: $(BUILD)/$(1)/place.odb
 	FLOW_TOP_WIDTH=$(TOP_WIDTH) $(PYTHON) scripts/check_floorplan.py --level $(1) --settings flow/settings/common.tcl flow/settings/$(1).tcl \
 	  --def $(BUILD)/$(1)/place.def --start $(BUILD)/$(1)/floorplan.def --lefs $(TECH_LEF) $(CELL_LEFS) \
 	    $(call macro_lefs,$(1)) $(call block_lefs,$(1)) \
-	  --report $(BUILD)/$(1)/reports/check_floorplan.txt
+	  --report $(BUILD)/$(1)/reports/check_floorplan.txt --pending signoff/pending
 
 $(1)-early: $(BUILD)/$(1)/place.odb
 	@signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def > $(BUILD)/$(1)/logs/early.log 2>&1 \

@@ -185,7 +185,7 @@ rev2-$(1)-check: $(REVISION2_BUILD)/$(1)/place.odb
 	  --revision 2 --settings flow/settings/common.tcl flow/revision2/settings/$(1).tcl \
 	  --def $(REVISION2_BUILD)/$(1)/place.def --start $(REVISION2_BUILD)/$(1)/floorplan.def \
 	  --lefs $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(call revision2_lefs,$(1)) \
-	  --report $(REVISION2_BUILD)/$(1)/reports/check_floorplan.txt
+	  --report $(REVISION2_BUILD)/$(1)/reports/check_floorplan.txt --pending signoff/pending
 
 rev2-$(1)-early: $(REVISION2_BUILD)/$(1)/place.odb
 	@signoff run signoff/revision2/$(1).toml --early $(REVISION2_BUILD)/$(1)/place.def \

@@ -330,18 +330,40 @@ def read_net(design, words):
 # --------------------------------------------------------------------------
 
 class Checker:
-    def __init__(self):
+    def __init__(self, run="", pending=()):
         self.lines = []
         self.misses = 0
+        self.listed = 0
+        self.run = run
+        self.pending = set(pending)
 
     def note(self, text):
         self.lines.append(text)
 
+    # A miss whose key floorplan:RUN:ITEM stands in the pending list is
+    # reported as open and does not fail the check.
     def result(self, name, passed, detail):
-        status = "pass" if passed else "MISS"
-        if not passed:
+        key = f"floorplan:{self.run}:" + re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
+        if passed:
+            status = "pass"
+        elif key in self.pending:
+            status = "open"
+            self.listed += 1
+            detail = f"{detail} (listed as {key})"
+        else:
+            status = "MISS"
             self.misses += 1
         self.lines.append(f"{status:<5} {name:<28} {detail}")
+
+
+def read_pending(path):
+    keys = []
+    with open(path, encoding="utf-8") as stream:
+        for line in stream:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.append(line.split()[0])
+    return keys
 
 
 def to_um(design, value):
@@ -466,7 +488,7 @@ def check_pin_sides(checker, design, settings, level):
             edges_of.append((pattern, edge))
     clocks = TARGETS[level].get("clock_pins", (settings.get("clock_port", ""),))
     clock_edge = TARGETS[level].get("clock_edge", settings.get("clock_pin_edge"))
-    wrong, unplaced = [], []
+    wrong, wrong_clocks, unplaced = [], [], []
     counts = defaultdict(int)
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
@@ -483,10 +505,12 @@ def check_pin_sides(checker, design, settings, level):
             wanted = next((side for pattern, side in edges_of if fnmatch.fnmatchcase(name, pattern)), None)
         counts[edge] += 1
         if wanted != edge or distances[edge] > 1.0:
-            wrong.append(f"{name}:{edge}")
+            (wrong_clocks if name in clocks else wrong).append(f"{name}:{edge}")
     checker.result("pins placed", not unplaced, f"{len(unplaced)} unplaced {unplaced[:3]}")
     detail = ", ".join(f"{edge} {counts[edge]}" for edge in ("north", "south", "west", "east"))
-    checker.result("pin sides", not wrong, f"{detail}; {len(wrong)} on another edge {wrong[:4]}")
+    checker.result("pin sides", not wrong, f"{detail}; {len(wrong)} other pins on another edge {wrong[:4]}")
+    checker.result("clock pin sides", not wrong_clocks,
+                   f"{', '.join(clocks)} wanted {clock_edge}; on another edge {wrong_clocks}")
     return counts
 
 
@@ -873,12 +897,14 @@ def main():
     parser.add_argument("--unstitched", action="store_true", help="scan chains may be unstitched")
     parser.add_argument("--revision", type=int, choices=(1, 2), default=1)
     parser.add_argument("--report")
+    parser.add_argument("--pending", help="pending list whose floorplan:RUN:ITEM rows leave a miss open")
     args = parser.parse_args()
     if args.revision == 2:
         for level, targets in SECOND_REVISION.items():
             TARGETS[level].update(targets)
 
-    checker = Checker()
+    run = args.level + ("_rev2" if args.revision == 2 else "")
+    checker = Checker(run, read_pending(args.pending) if args.pending else ())
     try:
         settings = read_settings(args.settings)
         layers, masters, _ = read_lefs(args.lefs)
@@ -907,7 +933,12 @@ def main():
         checker.note(f"ERROR cannot check: {type(error).__name__}: {error}")
         checker.misses += 1
 
-    verdict = "PASS" if checker.misses == 0 else f"FAIL ({checker.misses} missed)"
+    if checker.misses:
+        verdict = f"FAIL ({checker.misses} missed)"
+    elif checker.listed:
+        verdict = f"OPEN ({checker.listed} listed in {args.pending})"
+    else:
+        verdict = "PASS"
     checker.note(f"check_floorplan {verdict}")
     text = "\n".join(checker.lines) + "\n"
     print(text, end="")
