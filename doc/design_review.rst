@@ -472,3 +472,77 @@ cases stand as goals of the top's sign-off.
        the cause.
      - ``strided_gbps`` (reported)
      - closed
+
+5. Completion place, read latency and two-window first rows
+============================================================
+
+Three faults of the slice's RTL were found after release 1.2 and mended in
+one change, which was reviewed in the same way from the requirements and the
+documents before its layout (run record R28). The testbench runs that cover
+each case fail on the RTL of commit 940c6ac and pass on the mended RTL of
+commit a141a4c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - M1
+     - With ``cpl_ready`` at 1, four ports each sending twenty 128-byte
+       descriptors of one packet of two flits ran short of completion
+       places, and from about the ninth descriptor the second flit followed
+       the first after 1 to 3 cycles with ``flitN_valid`` at 0 and
+       ``flitN_ready`` at 1 (90 such cycles). With ``cpl_ready`` held at 0,
+       port 1's eleventh 512-byte descriptor sent 7 of its 8 flits and held
+       the last until ``cpl_ready`` rose, 2,780 cycles later.
+     - serious
+     - Read-out takes the completion place when it reads the first line of
+       a packet that ends a descriptor, not its last line, so a started
+       packet waits only for ``flitN_ready`` and a port held up by its
+       completions stops between packets (specification, section 2.10).
+     - the packet check of every testbench run, and the two completion
+       loads of ``+test=stall``
+     - pass: 0 such cycles, against 90 and 2,780
+   * - M2
+     - All four ports read 1 KB descriptors of sixteen 64-byte rows at a
+       128-byte pitch, one read a row, with every beat accepted 255 cycles
+       after its address, one a cycle. Each port ran at 777.6 Gb/s: setup
+       waited on the planner's full queue of 16 descriptor contexts in more
+       than half of the cycles, and a read held its place in the read count
+       from its entry's push until a cycle after its beat was accepted, with
+       the room flag registered on top, so a place turned over in the
+       latency plus 3 cycles.
+     - serious
+     - The context queue holds 20 records. A read is counted from the edge
+       that presents its address until its beat is accepted at the AXI
+       port, and the place is taken by the next address presented at the
+       edge that accepts the beat, so it turns over in the latency plus one
+       cycle and 256 places cover 255 cycles with at most 256 reads
+       outstanding. Staging and the tracker cover the same figure
+       (specification, section 3.2).
+     - ``latency_gbps`` in ``+test=latency``, where the AXI model accepts
+       every beat exactly 255 cycles after its address
+     - pass: 800.0 Gb/s, against 777.6
+   * - M3
+     - At ``SECTORS`` = 4, 1 KB descriptors of 16 contiguous 64-byte rows
+       whose first row starts 96 bytes into a window ran at 752.8 Gb/s, and
+       2 and 4 KB descriptors at 32/33 and 64/65 of line rate. The first row
+       needs two new read entries, the read planner's entry generator gave
+       them in two cycles, and the row intake stopped for one of them.
+     - minor
+     - The generator gives both read entries of a row that does not
+       continue the previous one and lies in exactly two windows in one
+       cycle. The second entry waits in a spare place ahead of the tracker,
+       which still takes one entry a cycle, and takes the extension of the
+       next row there, so neither the staging reservation nor the beat
+       sharing changes (port slice, section 1).
+     - ``cross96_gbps`` in ``+test=window``, on a build whose slices have
+       ``SECTORS`` = 4
+     - pass: 800.0 Gb/s, against 752.8. At ``SECTORS`` = 2 the merge keeps
+       ``start96_gbps`` at 752.0 Gb/s, and ``reads1k_gbps`` rises to
+       800.0 Gb/s

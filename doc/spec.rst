@@ -369,7 +369,7 @@ stages ahead of it. The generator hides these stages in cycles that it does
 not need. It gives both entries of a row over two windows in one cycle
 (port slice, section 1), so a descriptor of 128-byte rows that each cross a
 window boundary holds line rate with 8 rows (1 KB, 800.0 Gb/s,
-``reads1k_gbps``, in the testbench run on the RTL of commit 21d333d).
+``reads1k_gbps``, in the testbench run on the RTL of commit a141a4c).
 
 At two sectors a cycle the merge writes at most one line a cycle, which is
 the read-out rate, and read-out sends a packet only once all its lines are
@@ -378,7 +378,7 @@ never made up, and a port with 4 KB packets holds line rate only if its
 merge never loses one. A change of the dispatch that paired sectors across
 entries (run record R21) brought ``port_gbps`` to 798.8 Gb/s and the four
 pairing rates to 800 Gb/s, but left ``planes_gbps`` at 748.8 Gb/s and was
-not taken into this release. The RTL is that of commit 34ddb70.
+not taken.
 
 The same balance sets the condition on packets. The lines written ahead of
 read-out grow only while read-out waits, and the merge holds back a line
@@ -478,9 +478,9 @@ section 3.1's misses are goals as well.
 ==================  ===================  ========  ========  ==========================================================
 Figure              Run                  Judged    Gb/s      Traffic
 ==================  ===================  ========  ========  ==========================================================
-``port_gbps``       ``+test=workload``   goal      734.0     sector-aligned contiguous and strided rows of 64 to 512
+``port_gbps``       ``+test=workload``   goal      741.6     sector-aligned contiguous and strided rows of 64 to 512
                                                              bytes, one to five dimensions, 1 to 4 KB descriptors
-``unaligned_gbps``  ``+test=workload``   no        755.6     contiguous, sector-unaligned rows, 1 to 4 KB descriptors,
+``unaligned_gbps``  ``+test=workload``   no        758.0     contiguous, sector-unaligned rows, 1 to 4 KB descriptors,
                                                              the limit of two sectors a cycle (section 3.1)
 ``offset64_gbps``   ``+test=boundary``   yes       800.0     sector-aligned 64-byte rows at a 128-byte pitch
 ``stall_gbps``      ``+test=stall``      yes       800.0     ports 1 to 3 while the flit output of port 0 is held
@@ -494,29 +494,24 @@ Figure              Run                  Judged    Gb/s      Traffic
 ``pitch160_gbps``   ``+test=boundary``   goal      665.6     160-byte rows from a window boundary
 ``pitch128_gbps``   ``+test=boundary``   goal      536.0     128-byte rows from sector 1, 2 KB descriptors
 ``start96_gbps``    ``+test=boundary``   goal      752.0     1 KB descriptors of contiguous rows from sector 3
-``reads1k_gbps``    ``+test=boundary``   goal      710.4     1 KB descriptors of 128-byte rows over two windows
+``reads1k_gbps``    ``+test=boundary``   goal      800.0     1 KB descriptors of 128-byte rows over two windows
 ``planes_gbps``     ``+test=boundary``   goal      665.6     160-byte rows, three at a 224-byte pitch in four planes
-``latency_gbps``    ``+test=latency``    yes       777.6     64-byte rows at a 128-byte pitch from offset 0 or 64, 1 KB
+``latency_gbps``    ``+test=latency``    yes       800.0     64-byte rows at a 128-byte pitch from offset 0 or 64, 1 KB
                                                              descriptors, every beat accepted 255 cycles after its address
-``cross96_gbps``    ``+test=window``     yes       752.8     1 KB descriptors of contiguous 64-byte rows from sector 3,
+``cross96_gbps``    ``+test=window``     yes       800.0     1 KB descriptors of contiguous 64-byte rows from sector 3,
                                                              ``SECTORS`` = 4, every beat accepted 200 cycles after its address
 ==================  ===================  ========  ========  ==========================================================
 
-The figures are those of the testbench runs on the RTL of commit 34ddb70
-(run record R17, and run record R21 for the six goals of
-``+test=boundary``), where every judged figure passes. The judged figures and
-the reported ones other than ``port_gbps`` are those of run record R14.
-``joined64_gbps`` was 752.0 Gb/s before the joined cycle of section 2.7 and
-the read planner's earlier start of a descriptor.
+The figures are those of the testbench runs on the RTL of commit a141a4c
+(run record R28), where every judged figure passes.
 
 ``latency_gbps`` and ``cross96_gbps`` come from runs beyond the twelve of the
 sign-off bench, which ``make bench`` adds. ``+test=latency`` runs in the same
 build, and ``+latency`` sets its read latency for a sweep. ``+test=window``
 runs only in a build whose slices have ``SECTORS`` = 4 (section 10). In both
 runs the AXI slave checks that every beat is accepted exactly the stated
-number of cycles after its address. Their figures are those of the RTL of
-commit 940c6ac, where both runs fail. ``latency_gbps`` was 800.0 Gb/s at a
-latency of 240 cycles, 786.0 at 252 and 780.4 at 254.
+number of cycles after its address. At a latency of 256 cycles
+``latency_gbps`` is 796.8 Gb/s, 256/257 of line rate (section 3.2).
 
 ``port_gbps`` is the slowest port over a window of 2,000 cycles of the
 sustained workload, which meets every condition of section 3.1. Each port
@@ -524,15 +519,15 @@ keeps one payload limit (4, 2, 1 and 0.5 KB on ports 0 to 3), and every
 descriptor is a whole number of flits, so the formula of sections 3.3 and
 3.4 gives 800 Gb/s for every port. The run prints that formula's rate, and
 fails if it falls below line rate. It also prints the rate that the merge
-steps of section 3.1 allow, 744.5 Gb/s on the slowest port of seed 1,
+steps of section 3.1 allow, 753.5 Gb/s on the slowest port of seed 1,
 which the measured figure follows. Over seeds 1 to 6 ``port_gbps`` lay
-between 734.0 and 747.2 Gb/s. It misses the goal of 800 Gb/s because of
+between 732.0 and 752.8 Gb/s. It misses the goal of 800 Gb/s because of
 the two cases of section 3.1, and the miss is listed in
-``signoff/pending``. The figure of 734.0 Gb/s is a record of the testbench's
-own workload at seeds 1 to 6, not a bound, and other traffic of the same
-description runs at the rates that section 3.1 gives for its shapes. ``unaligned_gbps`` is the earlier workload of the run,
-with its rows unchanged, and lay between 755.6 and 764.4 Gb/s over the same
-seeds.
+``signoff/pending``. The figure of 741.6 Gb/s is a record of the
+testbench's own workload at seed 1, not a bound, and other traffic of the
+same description runs at the rates that section 3.1 gives for its shapes.
+``unaligned_gbps`` is the earlier workload of the run, with its rows
+unchanged, and lay between 758.0 and 764.0 Gb/s over the same seeds.
 
 4. Invalid descriptors
 ======================
@@ -601,10 +596,6 @@ counted. ``+test=stall`` ends with two loads that fill the completion link:
   3,000 cycles while ``cpl_ready`` stays 1,
 * port 1 alone, with 12 descriptors of 512 bytes (one packet of eight flits)
   and ``cpl_ready`` held at 0 for 3,000 cycles.
-
-On the RTL of commit 940c6ac these give 90 and 2,780 such cycles, so
-``+test=stall`` fails. ``+test=random +seed=2``, whose phases hold the
-completion port at random, fails too, with 134 cycles on ports 0 and 1.
 
 6. Memories
 ===========
@@ -1180,7 +1171,8 @@ line-rate claim at that value              sector-aligned rows of 64 bytes or mo
 
 Later changes to the slice brought it to 62,194 synthesized cells at
 ``SECTORS`` = 2 (section 1.1), and the joined cycle of section 2.7 to
-64,562 (run record R14). The RTL is frozen at commit 34ddb70, and a
+64,562 (run record R14), and the mends of run record R28, with 20
+descriptor contexts, to 66,550. The RTL is that of commit a141a4c, and a
 later change needs a reason from a report, a review or a failing test.
 
 The testbench checks the claim at 4 in ``+test=window`` (section 3.5), on a
