@@ -97,7 +97,7 @@ settings of the levels. The second revision uses the same layers.
 Level               Signals       Clock tree    Supply grid                             Supply pins
 ==================  ============  ============  ======================================  ==============
 slice and clip      M2 to M6      M4 to M6      M1 and M2 rails, M5 and M6 straps       M6 straps
-top                 M2 to M7      M4 to M7      M1 and M2 rails, M7 straps              M7 straps
+top                 M2 to M7      M4 to M7      M1 and M2 rails, M7, M8 and M9 straps   M9 straps
 ==================  ============  ============  ======================================  ==============
 
 M1 is left to the cells. The partitions own M1 to M6 over their area, so
@@ -106,34 +106,46 @@ edges, and its nets cross the partitions only on M7, which is vertical
 (Pitohui-TCE specification, section 8.5). The top's grid joins the
 partitions' M6 straps from M7.
 
-The abstract of the top blocks M1 to M7 over the whole outline. The chip
-can route signals across the block on M8 and M9, and joins its own grid to
-the block's M7 supply pins from M8.
+The abstract of the top blocks M1 to M9 over the whole outline. The chip
+therefore routes no signal across the block and joins its own grid to the
+block's M9 supply pins from above.
 
 3.2 Supply pins
 ---------------
 
-``VDD`` and ``VSS`` are full-height straps on M7, 0.544 um wide. Regular
-straps stand in pairs on a pitch of 10.8 um, each ``VDD`` strap 0.56 um
-east of its ``VSS`` strap. Further pairs stand over the middles of the
-partitions' supply pins, where the current of each partition leaves it,
-and just inside the ends of the rows at each partition's west edge. The
-positions follow each revision's outline and are not kept between the
-revisions, so the chip's grid must take them from the abstract of the
-revision that it places. The abstracts also mark the west ends of the
-M1 and M2 rails, at x = 0, as supply pin shapes, and the grid's own pins
-are the M7 straps.
+``VDD`` and ``VSS`` are full-height straps on M9. Regular straps are
+1.6 um wide on a pitch of 21.6 um, each ``VSS`` strap 1.6 um west of its
+``VDD`` strap. Narrower straps of 0.48 um, 80 nm apart with ``VSS`` to the
+west, stand over the middles of the partitions' supply pins, where the
+current of each partition leaves it (run record R19). The positions follow
+each revision's outline and are not kept between the revisions, as the
+following table gives from the abstracts of the two tops.
 
-The clip fills the block's height, and the straps over it join the clip's
-grid but not the rest of the block's grid. The chip's grid must therefore
-join every supply pin, those over the clip included, and the drops below
-rest on every pin being fed over its length.
+==============================  ==================================  ==================================
+Item                            First revision                      Second revision
+==============================  ==================================  ==================================
+regular straps, ``VSS``,        41, 41                              41, 40
+``VDD``
+west edges of the first         12.08 and 15.28 um                  1.6 and 4.8 um
+``VSS`` and ``VDD`` straps
+west edges of the narrow        117.704, 301.448, 303.688,          117.704, 119.944, 301.448,
+``VDD`` straps                  485.192, 668.936, 671.176,          485.192, 487.432, 668.936,
+                                826.228 and 828.468 um              817.32 and 819.56 um
+==============================  ==================================  ==================================
 
-Each partition keeps within its 1.0% share of the 2.5% drop limit (run
-record R20), and in the second revision the clip's drop is 0.36% on
-``VDD`` and 0.32% on ``VSS`` (run record R18). The top's share is 1.5%.
-These drops rest on the power of the partitions, which includes that of
-the macros, and are estimates (section 9).
+The abstracts also mark as supply pin shapes the west ends of the top's M1
+and M2 rails and of its M8 straps, at x = 0. The grid's own pins are the
+M9 straps, and the chip's grid must take the positions from the abstract of
+the revision that it places.
+
+The static drop of the top is 0.85% on ``VDD`` and 1.02% on ``VSS`` in the
+first revision's sign-off run, within the top's 1.5% share of the 2.5%
+limit (run record R25), and each partition keeps within its 1.0% share (run record R20). In
+the second revision the clip's drop is 0.36% on ``VDD`` and 0.32% on
+``VSS`` (run record R18), and the top's is 0.69% on ``VDD`` and 1.03% on
+``VSS`` in its sign-off run (run record R25). These drops rest
+on the power of the partitions, which includes that of the macros, and are
+estimates (section 9).
 
 4. Clocks and resets
 ====================

@@ -933,28 +933,27 @@ starting figures and those after placement. It passes at all three levels
 --------------
 
 The grid of each partition ends in M6 straps. The supply grid of the top
-ends on M7. Its M7 straps run over the partitions, connect to those straps
-and are the top's supply pins. The top's rows begin one row above the
-die's south edge, because the flit pins on M5 along that edge leave no
-room for via stacks from the edge row's rail to M7.
+runs on M7 to M9 over the partitions and connects to those straps. The
+top's rows begin one row above the die's south edge, because the flit pins
+on M5 along that edge leave no room for via stacks from the edge row's rail
+to M7.
 
 The drop analysis feeds a partition's whole current into the middle of
-each of its M6 supply pins. Over that point the top stands a VDD strap on
-M7, with a VSS strap 96 nm to the west of it, so that the current climbs
-by vias alone. The regular straps are 0.544 um wide in pairs on a pitch of
-10.8 um, shifted clear of those stacks. The rows of the west region and of
-each channel end on a partition's west edge, up to 7.9 um from the last
-regular M7 strap of a net, so a VSS and a VDD strap of the regular rule
-stand on M7 just inside each such end, 0.1 um from it, or 2 um before the
-clip, whose signal pins face the last channel. Every via array that places
-V6 cuts keeps them 78 nm apart.
-
-The clip fills the die's height, so no row of the top lies beside it, and
-M7 is vertical. The M7 straps over the clip therefore join the clip's grid
-but not the rest of the top's grid, and each supply net of the top is in
-two parts that only the chip's grid joins, through the supply pins. The
-chip must feed every M7 supply pin, and the drop analysis feeds each of
-them over its whole length.
+each of its M6 supply pins. Over that point the top stands a VSS and a VDD
+strap on M7, 96 nm apart, and a VDD and a VSS strap on M9, and its M8
+straps run in pairs along the slices' pin pairs, so that the current
+climbs by vias alone. The regular straps are 0.544 um on M7 at 10.8 um,
+and 1.6 um on M9 at 21.6 um, shifted clear of those stacks. The rows of
+the west region and of each channel end on a partition's west edge, up to
+7.9 um from the last regular M7 strap of a net, so a VSS and a VDD strap
+of the regular rule stand on M7 just inside each such end, 0.1 um from
+it, or 2 um before the clip, whose signal pins face the last channel. Every via
+array that places V6 cuts keeps them 78 nm apart. The top's drop is 0.85%
+on VDD and 1.02% on VSS in the first revision and 0.69% and 1.03% in the
+second (run record R25). The M8 pairs and the M9 stacks
+stand closer than the deck's 1 um spacing for long edges (rules M8.S.6,
+M8.S.8, M9.S.6 and M9.S.8), which stock blocks break too and sign-off does
+not judge.
 
 9. Budgets
 ==========

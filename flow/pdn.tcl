@@ -276,23 +276,8 @@ if {[llength $edge_pairs] > 0} {
 # Results
 # --------------------------------------------------------------------------
 
-# A partition that fills the die's height, as the clip does at the top,
-# has no row beside it, and on a grid that ends on M7 its straps join the
-# rest of the grid only through the chip's grid above the supply pins.
-# Such a level sets grid_fed_at_pins, and its check takes each part that
-# holds a supply pin as fed.
-set ::grid_checked {}
 foreach net {VDD VSS} {
-  if {[info exists grid_fed_at_pins] && $grid_fed_at_pins} {
-    set ::grid_net $net
-    run_hook grid_fed_at_pins
-  } else {
-    check_power_grid -net $net
-    lappend ::grid_checked $net
-  }
-}
-if {$::grid_checked ne {VDD VSS}} {
-  error "pdn: the grid of $::grid_checked alone was checked"
+  check_power_grid -net $net
 }
 
 save_stage pdn

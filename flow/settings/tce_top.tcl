@@ -67,18 +67,22 @@ set clock_companion_step 0.5
 set signal_layers        {M2 M7}
 set clock_layers         {M4 M7}
 
-# The top's grid ends on M7, whose straps run over the partitions, join
-# their M6 straps and are the supply pins. The drop analysis feeds a
-# partition's whole current into the middle of each of its M6 pins, so a
-# VDD strap stands right over that point and a VSS strap beside it, and
-# the regular straps are shifted clear of them.
-set grid_straps          {{M7 0.544 0.56 10.8 1.2}}
-set grid_stacks          {M7 {0.544 0.096}}
-set grid_stack_clearance {M7 0.2}
+# The top's straps run on M7 to M9 over the partitions and join their M6
+# straps. The drop analysis feeds a partition's whole current into the
+# middle of each of its M6 pins, where the regular straps left up to 7.6 um
+# of M6 to the nearest M7 strap and 5.7% of drop (run record R15). A stack
+# of M7 and M9 straps therefore stands over that point, VDD over it and
+# VSS beside it, and M8 runs in pairs along the slices' pin pairs, so that
+# the current climbs by vias alone. M8 stays under 0.5 um wide, where
+# its spacing rule is 0.04 um.
+set grid_straps          {{M7 0.544 0.56 10.8 1.2} {M8 0.48 0 5.4 0} {M9 1.6 1.6 21.6 2.4}}
+set grid_aligned         {M8 tce_slice}
+set grid_stacks          {M7 {0.544 0.096} M9 {0.48 0.08}}
+set grid_stack_clearance {M7 0.2 M9 1.0}
 
 # Every connection that places V6 cuts keeps them 45 nm apart, the deck's
 # spacing, which the router's default arrays break.
-set grid_connects        {{M1 M2} {M2 M7 {-cut_pitch 0.078}}}
+set grid_connects        {{M1 M2} {M2 M7 {-cut_pitch 0.078}} {M7 M8} {M8 M9 {-cut_pitch 0.114}}}
 set grid_macro_connects  {{M6 M7 {-cut_pitch 0.078}}}
 
 # The rows of the west region and of each channel end on a partition's west
@@ -89,11 +93,7 @@ set grid_macro_connects  {{M6 M7 {-cut_pitch 0.078}}}
 set grid_edge_pairs      {M7 0.544 0.56 0.1 2.0}
 set grid_edge_clearance  0.3
 set grid_macro_halo      0.0
-set grid_pins            M7
-
-# The clip fills the die's height, so its M7 straps and supply pins form a
-# part of the grid that only the chip's grid above joins to the rest.
-set grid_fed_at_pins     1
+set grid_pins            M9
 
 # --------------------------------------------------------------------------
 # Scan
