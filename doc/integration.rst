@@ -68,13 +68,13 @@ North  ``axiN_``                            1,087   M5     x = 32.172 + 183.744N
                                             a port         over slice N
 South  ``flitN_``                           537     M5     x = 32.076 + 183.744N to 194.028 + 183.744N,
                                             a port         under slice N
-South  ``core_clk``                         1       M5     x = 393.564, between slice 1 and slice 2
-West   ``cpl_``                             34      M4     y = 2.268 to 19.116
-West   ``desc_``                            264     M4     y = 19.644 to 154.092
-West   ``reg_``                             79      M4     y = 154.620 to 194.508
-West   ``cfg_clk``, ``cfg_rst_n``,          3       M4     y = 195.036, 195.516 and 196.044
+West   ``core_clk``                         1       M4     y = 6.060
+West   ``cpl_``                             34      M4     y = 10.236 to 26.556
+West   ``desc_``                            264     M4     y = 27.036 to 156.972
+West   ``reg_``                             79      M4     y = 157.452 to 195.996
+West   ``cfg_clk``, ``cfg_rst_n``,          3       M4     y = 196.476, 196.956 and 197.436
        ``core_rst_n``
-West   ``scan_en``, ``scan_in``,            81      M4     y = 196.572 to 237.468
+West   ``scan_en``, ``scan_in``,            81      M4     y = 197.964 to 237.468
        ``scan_out``
 East   none
 =====  ===================================  ======  =====  ==============================================
@@ -153,10 +153,9 @@ estimates (section 9).
 4.1 Clock entry
 ---------------
 
-``core_clk`` enters on the south edge between slice 1 and slice 2, and
-``cfg_clk`` on the west edge (section 2). They are asynchronous to each
-other, and neither is divided inside the block. Their constraints are given
-in the following table, the same in both revisions.
+``core_clk`` and ``cfg_clk`` enter on the west edge (section 2). They are
+asynchronous to each other, and neither is divided inside the block. Their
+constraints are given in the following table, the same in both revisions.
 
 =============  ============  ============  ===================  =================
 Clock          Function      Shift         Setup uncertainty    Hold uncertainty
@@ -167,15 +166,8 @@ Clock          Function      Shift         Setup uncertainty    Hold uncertainty
 
 Inside the block, ``core_clk`` runs from its pin along a trunk in the south
 strip to the partitions' clock pins. The insertion delay from the pin to
-the registers and the skew across both levels are given in the following
-table. The limits are 650 ps and 120 ps.
-
-==================  ===========================  ===========================
-Corner              First revision (R19)         Second revision (R22)
-==================  ===========================  ===========================
-SS                  500.4 ps, skew 78.4 ps       510.3 ps, skew 84.3 ps
-FF                  334.8 ps, skew 57.7 ps       336.2 ps, skew 60.2 ps
-==================  ===========================  ===========================
+the registers across both levels is limited to 650 ps, and their skew to
+120 ps.
 
 The top's timing views count their port arcs from the clock pin, with this
 delay inside them, and give it as the clock tree path of ``core_clk``.

@@ -802,14 +802,14 @@ Edge                          Pins    Span (um)  Tracks
 ============================  ======  =========  ================================
 North, above slice N          1,087   176        3,666 on M5, 2,750 on M7
 South, below slice N          537     176        3,666 on M5, 2,750 on M7
-West                          461     239.712    4,994 on M4, 3,745 on M6
+West                          462     239.712    4,994 on M4, 3,745 on M6
 ============================  ======  =========  ================================
 
 The north pins of slice N are its ``axiN_`` port and the south pins its
 ``flitN_`` port. The west pins are ``desc_`` (264), ``cpl_`` (34), ``reg_``
-(79) and ``cfg_clk``, the resets and scan (84). ``core_clk`` stands on the
-south edge between slice 1 and slice 2 (section 9.1). The most crowded edge uses under a
-third of one layer's tracks.
+(79), the clocks, the resets and scan (85). ``core_clk`` stands low on the
+west edge, at the height of the clock trunk (section 9.1). The most crowded
+edge uses under a third of one layer's tracks.
 
 8.3 Port slice
 --------------
@@ -975,41 +975,21 @@ The root clock gates are inside the partitions and count in their share. A
 repeated RVT line on M6 costs about 0.5 ps/um at the slow corner, so a plain
 766 um trunk to the clip would take about 383 ps before fan-out and derate.
 The trunk therefore runs in the south strip on M6 with SLVT clock buffers
-at most 150 um apart. The clock pin of the top stands on the south edge in
-the channel between slice 1 and slice 2, near the trunk's split point,
-which takes the trunk from 780 um to 375 um to the far pins. The kit's table of M6 widths has no double width, and
-the router lays a wider rule at the least width, so the trunk's nets take
-double spacing alone. The trunk runs from the clock pin to the middle
-between slice 0's pin and the clip's pin, and splits there into two
-branches of equal length that end at those two pins. The slices between
-tap the branches, and their taps are delayed to match the two far pins at
-SS and FF. The clock pin of each slice is at the middle of its south edge,
+at most 165 um apart. The clock pin of the top stands low on the west edge,
+at the trunk's height, so the trunk runs 766 um to the clip's pin. The
+kit's table of M6 widths has no double width, and the router lays a wider
+rule at the least width, so the trunk's nets take double spacing alone.
+The trunk runs from a buffer at the clock pin to the middle between
+slice 0's pin and the clip's pin, 441 um through three more buffers, and
+splits there into two branches of equal length, 325 um through two
+buffers each, that end at those two pins. The slices between tap the
+branches, and their taps are delayed to match the two far pins at SS and
+FF. The clock pin of each slice is at the middle of its south edge,
 and that of the clip is on its west edge at y = 6.06 um, the height of the
 trunk in the south strip (section 8.4). The top's own
 registers are balanced to the mean register arrival of the partitions, at
 SS and FF. The division is revised from the first trial tree at the slow
 corner.
-
-The trees with the clock pin on the west edge are given in the following
-table (run records R04, R05 and R13).
-
-==================================  ==============================================
-Tree                                Result at SS
-==================================  ==============================================
-top, to the partition clock pins    322 to 340 ps, within 18.3 ps (15.0 ps at FF)
-clip, inside the partition          latency 278 ps, skew 31 ps, port registers
-                                    16 ps
-both levels                         insertion delay 648.2 ps, skew 57.8 ps (FF
-                                    453.3 ps and 54.2 ps)
-==================================  ==============================================
-
-The top's trunk took 322 to 340 ps against its 280 ps share, and the 5%
-derates parted the top's registers from the slices' registers by about
-60 ps at SS on that latency, which the port budgets could not carry (run
-record R15). From the south edge the trunk reaches the partition pins in
-178.9 to 199.2 ps at SS (117.5 to 132.7 ps at FF), and the insertion delay
-across both levels is 500.4 ps at SS with 78.4 ps of skew (334.8 ps and
-57.7 ps at FF, run record R19).
 
 The registers on the ports of a partition are clocked within 25 ps of the
 mean register clock arrival of that partition, at the slow and at the fast

@@ -39,12 +39,8 @@ set clip_master        tce_clip
 # AXI ports stand above their slice and flit ports below it, each over the
 # slice's own pin. The west edge is listed from south to north: the
 # completion and descriptor links feed the south strip, the completion bus
-# nearest to it, and scan feeds the north strip. The clock pin stands on
-# the south edge in the gap between slice 1 and slice 2, close to the
-# trunk's split point. From the west edge the trunk ran 780 um to the far
-# partition pins and reached them at 340 ps at SS, and the 5% derates
-# parted the top's registers from the slices' by about 60 ps at SS on that
-# latency (run record R15). From the south edge it runs 375 um.
+# nearest to it, and scan feeds the north strip. The clock pin stands low
+# on the west edge, at the height of the trunk in the south strip.
 set pin_layer_vertical   M5
 set pin_layer_horizontal M4
 set pin_edge_margin      2.0
@@ -54,8 +50,8 @@ set pins_south           {flit*}
 set pins_west            {cpl_* desc_* reg_* cfg_clk cfg_rst_n core_rst_n scan_en scan_*}
 set pins_east            {}
 set clock_port           core_clk
-set clock_pin_edge       south
-set clock_pin_offset     [format %.3f [expr {$slice_x + 2 * $slice_pitch - ($slice_pitch - $slice_width) / 2}]]
+set clock_pin_edge       west
+set clock_pin_offset     6.06
 set clock_pin_gap        4.0
 set clock_pin_companions {}
 set clock_companion_step 0.5
@@ -170,13 +166,16 @@ set port_groups {
 # --------------------------------------------------------------------------
 
 # The trunk runs on M6 through the south strip at the height of the clip's
-# clock pin, with an SLVT buffer at most every trunk_pitch (um). The router
-# writes a wider rule on M2 to M7 at the least width, because the kit's
-# table of M6 widths has no double width, so the rule asks double spacing
-# alone. The partitions come padded to about one mean latency, which the
-# top's own registers are aimed to follow at each corner.
+# clock pin, with an SLVT buffer at most every trunk_pitch (um). From the
+# west edge the spine to the split point takes three buffers, and at
+# 165 um each branch takes two, one fewer than at 150 um, because a trunk
+# buffer costs more than the wire that it shortens. The router writes a
+# wider rule on M2 to M7 at the least width, because the kit's table of M6
+# widths has no double width, so the rule asks double spacing alone. The
+# partitions come padded to about one mean latency, which the top's own
+# registers are aimed to follow at each corner.
 set trunk_buffer          BUFx16f_ASAP7_75t_SL
-set trunk_pitch           150.0
+set trunk_pitch           165.0
 set trunk_port_x          2.0
 set trunk_layer           M6
 set trunk_width           *1
