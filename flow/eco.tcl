@@ -253,10 +253,16 @@ if {$clean} {
   if {[llength $route_hold_dont_use] > 0} {
     set_dont_use $route_hold_dont_use
   }
+  if {[llength $route_hold_use] > 0} {
+    unset_dont_use $route_hold_use
+  }
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent \
     -warn_on_max_buffer_count
   if {[llength $route_hold_dont_use] > 0} {
     unset_dont_use $route_hold_dont_use
+  }
+  if {[llength $route_hold_use] > 0} {
+    set_dont_use $route_hold_use
   }
   mend_hold
   report_line $report_dir/eco_summary.txt "mended_hold      $mended_hold"

@@ -44,16 +44,23 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 
-# A level can bar some buffers from hold repair alone. SLVT buffers change
-# their delay least between SS and FF (a BUFx2 takes 1.76 times as long at
-# SS, against 2.05 for RVT) and come in finer steps at FF, so a port input
-# whose window is narrow loses the least setup to its hold padding.
+# A level can bar some buffers from hold repair alone, or free barred cells
+# for it alone. SLVT buffers change their delay least between SS and FF (a
+# BUFx2 takes 1.76 times as long at SS, against 2.05 for RVT) and come in
+# finer steps at FF, so a port input whose window is narrow loses the least
+# setup to its hold padding.
 if {[llength $route_hold_dont_use] > 0} {
   set_dont_use $route_hold_dont_use
+}
+if {[llength $route_hold_use] > 0} {
+  unset_dont_use $route_hold_use
 }
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $cts_hold_buffer_percent -warn_on_max_buffer_count
 if {[llength $route_hold_dont_use] > 0} {
   unset_dont_use $route_hold_dont_use
+}
+if {[llength $route_hold_use] > 0} {
+  set_dont_use $route_hold_use
 }
 detailed_placement
 check_placement -verbose

@@ -101,10 +101,11 @@ set route_end_iteration     64
 
 # Repair on the global routes: the share of each slew limit kept in hand
 # (percent), scan_en left free of its case analysis, and the buffers that
-# hold repair may not use
+# hold repair may not use, and the barred cells that it alone may use
 set route_slew_margin       0
 set route_scan_en_free      0
 set route_hold_dont_use     {}
+set route_hold_use          {}
 
 set fill_cells              {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                              FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

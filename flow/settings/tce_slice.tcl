@@ -106,6 +106,10 @@ set cts_repair_hold      0
 set route_scan_en_free   1
 set route_slew_margin    10
 
-# Hold is padded with SLVT buffers alone, which lose the least setup at SS
-# for the hold they give at FF.
+# Hold is padded with SLVT buffers, which lose the least setup at SS for
+# the hold they give at FF, and with RVT delay cells. The read data inputs
+# miss hold at FF by up to 52 ps before repair, and a delay cell gives 20 to
+# 49 ps there, so most take two cells in place of five or six buffers, which
+# cuts what the idle read data switches.
 set route_hold_dont_use  {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}
+set route_hold_use       {HB*xp67_ASAP7_75t_R}
