@@ -165,10 +165,12 @@ hold-padding-%:
 # Idle power
 # --------------------------------------------------------------------------
 
+# The simulator's build of every level's netlist took 32 minutes on a loaded
+# machine, so each step may take an hour.
 check-idle-power: $(if $(filter place,$(CHECK_STAGE)),$(CHECK_SPEFS))
 	$(call CHECK_RUN,check_idle_power) $(CHECK_DESIGN) --corners ss \
 	  --cell-liberty $(SS_LIBS) --models $(CHECK_MODELS) --bench $(BENCH_SOURCES) \
-	  --plusargs "+test=workload +period_ns=0.64" --threads $(CHECK_SIM_THREADS) \
+	  --plusargs "+test=workload +period_ns=0.64" --threads $(CHECK_SIM_THREADS) --timeout 3600 \
 	  --work $(CHECK_DIR)/idle_power --report $(CHECK_DIR)/idle_power/report.txt
 
 # --------------------------------------------------------------------------
