@@ -250,19 +250,16 @@ if {$clean} {
   repair_design -slew_margin $route_slew_margin
   free_scan_enable 0
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  # The cells that route_hold_use frees stay barred here. They drive weakly,
+  # and after the repair_design above they broke the slew limit on 58 of the
+  # slice's staging macro inputs.
   if {[llength $route_hold_dont_use] > 0} {
     set_dont_use $route_hold_dont_use
-  }
-  if {[llength $route_hold_use] > 0} {
-    unset_dont_use $route_hold_use
   }
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $cts_hold_buffer_percent \
     -warn_on_max_buffer_count
   if {[llength $route_hold_dont_use] > 0} {
     unset_dont_use $route_hold_dont_use
-  }
-  if {[llength $route_hold_use] > 0} {
-    set_dont_use $route_hold_use
   }
   mend_hold
   report_line $report_dir/eco_summary.txt "mended_hold      $mended_hold"

@@ -111,7 +111,9 @@ set scan_pin_pair_gap    1.0
 # Placement
 # --------------------------------------------------------------------------
 
-set place_density        0.60
+# At 0.60 the completion link's buffers packed the 30 um west of slice 0,
+# and global routing overflowed by 12 tracks along the slice's west edge.
+set place_density        0.55
 set place_seed           1
 
 # --------------------------------------------------------------------------
