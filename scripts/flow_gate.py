@@ -95,9 +95,13 @@ def gate_level(level, build, keys, lines):
         count = number(route_figures, name, route)
         result(count == 0, name, f"{count:.0f}", pending=count > 0 and listed(keys, level, check, "*"))
 
+    # The flow's own extraction may read a level short of setup where
+    # sign-off's does not. The gate's key flow_setup_LEVEL leaves open only
+    # the figure that its row states.
     setup = number(final_figures, "wns_ps", final)
+    stated = f"{setup:.1f} ps" in texts.get(f"flow_setup_{level}", "").split(" (")[0]
     result(setup >= 0, "setup slack (ss)", f"{setup:.1f} ps",
-           pending=setup < 0 and listed(keys, level, "slack", "setup/func/ss"))
+           pending=setup < 0 and (listed(keys, level, "slack", "setup/func/ss") or stated))
     for corner in ("ss", "ff"):
         hold = number(final_figures, f"hold_{corner}_ps", final)
         result(hold >= 0, f"hold slack ({corner})", f"{hold:.1f} ps",
