@@ -13,10 +13,12 @@ CI_GROUPS     := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function ci-equiv ci-early ci-checks
 
-# The function groups need no layout, so they run beside the flow.
+# The function groups need no layout, so they run beside the flow. The
+# testbench's own runs beyond the sign-off bench (the read latency of 255
+# cycles and the four-sector build) follow the layout's checks.
 ci:
 	@$(MAKE) --no-print-directory -k -j 2 ci-function ci-flow
-	@$(MAKE) --no-print-directory -k ci-equiv ci-early ci-checks
+	@$(MAKE) --no-print-directory -k ci-equiv ci-early ci-checks bench
 
 # The three levels side by side
 ci-function:
