@@ -171,11 +171,15 @@ the registers and the skew across both levels are given in the following
 table. The limits are 650 ps and 120 ps.
 
 ==================  ===========================  ===========================
-Corner              First revision (R19)         Second revision (R22)
+Corner              First revision (R28)         Second revision (R28)
 ==================  ===========================  ===========================
-SS                  500.4 ps, skew 78.4 ps       510.3 ps, skew 84.3 ps
-FF                  334.8 ps, skew 57.7 ps       336.2 ps, skew 60.2 ps
+SS                  533.8 ps, skew 112.5 ps      544.2 ps, skew 128.1 ps
+FF                  357.1 ps, skew 79.4 ps       360.7 ps, skew 81.1 ps
 ==================  ===========================  ===========================
+
+The second revision's skew at SS is over its limit, because its top's
+registers were not rebalanced to the deeper tree of the slice of run
+record R28, and the miss is listed in ``signoff/pending``.
 
 The top's timing views count their port arcs from the clock pin, with this
 delay inside them, and give it as the clock tree path of ``core_clk``.
@@ -369,10 +373,12 @@ first     R20     Closing whole sign-off runs                                  c
 first     R22     Second revision closure and release runs                     release runs
 first     R24     Hold trim and closing runs                                   top layout
 first     R25     Edge straps and closing runs                                 top layout, closing runs
+first     R28     Mended slice RTL and checks held to the requirements         slice and top layouts
 second    R18     Second revision with the east strip ceded                    clip and top layouts
 second    R22     Second revision closure and release runs                     layouts, release runs
 second    R24     Hold trim and closing runs                                   top layout
 second    R25     Edge straps and closing runs                                 top layout, closing runs
+second    R28     Mended slice RTL and checks held to the requirements         top layout
 ========  ======  ===========================================================  ===========================
 
 The second revision's slice is the first revision's folder, with that

@@ -990,8 +990,9 @@ runs on M7 to M9 over the partitions and connects to those straps. The
 floorplan check judges the layers of the grid's wires and of the supply
 pins against the top routing layer of the level (M6 for a partition, M7
 for the top). The partitions pass, and the top fails on its M8 and M9
-straps and its supply pins on M8 and M9. The
-top's rows begin one row above the die's south edge, because the flit pins
+straps and its supply pins on M8 and M9, a miss that ``signoff/pending``
+lists with the grid that ended on M7 and could not join the clip's (run
+record R28). A listed miss reads open in the check. The top's rows begin one row above the die's south edge, because the flit pins
 on M5 along that edge leave no room for via stacks from the edge row's rail
 to M7.
 
@@ -1126,20 +1127,24 @@ The idle power check judges the limit at SS (0.63 V, 100 °C), where every
 requirement stands, and fails if the cell libraries that it reads are of
 other conditions. It gives the leakage of each window by threshold flavour
 and by level, and the power of each level's hold buffers. On the routed
-levels of commit 940c6ac it gives the figures in the following table.
+levels of run record R28 it gives the figures in the following table.
 
 ==================================  ==========  ==========
 Item (mW, SS)                       Full load   Idle
 ==================================  ==========  ==========
-standard cells                      294.75      53.63
-leakage                             9.68        11.57
-SLVT leakage                        8.22        9.86
-slices' SLVT hold buffers (50,344)  25.65       30.31
+standard cells                      284.86      31.56
+leakage                             7.73        9.35
+SLVT leakage                        6.23        7.57
+slices' hold padding (25,796)       7.60        3.39
+top's hold padding (10,311)         2.81        4.60
 ==================================  ==========  ==========
 
-Idle takes 18.2% of full load, which misses the limit. Most of the idle
-power of the slices' hold buffers is switching, because the testbench
-drives random read data on every AXI port while ``axiN_rvalid`` is 0.
+Idle takes 11.1% of full load, which meets the limit. The testbench drives
+random read data on every AXI port while ``axiN_rvalid`` is 0, so every
+cell between a slice's ``axi_rdata`` inputs and its response registers
+switches in idle. Each slice pads those inputs for hold with the kit's RVT
+delay cells, which take one or two cells an input where SLVT buffers took
+five or six, and leak about a hundredth as much at SS (run record R28).
 
 10. Sizing parameter SECTORS
 ============================

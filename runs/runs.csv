@@ -97,3 +97,10 @@ r27,2026-12-24,tce_clip_rev2,testbench,,,,,,,64154a8,r27-flat-reference.rst
 r27,2026-12-24,tce_top_rev2,testbench,,,,,,,64154a8,r27-flat-reference.rst
 r27,2026-12-24,tce_top,flat,8.2,0.0,3.8,,,,932c96d,r27-flat-reference.rst
 r27,2026-12-24,tce_top_rev2,flat,-0.2,-0.2,3.8,,,,932c96d,r27-flat-reference.rst
+r28,2026-12-24,tce_slice,route,11.2,0.0,6.7,0,0,27071,c8a1663,r28-mended-slice.rst
+r28,2026-12-24,tce_top,route,-0.8,-0.9,10.0,0,0,183489,f1e0b9c,r28-mended-slice.rst
+r28,2026-12-24,tce_top_rev2,route,-12.3,-422.7,1.2,0,0,179589,f1e0b9c,r28-mended-slice.rst
+r28,2026-12-24,tce_clip,signoff,11.9,,4.8,0,0,11168,a141a4c,r28-mended-slice.rst
+r28,2026-12-24,tce_clip_rev2,signoff,19.4,,2.5,0,0,11319,f1e0b9c,r28-mended-slice.rst
+r28,2026-12-24,tce_top,flat,-0.6,-0.7,5.8,,,,f1e0b9c,r28-mended-slice.rst
+r28,2026-12-24,tce_top_rev2,flat,-24.8,-4353.2,-2.9,,,,f1e0b9c,r28-mended-slice.rst

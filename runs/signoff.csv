@@ -1,25 +1,25 @@
 name,figure,value
 tce_clip,bench_clipped_gbps,392.8
-tce_clip,bench_cycles,10713
+tce_clip,bench_cycles,10854
 tce_clip,bench_desc1k_gbps,800
-tce_clip,bench_idle_end_ns,6843.8
-tce_clip,bench_idle_start_ns,5563.8
+tce_clip,bench_idle_end_ns,6934.1
+tce_clip,bench_idle_start_ns,5654.1
 tce_clip,bench_joined64_gbps,800
 tce_clip,bench_offset64_gbps,800
 tce_clip,bench_pitch128_gbps,536
 tce_clip,bench_pitch160_gbps,665.6
 tce_clip,bench_pitch96_gbps,616
 tce_clip,bench_planes_gbps,665.6
-tce_clip,bench_port_gbps,734
-tce_clip,bench_reads1k_gbps,710.4
+tce_clip,bench_port_gbps,741.6
+tce_clip,bench_reads1k_gbps,800
 tce_clip,bench_rows160_gbps,800
 tce_clip,bench_rows80_gbps,780.8
 tce_clip,bench_stall_gbps,800
 tce_clip,bench_start96_gbps,752
 tce_clip,bench_strided_gbps,496
-tce_clip,bench_unaligned_gbps,755.6
-tce_clip,bench_window_end_ns,4316.2
-tce_clip,bench_window_start_ns,3035.8
+tce_clip,bench_unaligned_gbps,758
+tce_clip,bench_window_end_ns,4357.8
+tce_clip,bench_window_start_ns,3077.4
 tce_clip,cell_area_um2,11168.4
 tce_clip,core_area_um2,27605.3
 tce_clip,die_area_um2,28404.9
@@ -27,32 +27,32 @@ tce_clip,excepted_endpoints,0
 tce_clip,exceptions,1
 tce_clip,hold_slack_ns,0.004823
 tce_clip,period_ns,0.64
-tce_clip,power_mw,44.7391
+tce_clip,power_mw,44.6454
 tce_clip,setup_slack_ns,0.011875
 tce_clip,synth_cells,58383
 tce_clip,timed_endpoints,66824
 tce_clip,wire_length_um,554902
 tce_clip_rev2,bench_clipped_gbps,392.8
-tce_clip_rev2,bench_cycles,10713
+tce_clip_rev2,bench_cycles,10854
 tce_clip_rev2,bench_desc1k_gbps,800
-tce_clip_rev2,bench_idle_end_ns,6843.8
-tce_clip_rev2,bench_idle_start_ns,5563.8
+tce_clip_rev2,bench_idle_end_ns,6934.1
+tce_clip_rev2,bench_idle_start_ns,5654.1
 tce_clip_rev2,bench_joined64_gbps,800
 tce_clip_rev2,bench_offset64_gbps,800
 tce_clip_rev2,bench_pitch128_gbps,536
 tce_clip_rev2,bench_pitch160_gbps,665.6
 tce_clip_rev2,bench_pitch96_gbps,616
 tce_clip_rev2,bench_planes_gbps,665.6
-tce_clip_rev2,bench_port_gbps,734
-tce_clip_rev2,bench_reads1k_gbps,710.4
+tce_clip_rev2,bench_port_gbps,741.6
+tce_clip_rev2,bench_reads1k_gbps,800
 tce_clip_rev2,bench_rows160_gbps,800
 tce_clip_rev2,bench_rows80_gbps,780.8
 tce_clip_rev2,bench_stall_gbps,800
 tce_clip_rev2,bench_start96_gbps,752
 tce_clip_rev2,bench_strided_gbps,496
-tce_clip_rev2,bench_unaligned_gbps,755.6
-tce_clip_rev2,bench_window_end_ns,4316.2
-tce_clip_rev2,bench_window_start_ns,3035.8
+tce_clip_rev2,bench_unaligned_gbps,758
+tce_clip_rev2,bench_window_end_ns,4357.8
+tce_clip_rev2,bench_window_start_ns,3077.4
 tce_clip_rev2,cell_area_um2,11318.7
 tce_clip_rev2,core_area_um2,23376.1
 tce_clip_rev2,die_area_um2,24138
@@ -60,7 +60,7 @@ tce_clip_rev2,excepted_endpoints,0
 tce_clip_rev2,exceptions,1
 tce_clip_rev2,hold_slack_ns,0.002515
 tce_clip_rev2,period_ns,0.64
-tce_clip_rev2,power_mw,44.8357
+tce_clip_rev2,power_mw,44.743
 tce_clip_rev2,setup_slack_ns,0.019353
 tce_clip_rev2,synth_cells,58383
 tce_clip_rev2,timed_endpoints,66824
