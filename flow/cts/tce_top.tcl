@@ -282,7 +282,9 @@ proc finish_level_tree {} {
   }
 
   foreach iterm $near {
-    lassign [pad_with_delay_cells [list pad_pin_step $iterm] [list iterm_arrivals $iterm] $targets] cells arrivals
+    pad_with_delay_cells [list pad_pin_step $iterm] [list iterm_arrivals $iterm] $targets
+    set arrivals [trim_delay_cells [pin_delay_cells $iterm] [list iterm_arrivals $iterm] $targets]
+    set cells [expr {[llength [pin_delay_cells $iterm]] - 1}]
     report_line $::report_dir/cts_clock.txt [format "pin %-10s %2d delay cells, %s" \
       [[$iterm getInst] getName] [expr {$cells + 1}] [format_arrivals $arrivals]]
   }
@@ -295,8 +297,10 @@ proc finish_level_tree {} {
   foreach corner $::balance_corners {
     dict set aim $corner [expr {[dict get $targets $corner] + [dict get $::cts_partition_latency $corner]}]
   }
-  lassign [pad_with_delay_cells [list pad_register_step $root_pin $root_place] register_arrivals $aim] \
-    cells registers
+  pad_with_delay_cells [list pad_register_step $root_pin $root_place] register_arrivals $aim
+  set root_cells [root_delay_cells $root_pin]
+  set registers [trim_delay_cells $root_cells register_arrivals $aim]
+  set cells [expr {[llength $root_cells] - 1}]
   report_line $::report_dir/cts_clock.txt [format "pins aimed at %s" [format_arrivals $targets]]
   report_line $::report_dir/cts_clock.txt [format "registers aimed at %s, reach %s with %d delay cells" \
     [format_arrivals $aim] [format_arrivals $registers] $cells]
@@ -327,6 +331,73 @@ proc pad_with_delay_cells {insert measure targets} {
     {*}$insert $count $best
     set arrivals [{*}$measure]
     incr count
+  }
+}
+
+# A chain of delay cells comes in steps of a whole cell, whose delay grows
+# more from FF to SS than the trunk's wire does, so the nearest count can
+# stand 13 ps off at one corner (slice 1's pin in run record R28). Each
+# cell of the chain is then swapped, one at a time, to the size and
+# threshold voltage among cts_trim_cells that brings the arrivals nearest
+# the targets, for as long as a swap lowers the error by 0.1 ps or more.
+# Returns the arrivals reached.
+proc trim_delay_cells {insts measure targets} {
+  set error [balance_error [{*}$measure] $targets]
+  set swapped 1
+  while {$swapped} {
+    set swapped 0
+    foreach inst $insts {
+      set name [$inst getName]
+      set kept [[$inst getMaster] getName]
+      set best $kept
+      foreach cell $::cts_trim_cells {
+        if {$cell eq $kept} {
+          continue
+        }
+        replace_cell $name $cell
+        set trial [balance_error [{*}$measure] $targets]
+        if {$trial < $error - 0.1} {
+          set error $trial
+          set best $cell
+        }
+      }
+      replace_cell $name $best
+      if {$best ne $kept} {
+        set swapped 1
+      }
+    }
+  }
+  return [{*}$measure]
+}
+
+# Delay cells between the trunk and a partition pin, nearest the pin first
+proc pin_delay_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clock_tap_* [$driver getName]]} {
+      return $cells
+    }
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Delay cells ahead of the register tree's root, nearest the root first
+proc root_delay_cells {root_pin} {
+  set cells {}
+  set slash [string last / $root_pin]
+  set inst [[ord::get_db_block] findInst [string range $root_pin 0 [expr {$slash - 1}]]]
+  set net [[$inst findITerm [string range $root_pin [expr {$slash + 1}] end]] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_delay* [[$driver getInst] getName]]} {
+      return $cells
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set net [[$inst findITerm A] getNet]
   }
 }
 

@@ -198,16 +198,31 @@ set cts_root_delay_at_port 0
 # Delay cells for the balance, the larger step first
 set cts_delay_cells       {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
+# Sizes and threshold voltages that a placed delay cell may be swapped to,
+# for steps finer than a whole cell. An RVT BUFx2 that ended slice 2's
+# chain in the second top read 204 ps at the pin in the tree stage's
+# estimate and 216 ps once routed, where the other pins stood at 175 to
+# 190 ps, so the swaps keep to SLVT and LVT.
+set cts_trim_cells        {}
+foreach vt {SL L} {
+  foreach size {2 3 4 4f 5} {
+    lappend cts_trim_cells BUFx${size}_ASAP7_75t_$vt
+  }
+}
+
 # The top's port inputs take a hold buffer a bit at FF, and at 20% of the
 # instances the repair stopped with the descriptor inputs still short.
 set cts_hold_buffer_percent 40
 
-# Mean register latency from a partition's clock pin, late, at SS and FF,
-# of the routed slices (run record R11), less 20 ps at SS: the top's
-# registers reached 18 ps above the partitions' mean there, which cost the
-# port inputs of the slices that much setup and the clock its last
-# picoseconds of insertion (run record R15).
-set cts_partition_latency {ss 264 ff 188}
+# Latency (ps) after the partition pins' mean at which the top's registers
+# are aimed, at SS and FF. Across both levels of run record R28 the
+# slices' registers stood a mean 313 ps after their pins (207 ps at FF)
+# and the clip's 294 ps (193 ps), and the aim is midway between the two,
+# within 10 ps of each. Routing brought the top's registers 9 ps (6 ps at
+# FF) nearer the pins than the tree stage's estimate had put them, and
+# the aim adds that back. The last aim, 264 and 188 ps from the slices of
+# run record R11, left the top 41 to 64 ps ahead of the mended slices.
+set cts_partition_latency {ss 312 ff 206}
 
 # --------------------------------------------------------------------------
 # Routing and ECO
