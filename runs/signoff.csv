@@ -66,38 +66,38 @@ tce_clip_rev2,synth_cells,58383
 tce_clip_rev2,timed_endpoints,66824
 tce_clip_rev2,wire_length_um,520829
 tce_slice,bench_clipped_gbps,392.8
-tce_slice,bench_cycles,10713
+tce_slice,bench_cycles,10854
 tce_slice,bench_desc1k_gbps,800
-tce_slice,bench_idle_end_ns,6843.8
-tce_slice,bench_idle_start_ns,5563.8
+tce_slice,bench_idle_end_ns,6934.1
+tce_slice,bench_idle_start_ns,5654.1
 tce_slice,bench_joined64_gbps,800
 tce_slice,bench_offset64_gbps,800
 tce_slice,bench_pitch128_gbps,536
 tce_slice,bench_pitch160_gbps,665.6
 tce_slice,bench_pitch96_gbps,616
 tce_slice,bench_planes_gbps,665.6
-tce_slice,bench_port_gbps,734
-tce_slice,bench_reads1k_gbps,710.4
+tce_slice,bench_port_gbps,741.6
+tce_slice,bench_reads1k_gbps,800
 tce_slice,bench_rows160_gbps,800
 tce_slice,bench_rows80_gbps,780.8
 tce_slice,bench_stall_gbps,800
 tce_slice,bench_start96_gbps,752
 tce_slice,bench_strided_gbps,496
-tce_slice,bench_unaligned_gbps,755.6
-tce_slice,bench_window_end_ns,4316.2
-tce_slice,bench_window_start_ns,3035.8
-tce_slice,cell_area_um2,15178.4
+tce_slice,bench_unaligned_gbps,758
+tce_slice,bench_window_end_ns,4357.8
+tce_slice,bench_window_start_ns,3077.4
+tce_slice,cell_area_um2,15076.9
 tce_slice,core_area_um2,37077.1
 tce_slice,die_area_um2,37948.4
 tce_slice,excepted_endpoints,0
 tce_slice,exceptions,1
-tce_slice,hold_slack_ns,0.00299
+tce_slice,hold_slack_ns,0.002946
 tce_slice,period_ns,0.64
-tce_slice,power_mw,177.697
-tce_slice,setup_slack_ns,0.013366
-tce_slice,synth_cells,64552
-tce_slice,timed_endpoints,102686
-tce_slice,wire_length_um,766806
+tce_slice,power_mw,175.441
+tce_slice,setup_slack_ns,0.016842
+tce_slice,synth_cells,66550
+tce_slice,timed_endpoints,106600
+tce_slice,wire_length_um,807676
 tce_top,bench_clipped_gbps,392.8
 tce_top,bench_cycles,10713
 tce_top,bench_desc1k_gbps,800
