@@ -74,6 +74,10 @@ flow_env     = FLOW_LEVEL=$(1) \
 	FLOW_TRACKS_TCL=$(TRACKS_TCL) \
 	FLOW_DONT_USE="$(LAYOUT_DONT_USE)"
 
+# Levels whose routed database takes the patch stage after the ECO stage
+PATCH_LEVELS := tce_top
+patch_inputs = $(if $(filter $(1),$(PATCH_LEVELS)),flow/patch.tcl)
+
 FLOW_COMMON  := flow/common.tcl flow/settings/common.tcl flow/kit.mk $(LAYOUT_INPUTS)
 level_inputs = flow/settings/$(1).tcl $(call level_sdcs,$(1)) $(FLOW_COMMON)
 
@@ -148,14 +152,18 @@ $(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.inputs
 	  > $(BUILD)/$(1)/reports/routed_paths.txt
 
 # The last repair on the extracted wires, which passes the routed database
-# on unchanged where it meets timing
+# on unchanged where it meets timing. At the levels of PATCH_LEVELS the
+# patch script then swaps cells on the paths still short of setup.
 $(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/routed.odb FORCE
 	@$(STAMP) $$@ --files $$(filter-out FORCE,$$^) $(call level_inputs,$(1)) flow/eco.tcl \
+	    $(call patch_inputs,$(1)) \
 	  --values "$(LAYOUT_VALUES)" "$(TOP_WIDTH)"
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.inputs
 	@echo "eco        $(1)"
 	@$(call run_layout,$(1),eco) || { tail -20 $(BUILD)/$(1)/logs/eco.log; exit 1; }
+	@$(if $(call patch_inputs,$(1)),echo "patch      $(1)"; $(call run_layout,$(1),patch) \
+	  || { tail -20 $(BUILD)/$(1)/logs/patch.log; exit 1; })
 	@$(PYTHON) scripts/path_summary.py $(BUILD)/$(1)/reports/final_paths.json \
 	  > $(BUILD)/$(1)/reports/final_paths.txt
 

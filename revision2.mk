@@ -122,11 +122,14 @@ $(REVISION2_BUILD)/$(1)/routed.odb: $(REVISION2_BUILD)/$(1)/route.inputs
 
 $(REVISION2_BUILD)/$(1)/eco.inputs: $(REVISION2_BUILD)/$(1)/routed.odb FORCE
 	@$(STAMP) $$@ --files $$(filter-out FORCE,$$^) $(call revision2_inputs,$(1)) flow/eco.tcl \
+	    $(call patch_inputs,$(1)) \
 	  --values "$(REVISION2_VALUES)"
 
 $(REVISION2_BUILD)/$(1)/final.odb: $(REVISION2_BUILD)/$(1)/eco.inputs
 	@echo "eco        $(1) (second revision)"
 	@$(call revision2_layout,$(1),flow/eco.tcl) || { tail -20 $(REVISION2_BUILD)/$(1)/logs/eco.log; exit 1; }
+	@$(if $(call patch_inputs,$(1)),echo "patch      $(1) (second revision)"; \
+	  $(call revision2_layout,$(1),flow/patch.tcl) || { tail -20 $(REVISION2_BUILD)/$(1)/logs/patch.log; exit 1; })
 	@$(PYTHON) scripts/path_summary.py $(REVISION2_BUILD)/$(1)/reports/final_paths.json \
 	  > $(REVISION2_BUILD)/$(1)/reports/final_paths.txt
 

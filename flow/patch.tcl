@@ -1,0 +1,210 @@
+# ==========================================================================
+# patch.tcl -- sizing of the last setup misses on the routed database
+# ==========================================================================
+
+# The ECO stage repairs on the global routes, and its detailed routes can
+# leave an endpoint a picosecond or so short of setup. This stage reads the
+# ECO stage's database with its extracted wires and swaps buffers and
+# inverters on the worst paths to a larger size or a faster threshold
+# voltage, one cell at a time, while each swap raises the worst setup slack
+# and keeps the worst hold slack at SS and FF at or above both
+# patch_hold_keep and its value before the swap. Only the swapped cells
+# and the cells that legalisation moves are routed again, and the database
+# is written as the final one again. A database whose setup slack is
+# already at or above patch_setup_margin is passed on unchanged.
+
+source flow/common.tcl
+
+# A level's settings may set these; the values below stand otherwise. The
+# flow's extraction read the first top's worst setup path within 0.04 ps
+# of sign-off's (run record R29).
+foreach {name value} {
+  patch_setup_margin  3.0
+  patch_hold_keep     5.0
+  patch_rounds        40
+  patch_path_count    20
+} {
+  if {![info exists ::$name]} {
+    set ::$name $value
+  }
+}
+
+load_stage final {ss ff}
+set ::clock_tree_built 1
+read_constraints route
+set_propagated_clock [all_clocks]
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+file delete $report_dir/patch_summary.txt
+
+extract_parasitics -for_timing
+
+proc worst_setup {} {
+  return [sta::worst_slack -max]
+}
+
+proc worst_hold {} {
+  return [expr {min([worst_slack_at {ss ff} ss min], [worst_slack_at {ss ff} ff min])}]
+}
+
+# Buffer and inverter cells of the kit that a cell may be swapped to: the
+# same function at a larger drive, or the same drive at a faster threshold
+# voltage, never a cell that the flow bars.
+proc swap_candidates {master} {
+  if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size fast vt]} {
+    return {}
+  }
+  set order {R L SL}
+  set candidates {}
+  foreach cell [get_lib_cells */${kind}x*_ASAP7_75t_*] {
+    set name [get_name $cell]
+    set barred 0
+    foreach pattern $::env(FLOW_DONT_USE) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {$barred} {
+      continue
+    }
+    if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> other_kind other_size other_fast other_vt]} {
+      continue
+    }
+    set larger [expr {$other_size > $size || ($other_size == $size && $other_fast eq "f" && $fast eq "")}]
+    set same_size [expr {$other_size == $size && $other_fast eq $fast}]
+    set faster [expr {[lsearch $order $other_vt] > [lsearch $order $vt]}]
+    set same_vt [expr {$other_vt eq $vt}]
+    if {($larger && ($same_vt || $faster)) || ($same_size && $faster)} {
+      lappend candidates $name
+    }
+  }
+  return [lsort -unique $candidates]
+}
+
+# Buffers and inverters on the worst setup paths
+proc path_cells {count} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::patch_setup_margin \
+                  -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set instance [get_property $pin instance]
+      if {$instance eq ""} {
+        continue
+      }
+      set name [get_full_name $instance]
+      if {[swap_candidates [get_name [get_property $instance liberty_cell]]] ne ""} {
+        lappend cells $name
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+set setup_before [worst_setup]
+set hold_before  [worst_hold]
+report_line $report_dir/patch_summary.txt [format "before_setup_ps  %.1f\nbefore_hold_ps   %.1f" \
+  $setup_before $hold_before]
+
+set block [ord::get_db_block]
+set swapped {}
+if {$setup_before >= $patch_setup_margin} {
+  report_line $report_dir/patch_summary.txt "swapped_cells    0"
+  report_routed final
+  return
+}
+
+# ------------------------------------------------------------------------
+# Swaps
+# ------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+for {set round 0} {$round < $patch_rounds} {incr round} {
+  set setup [worst_setup]
+  set hold  [worst_hold]
+  if {$setup >= $patch_setup_margin} {
+    break
+  }
+  set hold_floor [expr {min($hold, $patch_hold_keep)}]
+  set best ""
+  set best_setup $setup
+  foreach name [path_cells $patch_path_count] {
+    set kept [get_name [get_property [get_cells $name] liberty_cell]]
+    foreach cell [swap_candidates $kept] {
+      replace_cell $name $cell
+      set trial_setup [worst_setup]
+      if {$trial_setup > $best_setup + 0.05 && [worst_hold] >= $hold_floor} {
+        set best [list $name $cell]
+        set best_setup $trial_setup
+      }
+    }
+    replace_cell $name $kept
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best name cell
+  puts [format "patch: %s from %s to %s, setup %.1f to %.1f ps" $name \
+    [get_name [get_property [get_cells $name] liberty_cell]] $cell $setup $best_setup]
+  replace_cell $name $cell
+  lappend swapped $name
+}
+report_line $report_dir/patch_summary.txt "swapped_cells    [llength [lsort -unique $swapped]]"
+
+# ------------------------------------------------------------------------
+# Placement and routing of the swapped cells
+# ------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+report_line $report_dir/patch_summary.txt "rerouted_nets    [dict size $nets]"
+global_route -end_incremental
+repair_antennas -jumper_only
+detailed_route -output_drc $report_dir/patch_drc.rpt -droute_end_iter $route_end_iteration
+check_antennas -report_file $report_dir/route_antennas.txt
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+report_routed final
