@@ -390,7 +390,7 @@ following table, with the results of run record R18.
      - The second revision uses the first revision's top tree and its
        balance, so the fix of the first revision's top carries over: its
        clock pin on the south edge between slices 1 and 2, and its
-       registers aimed 20 ps earlier at SS.
+       registers aimed between the slices' and the clip's mean arrival.
      - the clock tree script on the second revision
      - pass: 538.6 ps at SS (655.4 ps on the top of run R15)
    * - E10

@@ -99,39 +99,39 @@ tce_slice,synth_cells,66550
 tce_slice,timed_endpoints,106600
 tce_slice,wire_length_um,807676
 tce_top,bench_clipped_gbps,392.8
-tce_top,bench_cycles,10713
+tce_top,bench_cycles,10854
 tce_top,bench_desc1k_gbps,800
-tce_top,bench_idle_end_ns,6843.8
-tce_top,bench_idle_start_ns,5563.8
+tce_top,bench_idle_end_ns,6934.1
+tce_top,bench_idle_start_ns,5654.1
 tce_top,bench_joined64_gbps,800
 tce_top,bench_offset64_gbps,800
 tce_top,bench_pitch128_gbps,536
 tce_top,bench_pitch160_gbps,665.6
 tce_top,bench_pitch96_gbps,616
 tce_top,bench_planes_gbps,665.6
-tce_top,bench_port_gbps,734
-tce_top,bench_reads1k_gbps,710.4
+tce_top,bench_port_gbps,741.6
+tce_top,bench_reads1k_gbps,800
 tce_top,bench_rows160_gbps,800
 tce_top,bench_rows80_gbps,780.8
 tce_top,bench_stall_gbps,800
 tce_top,bench_start96_gbps,752
 tce_top,bench_strided_gbps,496
-tce_top,bench_unaligned_gbps,755.6
-tce_top,bench_window_end_ns,4316.2
-tce_top,bench_window_start_ns,3035.8
-tce_top,cell_area_um2,2626.81
+tce_top,bench_unaligned_gbps,758
+tce_top,bench_window_end_ns,4357.8
+tce_top,bench_window_start_ns,3077.4
+tce_top,cell_area_um2,2734.16
 tce_top,core_area_um2,183292
 tce_top,die_area_um2,212320
 tce_top,excepted_endpoints,396
 tce_top,exceptions,10
-tce_top,hold_slack_ns,0.003496
+tce_top,hold_slack_ns,0.001574
 tce_top,max_delays_ns,0.64
 tce_top,period_ns,0.64
-tce_top,power_mw,768.04
-tce_top,setup_slack_ns,0.010716
+tce_top,power_mw,759.035
+tce_top,setup_slack_ns,0.002364
 tce_top,synth_cells,5665
 tce_top,timed_endpoints,23454
-tce_top,wire_length_um,597241
+tce_top,wire_length_um,601900
 tce_top_rev2,bench_clipped_gbps,392.8
 tce_top_rev2,bench_cycles,10713
 tce_top_rev2,bench_desc1k_gbps,800
