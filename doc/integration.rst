@@ -138,12 +138,17 @@ and M2 rails and of its M8 straps, at x = 0. The grid's own pins are the
 M9 straps, and the chip's grid must take the positions from the abstract of
 the revision that it places.
 
-The static drop of the top is 0.85% on ``VDD`` and 1.02% on ``VSS`` in the
-first revision's sign-off run, within the top's 1.5% share of the 2.5%
-limit (run record R25), and each partition keeps within its 1.0% share (run record R20). In
+The static drop of the top is 1.635% on ``VDD`` and 1.479% on ``VSS`` in
+the first revision's sign-off run, and 1.510% on ``VDD`` in the second
+revision's, so ``VDD`` is over the top's 1.5% share of the 2.5% limit at
+both (run record R29). The worst drop lies at a cluster of the top's clock
+gates and clock buffers within 25 um of the west edge, and the misses are
+listed in ``signoff/pending``. Outside the 20 um square at the west edge
+that holds it, the first top's worst drop is 0.83% on ``VDD`` and 1.00% on
+``VSS``. Each partition keeps within its 1.0% share (run records R28 and
+R29). In
 the second revision the clip's drop is 0.36% on ``VDD`` and 0.32% on
-``VSS`` (run record R18), and the top's is 0.69% on ``VDD`` and 1.03% on
-``VSS`` in its sign-off run (run record R25). These drops rest
+``VSS`` (run record R18). These drops rest
 on the power of the partitions, which includes that of the macros, and are
 estimates (section 9).
 
@@ -171,15 +176,16 @@ the registers and the skew across both levels are given in the following
 table. The limits are 650 ps and 120 ps.
 
 ==================  ===========================  ===========================
-Corner              First revision (R28)         Second revision (R28)
+Corner              First revision (R29)         Second revision (R29)
 ==================  ===========================  ===========================
-SS                  533.8 ps, skew 112.5 ps      544.2 ps, skew 128.1 ps
-FF                  357.1 ps, skew 79.4 ps       360.7 ps, skew 81.1 ps
+SS                  524.9 ps, skew 75.9 ps       540.5 ps, skew 89.8 ps
+FF                  354.0 ps, skew 54.1 ps       349.0 ps, skew 51.8 ps
 ==================  ===========================  ===========================
 
-The second revision's skew at SS is over its limit, because its top's
-registers were not rebalanced to the deeper tree of the slice of run
-record R28, and the miss is listed in ``signoff/pending``.
+The top's own registers are aimed midway between the mean register arrival
+of the slices and that of the clip. In the second revision slice 2's clock
+pin stands 19 to 35 ps after the other partitions' pins at SS, over the
+plan's 25 ps, which is listed in ``signoff/pending``.
 
 The top's timing views count their port arcs from the clock pin, with this
 delay inside them, and give it as the clock tree path of ``core_clk``.
@@ -374,11 +380,13 @@ first     R22     Second revision closure and release runs                     r
 first     R24     Hold trim and closing runs                                   top layout
 first     R25     Edge straps and closing runs                                 top layout, closing runs
 first     R28     Mended slice RTL and checks held to the requirements         slice and top layouts
+first     R29     The tops' clock balanced to the mended slice, and sign-off   top layout, sign-off runs
 second    R18     Second revision with the east strip ceded                    clip and top layouts
 second    R22     Second revision closure and release runs                     layouts, release runs
 second    R24     Hold trim and closing runs                                   top layout
 second    R25     Edge straps and closing runs                                 top layout, closing runs
 second    R28     Mended slice RTL and checks held to the requirements         top layout
+second    R29     The tops' clock balanced to the mended slice, and sign-off   top layout, sign-off runs
 ========  ======  ===========================================================  ===========================
 
 The second revision's slice is the first revision's folder, with that
