@@ -133,36 +133,36 @@ tce_top,synth_cells,5665
 tce_top,timed_endpoints,23454
 tce_top,wire_length_um,601900
 tce_top_rev2,bench_clipped_gbps,392.8
-tce_top_rev2,bench_cycles,10713
+tce_top_rev2,bench_cycles,10854
 tce_top_rev2,bench_desc1k_gbps,800
-tce_top_rev2,bench_idle_end_ns,6843.8
-tce_top_rev2,bench_idle_start_ns,5563.8
+tce_top_rev2,bench_idle_end_ns,6934.1
+tce_top_rev2,bench_idle_start_ns,5654.1
 tce_top_rev2,bench_joined64_gbps,800
 tce_top_rev2,bench_offset64_gbps,800
 tce_top_rev2,bench_pitch128_gbps,536
 tce_top_rev2,bench_pitch160_gbps,665.6
 tce_top_rev2,bench_pitch96_gbps,616
 tce_top_rev2,bench_planes_gbps,665.6
-tce_top_rev2,bench_port_gbps,734
-tce_top_rev2,bench_reads1k_gbps,710.4
+tce_top_rev2,bench_port_gbps,741.6
+tce_top_rev2,bench_reads1k_gbps,800
 tce_top_rev2,bench_rows160_gbps,800
 tce_top_rev2,bench_rows80_gbps,780.8
 tce_top_rev2,bench_stall_gbps,800
 tce_top_rev2,bench_start96_gbps,752
 tce_top_rev2,bench_strided_gbps,496
-tce_top_rev2,bench_unaligned_gbps,755.6
-tce_top_rev2,bench_window_end_ns,4316.2
-tce_top_rev2,bench_window_start_ns,3035.8
-tce_top_rev2,cell_area_um2,2719.49
+tce_top_rev2,bench_unaligned_gbps,758
+tce_top_rev2,bench_window_end_ns,4357.8
+tce_top_rev2,bench_window_start_ns,3077.4
+tce_top_rev2,cell_area_um2,3220.12
 tce_top_rev2,core_area_um2,183292
 tce_top_rev2,die_area_um2,208053
 tce_top_rev2,excepted_endpoints,396
 tce_top_rev2,exceptions,10
-tce_top_rev2,hold_slack_ns,0.001257
+tce_top_rev2,hold_slack_ns,0.00844
 tce_top_rev2,max_delays_ns,0.64
 tce_top_rev2,period_ns,0.64
-tce_top_rev2,power_mw,768.493
-tce_top_rev2,setup_slack_ns,0.009778
+tce_top_rev2,power_mw,761.453
+tce_top_rev2,setup_slack_ns,-0.008856
 tce_top_rev2,synth_cells,5665
 tce_top_rev2,timed_endpoints,23454
-tce_top_rev2,wire_length_um,622150
+tce_top_rev2,wire_length_um,606175
