@@ -104,3 +104,10 @@ r28,2026-12-24,tce_clip,signoff,11.9,,4.8,0,0,11168,a141a4c,r28-mended-slice.rst
 r28,2026-12-24,tce_clip_rev2,signoff,19.4,,2.5,0,0,11319,f1e0b9c,r28-mended-slice.rst
 r28,2026-12-24,tce_top,flat,-0.6,-0.7,5.8,,,,f1e0b9c,r28-mended-slice.rst
 r28,2026-12-24,tce_top_rev2,flat,-24.8,-4353.2,-2.9,,,,f1e0b9c,r28-mended-slice.rst
+r29,2026-12-25,tce_slice,signoff,16.8,,2.9,0,0,15076.9,34b543c,r29-top-balance.rst
+r29,2026-12-25,tce_top,route,3.1,0.0,9.9,0,0,183221,93091a7,r29-top-balance.rst
+r29,2026-12-25,tce_top_rev2,route,1.1,0.0,3.1,0,0,179440,93091a7,r29-top-balance.rst
+r29,2026-12-25,tce_top,signoff,2.4,,1.6,0,0,2734.2,93091a7,r29-top-balance.rst
+r29,2026-12-25,tce_top_rev2,signoff,-8.9,-996.9,8.4,0,0,3220.1,93091a7,r29-top-balance.rst
+r29,2026-12-25,tce_top,flat,1.7,0.0,2.4,,,,93091a7,r29-top-balance.rst
+r29,2026-12-25,tce_top_rev2,flat,1.0,0.0,3.1,,,,93091a7,r29-top-balance.rst
