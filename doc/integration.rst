@@ -108,7 +108,10 @@ partitions' M6 straps from M7.
 
 The abstract of the top blocks M1 to M9 over the whole outline. The chip
 therefore routes no signal across the block and joins its own grid to the
-block's M9 supply pins from above.
+block's M9 supply pins from above. The requirements give the top M1 to M7,
+so its M8 and M9 straps and its M9 supply pins are a miss, listed in
+``signoff/pending``: a grid that ended on M7 left each supply net in two
+parts, because the clip spans the block's full height (run record R28).
 
 3.2 Supply pins
 ---------------
@@ -160,8 +163,11 @@ estimates (section 9).
 
 ``core_clk`` enters on the south edge between slice 1 and slice 2, and
 ``cfg_clk`` on the west edge (section 2). They are asynchronous to each
-other, and neither is divided inside the block. Their constraints are given
-in the following table, the same in both revisions.
+other, and neither is divided inside the block. The requirements put the
+clocks on the west edge, so ``core_clk`` on the south edge is a miss,
+listed in ``signoff/pending`` with the figures that a west pin gave (run
+record R28). Their constraints are given in the following table, the same
+in both revisions.
 
 =============  ============  ============  ===================  =================
 Clock          Function      Shift         Setup uncertainty    Hold uncertainty
