@@ -170,7 +170,10 @@ the west edge that holds that buffer and at most 5.8 mV in any other. Within
 25 um of the west edge, the five rows from y = 21.0 to 22.2 um hold 26 of
 the top's 98 clock gates and 24 of its clock buffers, which switch every
 cycle. None of those clock gates stood in that strip after placement, and
-all 26 did after the clock tree stage. The top's drop was 0.85% in record R25. The miss is listed in
+all 26 did after the clock tree stage, which also resized them:
+``clockgate$_58`` went from (31.5, 1.9) um as an RVT ``ICGx2`` to (5.1,
+21.9) um as an LVT ``ICGx5``, and ``clockgate$_36`` from (13.3, 26.2) um
+to (6.4, 21.9) um. The top's drop was 0.85% in record R25. The miss is listed in
 ``signoff/pending``, after the run; spreading those cells means a new
 layout of both tops and their runs again, which did not fit in this
 record's time.
