@@ -238,4 +238,12 @@ before it, the first top's path into the clip read -1.2 ps there too.
   and slice 2's late pin in the second top, whose cause was not found.
 - The tops' release runs, the top's grid above M7 and its south clock pin
   (record R28), and the throughput goals, listed as before.
-- A CI run of these commits from a fresh clone.
+
+7. CI
+=====
+
+``.ci/run`` passed from an empty HOME in a fresh clone of commit 53638f8
+on this machine, with nothing else running, in 2121 s (35.4 minutes). Its
+flow reproduced the first top's patched figures (+3.1 ps setup, +9.9 ps
+hold at FF) and the flow gate passed; the routed netlists of all three
+levels were proved equal to the RTL, and ``make bench`` passed.

@@ -10,7 +10,7 @@ The routed top level of the first revision (885.728 x 239.712 um), drawn by `mak
 
 The figures below come from record R29, on the layouts of commit 93091a7. The slice's RTL is the mended RTL of commit a141a4c (record R28), whose three faults each have a testbench run that fails before the mend and passes after it. The tops' clock trees were balanced to the mended slice: the top's registers are aimed midway between the slices' and the clip's mean register latency, which took the skew across both levels from 112.5 to 75.9 ps at SS. A patch stage after the ECO stage swaps cells on the routed tops' last setup misses. Both revisions' flat timing across the levels now passes.
 
-**The design is not signed off as a whole.** The slice and both clips give SIGNOFF PASS on this layout (28, 28 and 29 checks passed). The first top's whole run gives SIGNOFF FAIL on one check: static IR drop of 1.635% on VDD against the top's 1.5% share, at a cluster of clock gates and clock buffers at the west edge; its slack, DRC, LVS, equivalence, mutants and coverage pass, and its goals are open as listed. The second top's run gives SIGNOFF FAIL on two checks: setup of -8.9 ps at the slices' AXI read data inputs, which the flow read at +1.1 ps because it counts the port budgets from another reference register than sign-off does, and IR drop of 1.510% on VDD at the same cluster; both misses are listed. Release 1.2 (commit ee15e9d, record R25) stays the last release.
+**The design is not signed off as a whole.** The slice (28 checks passed) and both clips (28 and 29, their runs of record R28 on byte-identical layouts) give SIGNOFF PASS on this layout. The first top's whole run gives SIGNOFF FAIL on one check: static IR drop of 1.635% on VDD against the top's 1.5% share, at a cluster of clock gates and clock buffers at the west edge; its slack, DRC, LVS, equivalence, mutants and coverage pass, and its goals are open as listed. The second top's run gives SIGNOFF FAIL on two checks: setup of -8.9 ps at the slices' AXI read data inputs, which the flow read at +1.1 ps because it counts the port budgets from another reference register than sign-off does, and IR drop of 1.510% on VDD at the same cluster; both misses are listed. Release 1.2 (commit ee15e9d, record R25) stays the last release.
 
 ## Targets and results
 
@@ -78,4 +78,4 @@ The project needs the machine's `signoff` command, which is its sign-off, with V
 make ci
 ```
 
-`.ci/run` installs what CI needs and calls this. From an empty HOME in a fresh clone of commit 1e2f0c2 on this machine, with nothing else running, it passed in 1583 s (26.4 minutes), within its aim of 30 (run record R27); the function groups and the flow took 14.3 minutes side by side, the equivalence proofs 1, and the early runs 10.3. CI passed on commit 6fac311 in 2224 s (37 minutes). It runs the `lock`, `design`, `bench`, `mutants` and `coverage` groups of `signoff` on every level, side by side and beside the flow, then the flow at full size through detailed routing, the ECO stage and, at the top, the patch stage on every level, judged against `signoff/pending` (router violations and negative slack that it does not list fail), then the equivalence proof of each level's routed netlist against the RTL, `signoff run --early` and the floorplan check on every placed level (a miss that `signoff/pending` lists reads open), and last `make bench`, whose runs beyond the sign-off bench include the read latency of 255 cycles and the four-sector build. CI has not yet been run at the commits of record R28, and its times above are those of commit 1e2f0c2.
+`.ci/run` installs what CI needs and calls this. From an empty HOME in a fresh clone of commit 53638f8 (record R29) on this machine, with nothing else running, it passed in 2121 s (35.4 minutes), over its aim of 30; at commit 1e2f0c2 it had taken 1583 s (run record R27). It runs the `lock`, `design`, `bench`, `mutants` and `coverage` groups of `signoff` on every level, side by side and beside the flow, then the flow at full size through detailed routing, the ECO stage and, at the top, the patch stage on every level, judged against `signoff/pending` (router violations and negative slack that it does not list fail), then the equivalence proof of each level's routed netlist against the RTL, `signoff run --early` and the floorplan check on every placed level (a miss that `signoff/pending` lists reads open), and last `make bench`, whose runs beyond the sign-off bench include the read latency of 255 cycles and the four-sector build.
