@@ -16,4 +16,11 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# The port delays count from the register nearest the mean clock arrival,
+# which only the extracted wires place right, so the constraints are read
+# again on the view's parasitics.
+read_spef $build_dir/views/${level}_ss.spef
+read_constraints
+set_propagated_clock [all_clocks]
+
 write_sdc -digits 3 $build_dir/handoff/$level.$mode.sdc
