@@ -95,8 +95,13 @@ proc path_cells {count} {
       if {$instance eq ""} {
         continue
       }
+      # A port's pin belongs to the top instance, which has no cell
+      set cell [get_property $instance liberty_cell]
+      if {$cell in {"" NULL}} {
+        continue
+      }
       set name [get_full_name $instance]
-      if {[swap_candidates [get_name [get_property $instance liberty_cell]]] ne ""} {
+      if {[swap_candidates [get_name $cell]] ne ""} {
         lappend cells $name
       }
     }
@@ -111,10 +116,18 @@ report_line $report_dir/patch_summary.txt [format "before_setup_ps  %.1f\nbefore
 
 set block [ord::get_db_block]
 set swapped {}
+# Nothing is routed in this session, so the router's count of violations
+# is taken over from the ECO stage's summary.
 if {$setup_before >= $patch_setup_margin} {
   report_line $report_dir/patch_summary.txt "swapped_cells    0"
-  report_routed final
-  return
+  set channel [open $report_dir/route_summary.txt]
+  set summary [read $channel]
+  close $channel
+  if {![regexp -line {^router_violations +([0-9]+)$} $summary -> router_violations]} {
+    error "patch: no router_violations line in $report_dir/route_summary.txt"
+  }
+  report_routed final $router_violations
+  exit
 }
 
 # ------------------------------------------------------------------------
@@ -142,7 +155,7 @@ for {set round 0} {$round < $patch_rounds} {incr round} {
     foreach cell [swap_candidates $kept] {
       replace_cell $name $cell
       set trial_setup [worst_setup]
-      if {$trial_setup > $best_setup + 0.05 && [worst_hold] >= $hold_floor} {
+      if {$trial_setup > $best_setup + 0.01 && [worst_hold] >= $hold_floor} {
         set best [list $name $cell]
         set best_setup $trial_setup
       }
