@@ -184,6 +184,100 @@ proc build_trunk {} {
 }
 
 # --------------------------------------------------------------------------
+# Clock cells of the port groups
+# --------------------------------------------------------------------------
+
+proc clock_cell {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_* [$inst getName]]}]
+}
+
+proc clock_cell_output {inst} {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  return $output
+}
+
+proc clock_cell_sinks {inst} {
+  set sinks {}
+  foreach iterm [[[clock_cell_output $inst] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  return $sinks
+}
+
+# Port group that holds over half of a clock cell's sinks, or none
+proc sink_port_group {inst} {
+  set sinks [clock_cell_sinks $inst]
+  set counts {}
+  foreach sink $sinks {
+    set group [$sink getGroup]
+    if {$group ne "NULL" && [string match port_group_* [$group getName]]} {
+      dict incr counts [$group getName]
+    }
+  }
+  dict for {name count} $counts {
+    if {2 * $count > [llength $sinks]} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# The tree builder puts the clock gates and buffers of a port group's
+# registers at their sinks, inside the group's region, and legalizing then
+# stacks them along the region's edge, since they are not members. At the
+# completion link's region 26 gates and 24 buffers stood in two rows, and
+# static IR drop read 11.4 mV there against 5.8 mV anywhere else (run
+# record R29). Each clock cell whose sinks are mostly one group's joins
+# that group, leaves first, and goes to the mean place of its sinks.
+proc join_port_groups {} {
+  set block [ord::get_db_block]
+  set joined {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![clock_cell $inst] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      set name [sink_port_group $inst]
+      if {$name ne ""} {
+        [$block findGroup $name] addInst $inst
+        lappend joined $inst
+        set changed 1
+      }
+    }
+  }
+
+  # Sinks first, so that each cell follows the cells that it drives
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst $joined {
+      set box [lindex [[[$inst getGroup] getRegion] getBoundaries] 0]
+      set x 0.0
+      set y 0.0
+      set sinks [clock_cell_sinks $inst]
+      foreach sink $sinks {
+        set sink_box [$sink getBBox]
+        set x [expr {$x + ([$sink_box xMin] + [$sink_box xMax]) / 2.0}]
+        set y [expr {$y + ([$sink_box yMin] + [$sink_box yMax]) / 2.0}]
+      }
+      set master [$inst getMaster]
+      set x [expr {$x / [llength $sinks] - [$master getWidth] / 2.0}]
+      set y [expr {$y / [llength $sinks] - [$master getHeight] / 2.0}]
+      set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    }
+  }
+  detailed_placement
+  puts [format "cts: %d clock cells joined their port groups" [llength $joined]]
+}
+
+# --------------------------------------------------------------------------
 # Balance
 # --------------------------------------------------------------------------
 
@@ -239,6 +333,7 @@ proc format_arrivals {arrivals} {
 # at FF than the trunk's wire that it stands in for, so each cell is kept
 # only where it lowers the larger error of the two corners.
 proc finish_level_tree {} {
+  join_port_groups
   build_trunk
 
   # The new nets count as clock nets only once the constraints are read
