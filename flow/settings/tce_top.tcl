@@ -225,6 +225,29 @@ set cts_hold_buffer_percent 40
 set cts_partition_latency {ss 312 ff 206}
 
 # --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+# Once the tree stands, the port delays count from the register nearest
+# the mean clock arrival, which the constraints pick when they are read.
+# The stages read them before their parasitics, and on the wireless timing
+# the pick stood 11.6 ps before the mean at SS in the second top of run
+# record R29 and 25 ps after it in the first top of run record R30, where
+# sign-off and flat timing pick on extracted wires. The top therefore
+# reads its constraints again after every parasitics step.
+proc read_constraints_on_parasitics {args} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built && ![info exists ::rereading_constraints]} {
+    set ::rereading_constraints 1
+    read_constraints [expr {[info exists ::scan_en_free] && $::scan_en_free ? "route" : ""}]
+    set_propagated_clock [all_clocks]
+    unset ::rereading_constraints
+  }
+}
+foreach command {estimate_parasitics extract_parasitics read_spef} {
+  trace add execution $command leave read_constraints_on_parasitics
+}
+
+# --------------------------------------------------------------------------
 # Routing and ECO
 # --------------------------------------------------------------------------
 
