@@ -5,10 +5,11 @@
 # The ECO stage repairs on the global routes, and its detailed routes can
 # leave an endpoint a picosecond or so short of setup. This stage reads the
 # ECO stage's database with its extracted wires and swaps buffers and
-# inverters on the worst paths to a larger size or a faster threshold
-# voltage, one cell at a time, while each swap raises the worst setup slack
-# and keeps the worst hold slack at SS and FF at or above both
-# patch_hold_keep and its value before the swap. Only the swapped cells
+# inverters on the paths under patch_setup_margin to a larger size or a
+# faster threshold voltage, one cell at a time, while each swap raises its
+# endpoint's slack, keeps the worst setup slack, and keeps the worst hold
+# slack at SS and FF at or above both patch_hold_keep and its value before
+# the swap. Only the swapped cells
 # and the cells that legalisation moves are routed again, and the database
 # is written as the final one again. A database whose setup slack is
 # already at or above patch_setup_margin is passed on unchanged.
@@ -23,6 +24,7 @@ foreach {name value} {
   patch_hold_keep     5.0
   patch_rounds        40
   patch_path_count    20
+  patch_port_margin   0.0
 } {
   if {![info exists ::$name]} {
     set ::$name $value
@@ -81,29 +83,25 @@ proc swap_candidates {master} {
   return [lsort -unique $candidates]
 }
 
-# Buffers and inverters on the worst setup paths
-proc path_cells {count} {
+# Buffers and inverters on one path
+proc path_cells {path} {
   set cells {}
-  foreach path [find_timing_paths -path_delay max -slack_max $::patch_setup_margin \
-                  -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set instance [get_property $pin instance]
-      if {$instance eq ""} {
-        continue
-      }
-      # A port's pin belongs to the top instance, which has no cell
-      set cell [get_property $instance liberty_cell]
-      if {$cell in {"" NULL}} {
-        continue
-      }
-      set name [get_full_name $instance]
-      if {[swap_candidates [get_name $cell]] ne ""} {
-        lappend cells $name
-      }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set instance [get_property $pin instance]
+    if {$instance eq ""} {
+      continue
+    }
+    # A port's pin belongs to the top instance, which has no cell
+    set cell [get_property $instance liberty_cell]
+    if {$cell in {"" NULL}} {
+      continue
+    }
+    if {[swap_candidates [get_name $cell]] ne ""} {
+      lappend cells [get_full_name $instance]
     }
   }
   return [lsort -unique $cells]
@@ -141,33 +139,68 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Each round takes the worst endpoint under the margin that a swap can
+# still help, or under patch_port_margin on a path from or to a port, whose
+# budget holds its own margin. It makes the one swap that raises that
+# endpoint's slack most without lowering the worst setup slack or taking
+# hold below its floor. An endpoint that no swap helps is passed over from
+# then on, so that paths bound by hold at their ports do not stop the
+# others.
+set stuck {}
 for {set round 0} {$round < $patch_rounds} {incr round} {
   set setup [worst_setup]
   set hold  [worst_hold]
-  if {$setup >= $patch_setup_margin} {
+  set hold_floor [expr {min($hold, $patch_hold_keep)}]
+  set target ""
+  set count $patch_path_count
+  while {$target eq ""} {
+    set paths [find_timing_paths -path_delay max -slack_max $patch_setup_margin \
+                 -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    foreach path $paths {
+      if {[get_full_name [get_property $path endpoint]] in $stuck} {
+        continue
+      }
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      if {([get_ports -quiet $start] ne "" || [get_ports -quiet $end] ne "")
+          && [get_property $path slack] >= $patch_port_margin} {
+        continue
+      }
+      set target $path
+      break
+    }
+    # Every path found was passed over: look further down the list
+    if {$target ne "" || [llength $paths] < $count || $count >= 64 * $patch_path_count} {
+      break
+    }
+    set count [expr {$count * 4}]
+  }
+  if {$target eq ""} {
     break
   }
-  set hold_floor [expr {min($hold, $patch_hold_keep)}]
+  set endpoint [get_property $target endpoint]
+  set slack [get_property $endpoint slack_max]
   set best ""
-  set best_setup $setup
-  foreach name [path_cells $patch_path_count] {
+  set best_slack $slack
+  foreach name [path_cells $target] {
     set kept [get_name [get_property [get_cells $name] liberty_cell]]
     foreach cell [swap_candidates $kept] {
       replace_cell $name $cell
-      set trial_setup [worst_setup]
-      if {$trial_setup > $best_setup + 0.01 && [worst_hold] >= $hold_floor} {
+      set trial_slack [get_property $endpoint slack_max]
+      if {$trial_slack > $best_slack + 0.01 && [worst_setup] >= $setup - 0.001 && [worst_hold] >= $hold_floor} {
         set best [list $name $cell]
-        set best_setup $trial_setup
+        set best_slack $trial_slack
       }
     }
     replace_cell $name $kept
   }
   if {$best eq ""} {
-    break
+    lappend stuck [get_full_name $endpoint]
+    continue
   }
   lassign $best name cell
-  puts [format "patch: %s from %s to %s, setup %.1f to %.1f ps" $name \
-    [get_name [get_property [get_cells $name] liberty_cell]] $cell $setup $best_setup]
+  puts [format "patch: %s from %s to %s, %s from %.1f to %.1f ps" $name \
+    [get_name [get_property [get_cells $name] liberty_cell]] $cell [get_full_name $endpoint] $slack $best_slack]
   replace_cell $name $cell
   lappend swapped $name
 }
