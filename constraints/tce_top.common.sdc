@@ -62,6 +62,17 @@ set_load 5 [all_outputs]
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside  [at_mean_arrival cfg_clk]
 
+# A flow may set port_input_margin (ps), which is added to the maximum delay
+# of each core_clk data input. Sign-off's timer reads the top's register
+# tree, from which the budgets count, 10 to 15 ps slower at SS than the
+# flow's extraction does, and the partition pins, at the ends of the short
+# trunk, about 3 ps slower, so the inputs read up to 11 ps worse there.
+if {[info exists ::port_input_margin]} {
+  set input_margin $::port_input_margin
+} else {
+  set input_margin 0
+}
+
 # --------------------------------------------------------------------------
 # core_clk: descriptor and completion ports
 # --------------------------------------------------------------------------
@@ -69,7 +80,7 @@ set cfg_outside  [at_mean_arrival cfg_clk]
 set desc_inputs  [get_ports {desc_valid desc_port* desc_data* desc_last cpl_ready}]
 set desc_outputs [get_ports {desc_ready* cpl_valid cpl_data*}]
 
-set_input_delay  {*}$core_outside -max 340 $desc_inputs
+set_input_delay  {*}$core_outside -max [expr {340 + $input_margin}] $desc_inputs
 set_input_delay  {*}$core_outside -min 0   $desc_inputs
 set_output_delay {*}$core_outside -max 340 $desc_outputs
 set_output_delay {*}$core_outside -min 0   $desc_outputs
@@ -81,7 +92,7 @@ set_output_delay {*}$core_outside -min 0   $desc_outputs
 set axi_inputs  [get_ports {axi*_arready axi*_rvalid axi*_rdata* axi*_rresp*}]
 set axi_outputs [get_ports {axi*_arvalid axi*_araddr* axi*_rready}]
 
-set_input_delay  {*}$core_outside -max 250 $axi_inputs
+set_input_delay  {*}$core_outside -max [expr {250 + $input_margin}] $axi_inputs
 set_input_delay  {*}$core_outside -min 0   $axi_inputs
 set_output_delay {*}$core_outside -max 250 $axi_outputs
 set_output_delay {*}$core_outside -min 0   $axi_outputs
@@ -105,7 +116,7 @@ set_case_analysis 0 [get_pins $aligned_bits]
 set flit_inputs  [get_ports {flit*_ready}]
 set flit_outputs [get_ports {flit*_valid flit*_data* flit*_last flit*_bytes* flit*_tag*}]
 
-set_input_delay  {*}$core_outside -max 290 $flit_inputs
+set_input_delay  {*}$core_outside -max [expr {290 + $input_margin}] $flit_inputs
 set_input_delay  {*}$core_outside -min 0   $flit_inputs
 set_output_delay {*}$core_outside -max 290 $flit_outputs
 set_output_delay {*}$core_outside -min 0   $flit_outputs

@@ -12,6 +12,9 @@ read_physical_views
 read_timing_views ss
 read_db $build_dir/final.odb
 
+# The hand-off constraints give the budgets themselves, without the
+# margin that a flow may add to the inputs.
+unset -nocomplain ::port_input_margin
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -247,6 +247,11 @@ foreach command {estimate_parasitics extract_parasitics read_spef} {
   trace add execution $command leave read_constraints_on_parasitics
 }
 
+# Sign-off read the first top's AXI read data inputs 10.6 ps worse than
+# the flow's extraction did (run record R30), so the flow times the core
+# inputs 15 ps later than their budgets.
+set port_input_margin 15
+
 # --------------------------------------------------------------------------
 # Routing and ECO
 # --------------------------------------------------------------------------
@@ -259,6 +264,17 @@ foreach command {estimate_parasitics extract_parasitics read_spef} {
 # revision's top and still end 5.5 ps short of it.
 set route_slew_margin    10
 set eco_hold_margin      10
+
+# Sign-off read the first top's path from the descriptor link's stage 0
+# to stage 1 in the south strip at -6.5 ps where the
+# flow's extraction read +13.2 ps (run record R30), so the ECO stage's
+# setup repair aims at 20 ps.
+set eco_setup_margin     20
+
+# The patch stage works on every endpoint under 20 ps for the same reason.
+set patch_setup_margin   20
+set patch_rounds         150
+set patch_path_count     400
 
 # The routed ports kept hold buffers that earlier stages had put in: at
 # FF slice 2's flit outputs had 59 ps of hold behind three of them, and
