@@ -119,19 +119,19 @@ tce_top,bench_strided_gbps,496
 tce_top,bench_unaligned_gbps,758
 tce_top,bench_window_end_ns,4357.8
 tce_top,bench_window_start_ns,3077.4
-tce_top,cell_area_um2,2734.16
+tce_top,cell_area_um2,3021.27
 tce_top,core_area_um2,183292
 tce_top,die_area_um2,212320
 tce_top,excepted_endpoints,396
 tce_top,exceptions,10
-tce_top,hold_slack_ns,0.001574
+tce_top,hold_slack_ns,0.002253
 tce_top,max_delays_ns,0.64
 tce_top,period_ns,0.64
-tce_top,power_mw,759.035
-tce_top,setup_slack_ns,0.002364
+tce_top,power_mw,760.291
+tce_top,setup_slack_ns,0.000787
 tce_top,synth_cells,5665
 tce_top,timed_endpoints,23454
-tce_top,wire_length_um,601900
+tce_top,wire_length_um,605581
 tce_top_rev2,bench_clipped_gbps,392.8
 tce_top_rev2,bench_cycles,10854
 tce_top_rev2,bench_desc1k_gbps,800
