@@ -76,8 +76,14 @@ def tcl_list(text):
     return words
 
 
+# The top's settings hook the place-and-route tool's parasitics commands,
+# which a plain Tcl shell lacks, so they stand there as empty procedures.
+TOOL_COMMANDS = ("estimate_parasitics", "extract_parasitics", "read_spef")
+
+
 def read_settings(paths):
-    script = "".join(f"if {{[catch {{source {{{path}}}}} message]}} {{puts stderr $message; exit 1}}\n"
+    script = "".join(f"proc {command} {{args}} {{}}\n" for command in TOOL_COMMANDS)
+    script += "".join(f"if {{[catch {{source {{{path}}}}} message]}} {{puts stderr $message; exit 1}}\n"
                      for path in paths)
     script += 'foreach name [lsort [info globals]] {\n'
     script += '  if {$name in {env tcl_platform argv argv0 argc auto_path tcl_library tcl_patchLevel tcl_version tcl_interactive tcl_pkgPath errorInfo errorCode}} continue\n'
