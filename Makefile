@@ -209,7 +209,7 @@ VIEW_STAGE   ?= final
 
 # Run records of the first revision's views, listed in each level's
 # hand-off folder
-HANDOFF_RECORDS := R15 R19 R20 R22 R24 R25 R28 R29
+HANDOFF_RECORDS := R15 R19 R20 R22 R24 R25 R28 R29 R30
 
 # $(1) record numbers: their files, and the command that prints a record's
 # title, or its number while the record is not yet written

@@ -52,7 +52,7 @@ REVISION2_VALUES    = $(LAYOUT_VALUES) $(TOP_WIDTH)
 
 # Run records of the second revision's views, listed in each level's
 # hand-off folder
-REVISION2_HANDOFF_RECORDS := R18 R22 R24 R25 R28 R29
+REVISION2_HANDOFF_RECORDS := R18 R22 R24 R25 R28 R29 R30
 
 # $(1) level. Each stage follows the first revision's, but for the start,
 # the floorplan and placement, which keep the first revision's netlist,

@@ -141,19 +141,15 @@ and M2 rails and of its M8 straps, at x = 0. The grid's own pins are the
 M9 straps, and the chip's grid must take the positions from the abstract of
 the revision that it places.
 
-The static drop of the top is 1.635% on ``VDD`` and 1.479% on ``VSS`` in
-the first revision's sign-off run, and 1.510% on ``VDD`` in the second
-revision's, so ``VDD`` is over the top's 1.5% share of the 2.5% limit at
-both (run record R29). The worst drop lies at a cluster of the top's clock
-gates and clock buffers within 25 um of the west edge, and the misses are
-listed in ``signoff/pending``. Outside the 20 um square at the west edge
-that holds it, the first top's worst drop is 0.83% on ``VDD`` and 1.00% on
-``VSS``. Each partition keeps within its 1.0% share (run records R28 and
-R29). In
-the second revision the clip's drop is 0.36% on ``VDD`` and 0.32% on
-``VSS`` (run record R18). These drops rest
-on the power of the partitions, which includes that of the macros, and are
-estimates (section 9).
+The static drop of the top is 0.835% on ``VDD`` and 1.004% on ``VSS`` in
+the first revision's sign-off run, and 0.655% on ``VDD`` and 1.021% on ``VSS`` in the second revision's,
+within the top's 1.5% share of the 2.5% limit (run record R30). The worst
+``VSS`` drop lies at slice 0's supply pin, where the partition's whole
+current enters. Each partition keeps within its 1.0% share (run records
+R28 and R29). In the second revision the clip's drop is 0.36% on ``VDD``
+and 0.32% on ``VSS`` (run record R18). These drops rest on the power of
+the partitions, which includes that of the macros, and are estimates
+(section 9).
 
 4. Clocks and resets
 ====================
@@ -182,16 +178,17 @@ the registers and the skew across both levels are given in the following
 table. The limits are 650 ps and 120 ps.
 
 ==================  ===========================  ===========================
-Corner              First revision (R29)         Second revision (R29)
+Corner              First revision (R30)         Second revision (R30)
 ==================  ===========================  ===========================
-SS                  524.9 ps, skew 75.9 ps       540.5 ps, skew 89.8 ps
-FF                  354.0 ps, skew 54.1 ps       349.0 ps, skew 51.8 ps
+SS                  548.7 ps, skew 85.5 ps       554.9 ps, skew 94.5 ps
+FF                  382.7 ps, skew 86.5 ps       385.5 ps, skew 76.8 ps
 ==================  ===========================  ===========================
 
 The top's own registers are aimed midway between the mean register arrival
-of the slices and that of the clip. In the second revision slice 2's clock
-pin stands 19 to 35 ps after the other partitions' pins at SS, over the
-plan's 25 ps, which is listed in ``signoff/pending``.
+of the slices and that of the clip. After routing, slices 0 and 1's clock
+pins stand 16 to 28 ps after the other partitions' pins at SS in the first
+revision, and slice 2's 23 to 31 ps in the second, over the plan's 25 ps
+between pins, which is listed in ``signoff/pending``.
 
 The top's timing views count their port arcs from the clock pin, with this
 delay inside them, and give it as the clock tree path of ``core_clk``.
@@ -387,12 +384,16 @@ first     R24     Hold trim and closing runs                                   t
 first     R25     Edge straps and closing runs                                 top layout, closing runs
 first     R28     Mended slice RTL and checks held to the requirements         slice and top layouts
 first     R29     The tops' clock balanced to the mended slice, and sign-off   top layout, sign-off runs
+first     R30     The tops' IR drop, port references on extracted wires, and   top layout, sign-off runs
+                  margins
 second    R18     Second revision with the east strip ceded                    clip and top layouts
 second    R22     Second revision closure and release runs                     layouts, release runs
 second    R24     Hold trim and closing runs                                   top layout
 second    R25     Edge straps and closing runs                                 top layout, closing runs
 second    R28     Mended slice RTL and checks held to the requirements         top layout
 second    R29     The tops' clock balanced to the mended slice, and sign-off   top layout, sign-off runs
+second    R30     The tops' IR drop, port references on extracted wires, and   top layout, sign-off runs
+                  margins
 ========  ======  ===========================================================  ===========================
 
 The second revision's slice is the first revision's folder, with that

@@ -1006,10 +1006,9 @@ the west region and of each channel end on a partition's west edge, up to
 7.9 um from the last regular M7 strap of a net, so a VSS and a VDD strap
 of the regular rule stand on M7 just inside each such end, 0.1 um from
 it, or 2 um before the clip, whose signal pins face the last channel. Every via
-array that places V6 cuts keeps them 78 nm apart. The top's drop is 1.635%
-on VDD and 1.479% on VSS in the first revision and 1.510% on VDD in the
-second, over the top's 1.5% share on VDD at a cluster of clock gates and
-clock buffers at the west edge (run record R29, listed). The M8 pairs and the M9 stacks
+array that places V6 cuts keeps them 78 nm apart. The top's drop is 0.835%
+on VDD and 1.004% on VSS in the first revision and 0.655% on VDD and 1.021% on VSS in the
+second, within the top's 1.5% share (run record R30). The M8 pairs and the M9 stacks
 stand closer than the deck's 1 um spacing for long edges (rules M8.S.6,
 M8.S.8, M9.S.6 and M9.S.8), which stock blocks break too and sign-off does
 not judge.
@@ -1128,19 +1127,20 @@ The idle power check judges the limit at SS (0.63 V, 100 °C), where every
 requirement stands, and fails if the cell libraries that it reads are of
 other conditions. It gives the leakage of each window by threshold flavour
 and by level, and the power of each level's hold buffers. On the routed
-levels of run record R29 it gives the figures in the following table.
+levels of the first revision in run record R30 it gives the figures in the
+following table.
 
 ==================================  ==========  ==========
 Item (mW, SS)                       Full load   Idle
 ==================================  ==========  ==========
-standard cells                      283.29      27.53
-leakage                             7.45        8.98
-SLVT leakage                        5.95        7.21
+standard cells                      283.99      29.64
+leakage                             7.52        9.07
+SLVT leakage                        6.00        7.26
 slices' hold padding (25,796)       7.60        3.39
-top's hold padding (6,592)          2.17        1.39
+top's hold padding (9,805)          2.85        3.57
 ==================================  ==========  ==========
 
-Idle takes 9.7% of full load, which meets the limit. The testbench drives
+Idle takes 10.4% of full load, which meets the limit. The testbench drives
 random read data on every AXI port while ``axiN_rvalid`` is 0, so every
 cell between a slice's ``axi_rdata`` inputs and its response registers
 switches in idle. Each slice pads those inputs for hold with the kit's RVT

@@ -111,3 +111,9 @@ r29,2026-12-25,tce_top,signoff,2.4,,1.6,0,0,2734.2,93091a7,r29-top-balance.rst
 r29,2026-12-25,tce_top_rev2,signoff,-8.9,-996.9,8.4,0,0,3220.1,93091a7,r29-top-balance.rst
 r29,2026-12-25,tce_top,flat,1.7,0.0,2.4,,,,93091a7,r29-top-balance.rst
 r29,2026-12-25,tce_top_rev2,flat,1.0,0.0,3.1,,,,93091a7,r29-top-balance.rst
+r30,2026-12-25,tce_top,route,-0.2,-0.2,1.9,0,0,183508,e67670d,r30-top-closure.rst
+r30,2026-12-25,tce_top_rev2,route,1.1,0.0,5.5,0,0,178988,e67670d,r30-top-closure.rst
+r30,2026-12-25,tce_top,signoff,0.8,,2.3,0,0,3021.3,e67670d,r30-top-closure.rst
+r30,2026-12-25,tce_top,flat,2.2,0.0,3.0,,,,e67670d,r30-top-closure.rst
+r30,2026-12-25,tce_top_rev2,flat,0.6,0.0,1.2,,,,e67670d,r30-top-closure.rst
+r30,2026-12-25,tce_top_rev2,signoff,8.5,,2.1,0,0,2768.8,e67670d,r30-top-closure.rst

@@ -153,16 +153,16 @@ tce_top_rev2,bench_strided_gbps,496
 tce_top_rev2,bench_unaligned_gbps,758
 tce_top_rev2,bench_window_end_ns,4357.8
 tce_top_rev2,bench_window_start_ns,3077.4
-tce_top_rev2,cell_area_um2,3220.12
+tce_top_rev2,cell_area_um2,2768.77
 tce_top_rev2,core_area_um2,183292
 tce_top_rev2,die_area_um2,208053
 tce_top_rev2,excepted_endpoints,396
 tce_top_rev2,exceptions,10
-tce_top_rev2,hold_slack_ns,0.00844
+tce_top_rev2,hold_slack_ns,0.002086
 tce_top_rev2,max_delays_ns,0.64
 tce_top_rev2,period_ns,0.64
-tce_top_rev2,power_mw,761.453
-tce_top_rev2,setup_slack_ns,-0.008856
+tce_top_rev2,power_mw,759.346
+tce_top_rev2,setup_slack_ns,0.008537
 tce_top_rev2,synth_cells,5665
 tce_top_rev2,timed_endpoints,23454
-tce_top_rev2,wire_length_um,606175
+tce_top_rev2,wire_length_um,602123
