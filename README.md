@@ -77,4 +77,4 @@ The project needs the machine's `signoff` command, which is its sign-off, with V
 make ci
 ```
 
-`.ci/run` installs what CI needs and calls this. From an empty HOME in a fresh clone of commit 53638f8 (record R29) on this machine, with nothing else running, it passed in 2121 s (35.4 minutes), over its aim of 30; at commit 1e2f0c2 it had taken 1583 s (run record R27). It runs the `lock`, `design`, `bench`, `mutants` and `coverage` groups of `signoff` on every level, side by side and beside the flow, then the flow at full size through detailed routing, the ECO stage and, at the top, the patch stage on every level, judged against `signoff/pending` (router violations and negative slack that it does not list fail), then the equivalence proof of each level's routed netlist against the RTL, `signoff run --early` and the floorplan check on every placed level (a miss that `signoff/pending` lists reads open), and last `make bench`, whose runs beyond the sign-off bench include the read latency of 255 cycles and the four-sector build.
+`.ci/run` installs what CI needs and calls this. From an empty HOME and an empty environment but for PATH, in a fresh clone of commit 623b66a on this machine, it passed in 2288 s (38.1 minutes), over its aim of 30, with the second top's whole sign-off run beside it for its first 7 minutes; its flow reproduced the first top's flow figure of -0.2 ps, which the pending list names. A run at commit 44a7a55 failed at the floorplan check, which could not read the top's new settings, mended in commit 623b66a. At commit 53638f8 CI had passed in 2121 s (record R29). It runs the `lock`, `design`, `bench`, `mutants` and `coverage` groups of `signoff` on every level, side by side and beside the flow, then the flow at full size through detailed routing, the ECO stage and, at the top, the patch stage on every level, judged against `signoff/pending` (router violations and negative slack that it does not list fail), then the equivalence proof of each level's routed netlist against the RTL, `signoff run --early` and the floorplan check on every placed level (a miss that `signoff/pending` lists reads open), and last `make bench`, whose runs beyond the sign-off bench include the read latency of 255 cycles and the four-sector build.
